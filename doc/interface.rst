@@ -404,18 +404,22 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_reg_n`` each reset one domain. Both are synchronized
-in their own domain. The core reset's assertion, as well as its release, takes
-effect three ``clk_core`` cycles after the pin changes (two clock cycles for
-synchronization and one for distribution).
+in their own domain. In the core domain two more flops follow the synchronizer,
+so that assertion is timed like release: the core reset takes effect at the
+third ``clk_core`` edge after ``rst_core_n`` falls, and after it rises the
+fifth edge is the first normal one.
 
 While the core reset is in effect, ``arr_a_ready``, ``arr_b_ready``,
 ``arr_x_done`` and ``drn_valid`` are 0, resolves are ignored, and ``reg_ack``
 stays low. Everything parked is lost, with its contexts and counters. A flit
 transferred before the reset took effect and not yet answered gets no
 response; the receive pipeline treats it as refused. A register request waits
-and is served once the core reset has ended, on the reset register state; an
-access that was under way when the core reset took effect is performed again
-after it.
+and is served once the core reset has ended, on the reset register state. The
+core side takes no request in the first 16 ``clk_core`` cycles after the
+release. An access that the core had completed just before its reset took
+effect can still be acknowledged, with its data, in the first three
+``clk_reg`` cycles of the reset; an access whose acknowledge was lost is
+performed again after the release.
 
 While ``rst_reg_n`` alone is asserted, ``reg_ack`` is 0 and parking and
 draining go on. An access whose request had reached the core domain is

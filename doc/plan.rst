@@ -217,7 +217,7 @@ Both resets are asserted asynchronously at the pins and released through a
 reset synchronizer in their own domain. In the core domain two more plain
 flops follow the synchronizer and drive every synchronous reset, banks
 included, so assertion is timed like release; the core reset takes effect
-three cycles after the pin changes. All other flops reset synchronously,
+at the third ``clk_core`` edge after the pin falls. All other flops reset synchronously,
 because no ASAP7 scan flop has an asynchronous reset. ``test_mode`` holds both
 synchronizers released so that scan controls every flop.
 

@@ -193,19 +193,19 @@ module ofb_bank_write_buffer #(
   end
 
   // Check the credit loop and the ring
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     {1'b0, count} + 4'(a_valid) + 4'(b_valid) <= 4'(WB_DEPTH));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ((load_a | load_b) & entry_valid) == '0);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (load_a & load_b) == '0);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(select_next));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     count == valid_count(entry_valid) && head <= LAST && tail <= LAST);
 
 endmodule
