@@ -55,8 +55,8 @@ The figures below are for the slow corner (SS, 0.63 V, 100 C) with the 5% late
 derate, from the kit's Liberty and the platform's wire values (M6 at
 0.0119 kohm and 0.176 fF per um).
 
-* A register that drives one repeater has a clock-to-output delay of about
-  60 ps. Driving a 30 um wire and a pin directly it takes about 110 ps.
+* A scan flop that drives one repeater has a clock-to-output delay of about
+  90 ps. Driving a 30 um wire and a pin directly it takes about 110 ps.
 * A repeated wire on M6 or M7 with ``BUFx12f`` (LVT) every 150 um takes about
   62 ps a hop: 37 ps of buffer and 25 ps of wire.
 * An OR stage of the return merge takes about 30 ps, and a capturing register
@@ -69,7 +69,7 @@ Write commands come from registers in the channel right at the bank, within
 
 Requests, frees, takes, injection columns and the distributed core reset come
 from registers at the elbow. From the bank at the far end of the long leg
-that is 450 um, three hops: 60 + 3 x 62 + 40 = 286 ps, against a budget of
+that is 450 um, three hops: 90 + 3 x 62 + 40 = 316 ps, against a budget of
 400 ps.
 
 Returns, credits, allocations and status pulses go back to the elbow through

@@ -1,0 +1,3 @@
+# Bank partition, scan shift mode
+set ofb_mode shift
+source [file join [file dirname [info script]] ofb_bank.sdc]
