@@ -1,0 +1,61 @@
+# Receive overflow buffer
+.DEFAULT_GOAL := help
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+JOBS ?= 8
+
+include $(ROOT)/tools/tools.mk
+include $(ROOT)/flow/ofb_bank/bank.mk
+include $(ROOT)/flow/ofb_top/top.mk
+-include $(ROOT)/tools/equiv.mk
+
+SIGNOFF = signoff
+SIGNOFF_OUT = $(ROOT)/build/signoff
+
+.PHONY: help
+help:
+	@echo "make ci          checks of every landing (about 20 minutes)"
+	@echo "make sim         every bench run in the simulator"
+	@echo "make model       the ordering models (outside CI)"
+	@echo "make bank-final  bank partition to GDS;  make top-final  top to GDS"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off and the project's checks"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+
+# Ordering models
+.PHONY: model
+model:
+	$(MAKE) -C $(ROOT)/model model
+
+# Bench runs in the simulator, one for each entry of the design's bench
+BENCH_RUNS = $(shell python3 -c 'import json; [print(p.replace(" ", ",")) for p in json.load(open("$(ROOT)/designs/ofb_top.json"))["bench"]["plusargs"]]')
+.PHONY: sim
+sim:
+	@for run in $(BENCH_RUNS); do \
+	  echo "bench run $$run"; \
+	  $(call bench_run,$(ROOT)/designs/ofb_top.json,$$run,$(ROOT)/build/sim) || exit 1; \
+	done
+
+# Sign-off groups that every landing runs
+# Each run gets its own folder, since a run empties its folder first.
+signoff_only = $(SIGNOFF) run $(ROOT)/signoff/$(1).toml -j $(JOBS) --only $(2) --out $(SIGNOFF_OUT)/$(1)-$(3)
+
+.PHONY: ci ci-function ci-early ci-layout
+ci: ci-function ci-layout ci-early
+	@echo "CI PASS"
+
+ci-function:
+	$(call signoff_only,ofb_top,lock$(COMMA)design$(COMMA)bench$(COMMA)mutants,function)
+	$(call signoff_only,ofb_bank,lock$(COMMA)design$(COMMA)bench,function)
+
+ci-layout: bank-place bank-check bank-check-bad bank-equiv bank-equiv-bad
+
+ci-early: bank-place top-synth
+	$(SIGNOFF) run $(ROOT)/signoff/ofb_bank.toml -j $(JOBS) --early $(BANK_BUILD)/place.def --out $(SIGNOFF_OUT)/ofb_bank-early
+	$(SIGNOFF) run $(ROOT)/signoff/ofb_top.toml -j $(JOBS) --early $(TOP_BUILD)/synth.v --out $(SIGNOFF_OUT)/ofb_top-early
+
+COMMA := ,
+
+# Full sign-off: both levels to GDS, the command at each level, then the project's checks
+.PHONY: signoff
+signoff: bank-final bank-abstract top-final
+	$(SIGNOFF) run $(ROOT)/signoff/ofb_bank.toml -j $(JOBS)
+	$(SIGNOFF) run $(ROOT)/signoff/ofb_top.toml -j $(JOBS)

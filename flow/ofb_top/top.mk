@@ -1,0 +1,145 @@
+# Top level build
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_CONFIG := $(TOP_ROOT)/flow/ofb_top/config.mk
+TOP_BUILD := $(TOP_ROOT)/build/ofb_top
+TOP_SCRIPTS := $(TOP_ROOT)/flow/scripts
+TOP_RESULTS := $(TOP_BUILD)/flow/results/asap7/ofb_top/base
+TOP_THREADS ?= 8
+
+include $(TOP_ROOT)/tools/tools.mk
+
+# Bank views, from the bank's abstract step
+TOP_BANK_VIEWS ?= $(TOP_ROOT)/build/ofb_bank/abstract
+TOP_BANK_FILES = $(TOP_BANK_VIEWS)/ofb_bank.lef $(wildcard $(TOP_BANK_VIEWS)/ofb_bank_*.lib)
+
+# Flow steps of the platform's make flow
+# DFFHQx4 has no scan twin, and the platform overwrites a DONT_USE_CELLS that the configuration sets.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+  NUM_CORES=$(TOP_THREADS) BANK_VIEWS=$(TOP_BANK_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(PNR_FLOW_ARGS)
+
+# Write a stage's DEF, and its timing report
+top_def = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_def.tcl TOP_STAGE=$(1) TOP_DEF=$(TOP_BUILD)/$(2).def \
+  RUN_LOG_NAME_STEM=$(2)_def
+top_report = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_report.tcl TOP_STAGE=$(1) \
+  TOP_REPORT=$(TOP_BUILD)/$(2)_timing.txt RUN_LOG_NAME_STEM=$(2)_report
+
+# Stamp a stage's inputs by content
+# A stage is redone when the stamp changes, and the stamp is rewritten only when the content differs.
+define top_stamp
+$(TOP_BUILD)/$(1).inputs: $(2) top-always
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | sed 's| $(TOP_ROOT)/| |' > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: top-always
+top-always:
+
+# Synthesis, the banks as black boxes
+TOP_RTL = $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_ROOT)/constraints/ofb_top.sdc $(TOP_SYNTH_TOOL_FILES)
+$(eval $(call top_stamp,synth,$(TOP_SYNTH_INPUTS)))
+
+$(TOP_BUILD)/synth.v: SYNTH_THREADS = $(TOP_THREADS)
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
+	@mkdir -p $(@D)
+	$(call synth_top,ofb_top,ofb_bank,$(TOP_RTL),$(TOP_ROOT)/constraints/ofb_top.sdc,$@,$(TOP_BUILD)/synth)
+
+# Floorplan: outline, pins, banks, notch, scan flops, grid
+TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.v $(TOP_ROOT)/constraints/ofb_top.sdc $(TOP_CONFIG) $(TOP_BANK_FILES) \
+  $(addprefix $(TOP_SCRIPTS)/,top_plan.tcl top_outline.tcl top_pins.tcl top_floorplan.tcl top_macros.tcl \
+  top_pdn.tcl top_obstructions.tcl top_bumps.tcl top_def.tcl)
+$(eval $(call top_stamp,floorplan,$(TOP_FLOORPLAN_INPUTS)))
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
+	rm -rf $(TOP_BUILD)/flow $(TOP_BUILD)/outline.mk
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_ROOT)/constraints/ofb_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_outline.tcl RUN_LOG_NAME_STEM=outline
+	$(TOP_FLOW) do-floorplan
+	$(call top_def,2_floorplan,floorplan)
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_bumps.tcl TOP_STAGE=2_floorplan TOP_BUMPS=$(TOP_BUILD)/bumps.toml \
+	  RUN_LOG_NAME_STEM=bumps
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+
+# Placement, with the scan chains stitched after global placement and setup repaired
+# The clock tree step reads 3_place.odb, so the repaired database takes its place.
+TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.odb $(addprefix $(TOP_SCRIPTS)/,top_scan.tcl top_repair.tcl top_report.tcl)
+$(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS)))
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs
+	$(TOP_FLOW) do-place
+	$(TOP_FLOW) do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(call top_def,3_place,place)
+	$(call top_report,3_place,place)
+	cp $(TOP_RESULTS)/3_place.odb $@
+
+# Clock tree
+TOP_CTS_INPUTS = $(TOP_BUILD)/place.odb $(TOP_SCRIPTS)/top_clock.tcl $(TOP_SCRIPTS)/top_cts.tcl
+$(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS)))
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
+	$(TOP_FLOW) do-cts
+	$(call top_def,4_cts,cts)
+	$(call top_report,4_cts,cts)
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+# Routing
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.odb
+$(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS)))
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
+	$(TOP_FLOW) do-route
+	$(call top_def,5_route,route)
+	$(call top_report,5_route,route)
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+# Fill, final database, netlist and GDS
+TOP_FINAL_INPUTS = $(TOP_BUILD)/route.odb $(TOP_SCRIPTS)/top_final.tcl
+$(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS)))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.inputs
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
+	$(call top_def,6_final,final)
+	$(call top_report,6_final,final)
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	cp $(TOP_RESULTS)/6_final.odb $@
+
+# Floorplan check and picture of the placed top
+TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(TOP_BANK_VIEWS)/ofb_bank.lef
+
+.PHONY: top-check
+top-check: $(TOP_BUILD)/place.odb
+	python3 $(TOP_ROOT)/scripts/check_floorplan_top.py --def $(TOP_BUILD)/place.def $(addprefix --lef ,$(TOP_LEFS)) \
+	  --config $(TOP_CONFIG)
+
+# Show that the check fails on a broken floorplan
+.PHONY: top-check-test
+top-check-test:
+	@mkdir -p $(TOP_BUILD)
+	@if python3 $(TOP_ROOT)/scripts/check_floorplan_top.py --def $(TOP_ROOT)/tests/cases/top_floorplan_bad.def \
+	  --lef $(TOP_ROOT)/tests/cases/top_floorplan_bad.lef --config $(TOP_CONFIG) > $(TOP_BUILD)/check_bad.txt; then \
+	  echo "top-check-test: the check passed a broken floorplan"; exit 1; fi
+	@echo "top-check-test: the check fails on the broken floorplan ($$(tail -1 $(TOP_BUILD)/check_bad.txt))"
+
+$(TOP_ROOT)/doc/images/ofb_top_place.png: $(TOP_BUILD)/place.odb $(TOP_SCRIPTS)/top_image.tcl
+	mkdir -p $(@D)
+	IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$(TOP_BUILD)/place.def IMAGE_WIDTH=1400 IMAGE_FILE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_SCRIPTS)/top_image.tcl
+
+# Stage targets
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-image
+top-synth: $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-place: $(TOP_BUILD)/place.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb
+top-image: $(TOP_ROOT)/doc/images/ofb_top_place.png

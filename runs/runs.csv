@@ -1,0 +1,6 @@
+run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,core area um2,cells,commit
+ofb_bank_place,2026-12-22,ofb_bank,place,0.0940,0.0,-0.0106,,,11566.0,16809,01a9fa0
+ofb_bank_place,2026-12-22,ofb_bank,final,0.0311,0.0,0.0163,0,0,11566.0,21346,01a9fa0
+ofb_top_place,2026-12-22,ofb_top,place,-0.0043,-0.0055,0.0043,,,154935.2,82263,dc5e7d7
+ofb_top_place,2026-12-22,ofb_top,cts,-0.0523,-1.9674,0.0015,,,154935.2,91448,dc5e7d7
+ofb_top_place,2026-12-22,ofb_top,global route (stopped),,,,107573,,154935.2,,dc5e7d7
