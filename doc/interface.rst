@@ -201,20 +201,31 @@ owned by a context nor reserved are at least ``max_packet_flits`` + 8 + 32
 (32 slots are held back for rows in transit to the allocator) and, when it
 opens a context, a context is free. The reservation is used up by the packet's
 slot allocations and the rest is released when the packet's ``end`` flit
-parks. A parked flit never fails for lack of slots in mid-packet. A packet
+parks; the released slots count for admission two cycles later. A parked flit never fails for lack of slots in mid-packet. A packet
 that would need more than its reservation is refused from that flit on (set
-``max_packet_flits`` to at least the fabric's longest packet). After a refusal
-for admission, every further flit of that queue on that port is refused up to
-and including the next flit with ``end``.
+``max_packet_flits`` to at least the fabric's longest packet). After any
+refusal of a flit without ``end``, every further flit of that queue on that
+port is refused up to and including the next flit with ``end``. Each port
+remembers two such queues.
+
+When both ports' flits need one shared resource in the same cycle (the credits
+of one bank, or the admission room), port B's flit is taken only if the
+resource serves both flits; otherwise it waits (credits) or is refused
+(admission). A context that closes can be opened again once its unused slots
+are freed, about 8 cycles later.
 
 Waiting
 -------
 
 A parked flit's write takes one credit of its bank. Each bank has ``WB_DEPTH``
 credits (6), returned as the bank's write buffer retires writes to the SRAMs.
-A flit whose bank has no credit waits in the lookup stage; the flits behind it
-wait in the arrival stage, and ``arr_x_ready`` falls, registered, early enough
-that no flit already transferred is lost. While nothing waits,
+A flit whose bank has no credit waits in the lookup stage. The two ports
+move in step: a wait on either port holds both ports' lookup stages, so that
+the flits of one transfer cycle are decided together and port A's later flits
+never pass port B's waiting flit of the same queue. The flits behind wait in
+the arrival stage, and ``arr_x_ready`` falls, registered, early enough that no
+flit already transferred is lost. A flit also waits in the rare case that no
+bank has a free row ready for it while free slots are in transit. While nothing waits,
 ``arr_x_ready`` is high except in reset. Parking sustains one flit per port
 per cycle with both ports active, also while the drain port is busy.
 
@@ -250,7 +261,8 @@ A context is drainable while it is resolved, or has a drain limit above its
 count of issued reads. The drain serves drainable contexts one at a time, in
 the order in which they became drainable, and moves on when the current
 context has issued reads up to its drain limit. A context that later gets a
-higher limit joins the back of the order again. Flits of one context leave
+higher limit joins the back of the order again. Contexts that become drainable
+in the same cycle are served in any order among themselves. Flits of one context leave
 in park order. Each drained flit carries its context's queue, its offset (the
 context's next drain offset, starting at the opening flit's offset and
 advancing by ``bytes``), ``bytes``, ``end`` and ``drn_poison``.
@@ -284,7 +296,7 @@ expected one, the drain of that context stops: no flit of it at or after the
 damaged entry leaves, and one final flit is sent for the queue with
 ``drn_poison`` and ``drn_end`` set, ``drn_bytes`` 0, data 0 and the offset the
 next flit would have had. LINK_ERRORS counts the event, and STATUS shows the
-context and the error. Until the final flit is accepted and software writes 1
+lowest-numbered stopped context, which ERROR_CLEAR releases. Until the final flit is accepted and software writes 1
 to ERROR_CLEAR bit 0, the context stays live and every flit of its queue is
 refused. The context then closes. The slots of the flits that were dropped
 stay lost until the core is reset.
