@@ -49,10 +49,10 @@ set_load 10 [all_outputs]
 # Port budgets against the mean clock arrival at the port registers
 set core_clock [at_mean_arrival clk_core]
 
-# Write commands, from the registers in the channel at the bank
+# Write commands, from the control's cycle-3 logic at the elbow
 set write_inputs [get_ports {wa_valid wa_row* wa_data* wa_link* wa_inject
                              wb_valid wb_row* wb_data* wb_link* wb_inject}]
-set_input_delay {*}$core_clock -max 250 $write_inputs
+set_input_delay {*}$core_clock -max 550 $write_inputs
 set_input_delay {*}$core_clock -min 0 $write_inputs
 
 # Read, free, allocation take, injection and reset, from registers at the elbow

@@ -22,10 +22,11 @@ Budgets
      - output
      - left in the bank
    * - ``wa_*``, ``wb_*``
-     - write-command registers in the channel at the bank
-     - 250 ps
+     - the control's cycle-3 write command at the elbow and the flit data
+       register of the arrival pipeline, up to 450 um away
+     - 550 ps
      -
-     - 634 ps
+     - 334 ps
    * - ``rd_*``, ``fr_*``, ``al_take``, ``ij_*``, ``rst_core_n``
      - registers at the elbow, up to 450 um away
      - 400 ps
@@ -64,8 +65,13 @@ derate, from the kit's Liberty and the platform's wire values (M6 at
 * 40 ps is held for the skew between the top's tree and the bank's, and for
   detours around the banks.
 
-Write commands come from registers in the channel right at the bank, within
-30 um of its pins: 110 + 40 = 150 ps, against a budget of 250 ps.
+Write commands are registered by the bank's own input registers, next to
+its north edge; the top has no second register for them. The command leaves
+the control about 205 ps after the clock (the row popped from the prefetch
+queue and the link entry assembled), and reaches the bank at the far end of the
+long leg through three hops and the per-bank valid decode: 205 + 3 x 62 + 30 +
+40 = 461 ps, against a budget of 550 ps. The flit data comes from a register
+and takes less.
 
 Requests, frees, takes, injection columns and the distributed core reset come
 from registers at the elbow. From the bank at the far end of the long leg

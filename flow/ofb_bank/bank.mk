@@ -123,6 +123,8 @@ $(BANK_ABSTRACT)/ofb_bank.lef: $(BANK_BUILD)/abstract.inputs
 	  BANK_LEF=$(BANK_ABSTRACT)/ofb_bank.lef RUN_LOG_NAME_STEM=abstract_slow
 	$(BANK_FLOW) run RUN_SCRIPT=$(BANK_SCRIPTS)/bank_abstract.tcl CORNERS=fast BANK_VIEW=$(BANK_ABSTRACT)/ofb_bank_fast.lib \
 	  RUN_LOG_NAME_STEM=abstract_fast
+	$(BANK_FLOW) run RUN_SCRIPT=$(BANK_SCRIPTS)/bank_abstract.tcl CORNERS=typical BANK_VIEW=$(BANK_ABSTRACT)/ofb_bank_typical.lib \
+	  RUN_LOG_NAME_STEM=abstract_typical
 
 # Floorplan and scan check of the placed bank, and its failure on a known bad layout
 BANK_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \

@@ -1,0 +1,90 @@
+{
+ "top": "ofb_bank",
+ "files": [
+  "rtl/ofb_bank_hsiao_pkg.sv",
+  "rtl/ofb_bank.sv",
+  "rtl/ofb_bank_decode.sv",
+  "rtl/ofb_bank_encode.sv",
+  "rtl/ofb_bank_free_map.sv",
+  "rtl/ofb_bank_read_path.sv",
+  "rtl/ofb_bank_write_buffer.sv",
+  "rtl/ofb_sram_256x128.sv",
+  "rtl/ofb_sram_256x32.sv",
+  "rtl/ofb_clock_gate.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 0.914,
+   "target_ns": 0.914
+  }
+ ],
+ "reset": {
+  "port": "rst_core_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "ofb_tb",
+  "files": [
+   "rtl/ofb_allocator.sv",
+   "rtl/ofb_arrival.sv",
+   "rtl/ofb_context_lanes.sv",
+   "rtl/ofb_context_table.sv",
+   "rtl/ofb_control.sv",
+   "rtl/ofb_core_reset.sv",
+   "rtl/ofb_drain_output.sv",
+   "rtl/ofb_drain_sequencer.sv",
+   "rtl/ofb_register_front.sv",
+   "rtl/ofb_registers.sv",
+   "rtl/ofb_reset_sync.sv",
+   "rtl/ofb_return_merge.sv",
+   "rtl/ofb_sync.sv",
+   "rtl/ofb_top.sv",
+   "rtl/ofb_write_channel.sv",
+   "tb/ofb_tb_pkg.sv",
+   "tb/ofb_tb.sv"
+  ],
+  "inc": [
+   "tb"
+  ],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=latency",
+   "+test=ordering",
+   "+test=bank_stress",
+   "+test=errors_and_waits",
+   "+test=refusals",
+   "+test=wrap",
+   "+test=resets",
+   "+test=registers"
+  ],
+  "instance": "dut.u_bank_0"
+ },
+ "spec": "doc/bank_partition.rst",
+ "model": "tb/ofb_model.svh",
+ "macros": [
+  "fakeram_256x128",
+  "fakeram7_256x32"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/ofb_bank/config.mk",
+  "sdc": [
+   "constraints/ofb_bank.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "A space-rated soft IP-core compatible with the PIC hardware architecture and instruction set (slides): Radiation effects on digital integrated circuits; MCU core radiation hardening"
+  ]
+ }
+}
