@@ -1,0 +1,421 @@
+Verification
+============
+
+The top-level testbench ``ofb_tb`` drives ``ofb_top`` through its ports only
+and checks every response, every drained flit and every register read against
+a reference model. The model is written from *Interface of the receive
+overflow buffer* alone, without the RTL. The bench has nine runs, selected
+with ``+test=NAME``. A run prints its progress as it goes, ``FIGURE`` lines for
+the figures it measures, and ends with ``BENCH PASS``. The first mismatch
+prints the cycle and the expected and seen values, then ``BENCH FAIL``, and
+stops the run through ``$error``.
+
+Running the bench
+-----------------
+
+The bench runs in Verilator and in the four-state simulator named in
+``tools/``. The design files, the SRAM models in ``sim/`` and the kit's
+sequential cell models (for the clock gate) are compiled with the bench, for
+example:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Itb $(RTL) sim/fakeram_256x128.sv \
+     sim/fakeram7_256x32.sv \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+     tb/ofb_tb_pkg.sv tb/ofb_tb.sv --top-module ofb_tb -o ofb_tb
+   obj_dir/ofb_tb +test=workload +period_ns=0.914
+
+The kit's model of ``ICGx1_ASAP7_75t_R`` compiles and gates correctly in
+Verilator, so the bench needs no model of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - plusarg
+     - effect
+   * - ``+test=NAME``
+     - the run (default ``workload``)
+   * - ``+period_ns=P``
+     - period of ``clk_core`` in ns (0.914 in sign-off)
+   * - ``+seed=N``
+     - seed of the stimulus generator (default 1)
+   * - ``+watchdog=N``
+     - cycles after which the run fails (default 40,000)
+   * - ``+debug``
+     - prints every response and register acknowledge
+
+The stimulus comes from the bench's own xorshift generator, so a run gives the
+same stimulus in every simulator and from any start state.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``tb/ofb_tb.sv``
+     - bench top: clocks, resets, the design as ``dut``, port drivers and
+       monitors, register port tasks, background traffic
+   * - ``tb/ofb_tb_tests.svh``
+     - the runs' sequences, included in ``ofb_tb``
+   * - ``tb/ofb_tb_pkg.sv``
+     - flit type, the failure report, and the classes below
+   * - ``tb/ofb_model.svh``
+     - reference model and scoreboard (class ``ofb_model``)
+   * - ``tb/ofb_context.svh``
+     - the model's parking context (class ``ofb_context``)
+   * - ``tb/ofb_random.svh``
+     - seeded stimulus generator (class ``ofb_random``)
+
+``clk_core`` runs at ``+period_ns``. ``clk_reg`` runs at 4 ns with its first
+rising edge at 3.37 ns, so its rising edges never meet the core clock's. The
+bench drives every input at the falling edge of its clock and samples the
+outputs at the rising edge. Both resets are held from time 0 for ten core
+cycles and released a fraction of a cycle apart. Checking starts at the sixth
+core edge, while the core reset is in effect, so nothing is judged before the
+reset has acted. From then on the ports are checked in every cycle, in reset
+too.
+
+Checks in every cycle
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - port
+     - check
+   * - ``arr_x_done``, ``hit``, ``refuse``
+     - ``hit`` and ``refuse`` are never high together and are low without
+       ``done``; no value is unknown. Each ``done`` answers the oldest
+       unanswered flit of its port, never earlier than 5 cycles after its
+       transfer, and the answer equals the model's. A flit with no answer
+       after 256 cycles fails the run.
+   * - response timing
+     - in every run without waits, each answer comes exactly 5 cycles after
+       the transfer, and a missing answer fails in cycle *t* + 5
+   * - ``arr_x_ready``
+     - never unknown after reset; high in every cycle of a run without waits
+   * - ``drn_valid`` and fields
+     - while ``drn_valid`` is high and ``drn_ready`` low, ``drn_valid`` stays
+       high and every field holds. Each accepted flit equals the next parked
+       flit of its queue (queue, offset, bytes, end, poison, and data unless
+       poisoned), was released by a resolve, and is accepted once.
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_ack`` only with a request, for one cycle, low while the register
+       reset is in effect and after the first three ``clk_reg`` cycles of a
+       core reset; read data equals the model's register
+   * - core reset
+     - from the fourth edge after ``rst_core_n`` falls, ``arr_x_ready``,
+       ``arr_x_done`` and ``drn_valid`` stay low until the release; no answer
+       comes later for a flit transferred before the reset
+   * - direct delivery
+     - a flit answered without ``hit`` or ``refuse`` must find every parked
+       flit of its queue already accepted at the drain port, so nothing the
+       pipeline delivers itself overtakes a parked flit
+
+At the end of every run the bench waits until every context has closed and
+compares all thirteen registers with the model: CONTROL, STATUS (free slots
+2,048 less any lost to link errors), CONTEXTS, the eight counters, INJECT and
+ERROR_CLEAR.
+
+Reference model
+---------------
+
+The model keeps the contexts, the unanswered flits of each port, the refused
+packets that each port remembers, the free-slot count, the counters and the
+writable registers. It decides each flit in the order in which the design
+looks flits up, which is the order of the answers: port A before port B within
+a cycle, and transfer order otherwise, since both ports wait together. Flits
+park, refuse or pass as the table under *Parking* says. A resolve applies in
+its transfer cycle and covers every flit of its queue transferred in that
+cycle or earlier, so a covered flit parks without its fault even when it is
+answered later. The drain side keeps the parked flits of each queue in park
+order with a drain limit; a drained flit must be the next one of its queue and
+lie below that limit. A context closes once it is resolved, has no open packet
+and every parked flit has been accepted. Injected errors are applied to the
+next flit that parks and turn into corrected words, a poisoned flit, or a
+link error with its final flit and the dropped rest.
+
+Some outcomes hang on timing that the ports do not show. The model settles
+each as below, and a run that reaches a case it cannot settle fails with a
+message that starts with ``stimulus:``, so that every check in a passing run is
+certain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - how the model settles it
+   * - flit of a queue whose context has just become closable
+     - within 16 cycles of the event that made it closable, either a park into
+       the old context or a direct delivery is accepted, and the model follows
+       the design; later, the context counts as closed
+   * - reuse of a closed context
+     - a context number freed within the last 100 cycles may not be reusable
+       yet; a context opened then has an uncertain number, and CONTEXTS is
+       compared by its count of live contexts only. Runs that need exact
+       numbers wait until no close is that recent.
+   * - admission
+     - the model bounds the free slots from the contexts' parked, accepted and
+       released flits and from the last STATUS reading, with a packet's
+       released reservation counted two cycles after its end flit's answer.
+       A packet whose admission falls between the bounds fails the run as a
+       stimulus fault.
+   * - resolve of a queue with no context while its faulting flits are still
+       unanswered
+     - a flit transferred before the resolve's cycle may have opened a
+       context first: both a park into a resolved context and a direct
+       delivery are accepted, and STRAY_RESOLVES is checked within a range.
+       A faulting flit transferred in the resolve's own cycle must be
+       delivered directly.
+   * - counters read in mid-traffic
+     - the value must lie between the model's count at the request and at the
+       acknowledge plus the flits still unanswered; an acknowledge in the
+       first ``clk_reg`` cycles of a core reset may carry the count from
+       before it
+   * - slots lost to a link error
+     - between the dropped flits less 8 and the dropped flits, since reads of
+       the lanes behind the damaged entry may already be issued
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - run
+     - what it does and checks
+     - design review
+   * - ``workload``
+     - ``max_packet_flits`` 16. Contexts 1 to 7 are filled so that their
+       flits skip bank 0, which is left empty. Both ports then offer a flit in
+       every cycle for 1,300 cycles, in packets of 1 to 16 flits to about 20
+       queues that fault, get resolved 40 to 200 cycles later, drain with
+       ``drn_ready`` high and close, while every flit parks. The contexts
+       that kept bank 0 empty are resolved half-way. The park and drain rates
+       are measured over a 1,000-cycle window; the counters are polled in
+       mid-traffic; the end drains with ``drn_ready`` at 70%. Strict timing.
+     - R9
+   * - ``latency``
+     - Contexts 0 to 7 get 16 flits each, so that context *k* starts in bank
+       *k*. Each is resolved alone with the drain idle: its first flit must
+       be valid exactly 10 cycles after the resolve and the 16 flits must
+       leave one a cycle. A queue of 64 flits drains one flit a cycle through
+       every bank. Three contexts resolved in consecutive cycles, against
+       their numbering, drain one at a time in resolve order, and a flit
+       added to the first while the last drains comes after it. Strict
+       timing.
+     - R3
+   * - ``ordering``
+     - Back-to-back flits of a new queue on one port, with and without fault
+       after the first; on both ports in one cycle, alternating and a cycle
+       apart; A's end flit with B's next packet in one cycle; port A's flit
+       that misses beside port B's that opens; B's flit carrying A's offset
+       (refused). A flit of the queue sent from 6 cycles before to 12 after
+       its context's last accepted flit, with and without fault: it either
+       parks and drains after the others or is delivered directly, and once
+       delivered directly a later one never parks. ``drn_ready`` held low
+       across the close of a 6-flit and a 12-flit context, then a flit and a
+       faulting flit of the same queue: both park, and the faulting one waits
+       for the next resolve. The end flit sent from 3 cycles before to 2
+       after the resolve, with and without fault. Faulting flits of both
+       ports in their resolve's cycle are delivered directly, and the next
+       one opens a context. Stray resolves in consecutive cycles. Strict
+       timing.
+     - R1, R6, R7
+   * - ``bank_stress``
+     - Contexts 0 and 8 take flits in the same bank in the same cycle for
+       320 cycles while context 0 drains: parking must stay at two flits a
+       cycle. Then sixteen contexts all point at one bank and get 16 rounds
+       of two writes a cycle to that bank while all of them drain: both ports
+       must wait at some point, and every flit is answered once, in order,
+       and drained.
+     - R2, R4, R5
+   * - ``errors_and_waits``
+     - Injection of one data column, two adjacent data columns (two
+       corrected words), one check column, two data columns of a word, two
+       check columns of a word, a data and a check column of a word, a double
+       error with flits on both ports in one cycle (only port A's is
+       poisoned), injections on port B's flits, and columns written without
+       the arm bit. The flit that does not park must not take the injection;
+       INJECT bit 31 clears. A link parity error and a link sequence error on
+       flit 5 of 12, in contexts 9 and 6: flits 0 to 4, then the final flit;
+       STATUS shows the context; flits of the queue are refused until
+       ERROR_CLEAR, then the context closes. Sixteen contexts aimed at one
+       bank with a resolve in the cycle after each faulting flit of two
+       contexts, so that the resolve reaches the flit while it waits for a
+       credit: the flit parks as not faulting and drains.
+     - R11, R14
+   * - ``refusals``
+     - Sixteen live contexts and a seventeenth faulting queue (refused with
+       the rest of its packet). ``max_packet_flits`` 2,047: mid-packet flits
+       still park, new packets are refused, two refused packets interleaved
+       on one port are refused to their ends. Admission at its exact limit:
+       free slots read from STATUS, ``max_packet_flits`` set so that a packet
+       passes at the limit and fails one slot below. Slots filled with
+       one-flit packets until admission fails, with one bank fuller than the
+       rest and a new context's first flits in it; one-flit packets back to
+       back on both ports, whose released slots count two cycles later. An
+       offset error in mid-packet (cut, rest refused, parked part drains
+       without ``end``, context closes, packet resent from its start); an
+       offset error on a packet's first flit; a cut packet restarted at the
+       next park offset. Stray resolves.
+     - R12, R15
+   * - ``wrap``
+     - One context is kept open while 4,405 flits park and drain, with
+       ``drn_ready`` at 92%; every flit leaves in order past the 4,096-flit
+       wrap of its count.
+     - R13
+   * - ``resets``
+     - Background traffic with ``drn_ready`` at 85%. A core reset in
+       mid-traffic with flits offered and resolves sent while it is held;
+       registers back to reset values after it, the first read presented at
+       once. A register reset with a write under way (it may or may not take
+       effect) and one with a read under way, each followed by a request in
+       the first ``clk_reg`` cycle after the release; parking and draining
+       go on with strict checks. A register write presented during a core
+       reset is served after it. A read under way when a core reset takes
+       effect.
+     - R8, R16
+   * - ``registers``
+     - Reset value of every register and of unlisted addresses; CONTROL keeps
+       bits 10 to 0; address bits 1 and 0 are ignored; INJECT fields; writes
+       to read-only, write-only and unlisted addresses are ignored; back to
+       back requests; exact counters after parks, refusals, drains, a stray
+       resolve and an offset error, and after writes to them.
+     -
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - figure
+     - run
+     - goal
+     - measured
+   * - ``park_rate``
+     - ``workload``
+     - 2.0
+     - 2.000
+   * - ``drain_rate``
+     - ``workload``
+     - 1.0
+     - 1.000
+   * - ``drain_latency_max``
+     - ``latency``
+     - at most 8
+     - 6
+   * - ``drain_latency_spread``
+     - ``latency``
+     - 0
+     - 0
+   * - ``cycles``
+     - every run
+     -
+     - 4,540 in ``workload``
+
+The drain latency of bank *k* is the cycle of the first ``drn_valid`` less the
+resolve's cycle less 4, the cycles before the first read issues. Every bank
+is measured. The park rate counts flits answered with ``hit`` whose transfer
+lies in the window, and the drain rate flits accepted in the window.
+
+Run times
+---------
+
+Measured in Verilator 5.046 on one thread, with the design as of the bench's
+first complete pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - cycles
+     - seconds
+   * - ``workload``
+     - 4,540
+     - 0.41
+   * - ``latency``
+     - 1,209
+     - 0.11
+   * - ``ordering``
+     - 2,934
+     - 0.25
+   * - ``bank_stress``
+     - 1,980
+     - 0.17
+   * - ``errors_and_waits``
+     - 4,168
+     - 0.36
+   * - ``refusals``
+     - 6,623
+     - 0.58
+   * - ``wrap``
+     - 5,424
+     - 0.48
+   * - ``resets``
+     - 2,903
+     - 0.27
+   * - ``registers``
+     - 3,997
+     - 0.34
+   * - all nine
+     - 33,778
+     - 3.0
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a detail open, the bench takes the reading
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - specification
+     - reading in the bench
+   * - "A resolve whose queue has no live context is counted in
+       STRAY_RESOLVES and has no other effect, unless a flit covered by it is
+       still parking"
+     - with a covered flit still unanswered, the count may or may not rise
+   * - "A flit whose offset differs from its context's next park offset is
+       refused and counted"
+     - only the flit that breaks the offset is counted; the rest of its
+       packet is refused by the rest-of-packet rule, and the runs send the
+       rest at the offsets that the context expects, so that both readings
+       give the same count
+   * - "Each port remembers two such queues"
+     - runs never leave a third refused packet open on one port
+   * - "A single bit error in a word is corrected and counted"
+     - an error in a check column counts as a corrected word
+   * - INJECT fields
+     - only bits 31, 30, 24 to 16 and 8 to 0 are compared; two link columns
+       are injected only as a sequence bit with the parity bit
+   * - STATUS fields
+     - all 32 bits are compared at reset; afterwards bits 0, 7 to 4 and 27 to
+       16, and bits 7 to 4 only while bit 0 is set
+   * - "While ``rst_reg_n`` alone is asserted, ``reg_ack`` is 0"
+     - checked from the fourth ``clk_reg`` edge after the pin falls, for the
+       synchronizer
+   * - context reuse "about 8 cycles later"
+     - up to 100 cycles when many contexts close together
+
+What is not covered
+-------------------
+
+``WB_DEPTH`` is not varied, because the bench never overrides a parameter;
+the write buffer's own overflow assertion lives in the bank. A packet longer
+than its reservation is never sent. The scan ports are held at 0 and
+``scan_out`` is not checked. Counters are not run to their 32-bit wrap.
