@@ -7,6 +7,7 @@ include $(ROOT)/tools/tools.mk
 include $(ROOT)/flow/ofb_bank/bank.mk
 include $(ROOT)/flow/ofb_top/top.mk
 -include $(ROOT)/tools/equiv.mk
+include $(ROOT)/scripts/checks.mk
 
 SIGNOFF = signoff
 SIGNOFF_OUT = $(ROOT)/build/signoff
@@ -16,6 +17,9 @@ help:
 	@echo "make ci          checks of every landing (about 20 minutes)"
 	@echo "make sim         every bench run in the simulator"
 	@echo "make model       the ordering models (outside CI)"
+	@echo "make xcheck      four-state run: no control output unknown after reset"
+	@echo "make slvt        SLVT share per level and overall"
+	@echo "make scan-bank   scan shift through every chain of the bank;  make scan-top  the same at the top"
 	@echo "make bank-final  bank partition to GDS;  make top-final  top to GDS"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off and the project's checks"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
@@ -46,7 +50,7 @@ ci-function:
 	$(call signoff_only,ofb_top,lock$(COMMA)design$(COMMA)bench$(COMMA)mutants,function)
 	$(call signoff_only,ofb_bank,lock$(COMMA)design$(COMMA)bench,function)
 
-ci-layout: bank-place bank-check bank-check-bad bank-equiv bank-equiv-bad
+ci-layout: bank-place bank-check bank-check-bad bank-equiv bank-equiv-bad xcheck xcheck-bad
 
 ci-early: bank-place top-synth
 	$(SIGNOFF) run $(ROOT)/signoff/ofb_bank.toml -j $(JOBS) --early $(BANK_BUILD)/place.def --out $(SIGNOFF_OUT)/ofb_bank-early

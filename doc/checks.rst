@@ -1,0 +1,273 @@
+Project checks
+==============
+
+The receive overflow buffer is built as eight copies of the bank partition
+around a top level, with scan flops swapped in after the floorplan and chains
+stitched after global placement. Sign-off covers its function, timing and
+layout. Three properties lie outside it, and the project checks them with
+short scripts of its own: no control output of ``ofb_top`` is unknown once
+the resets have acted, SLVT cells stay within their share, and every scan
+chain shifts. Each check runs from make, prints its progress as it goes, ends
+with a line that says PASS or FAIL, and fails when it cannot run (a missing
+netlist, a compile error or a time-out). Each has a second target that feeds
+it a known bad input and succeeds only when the check fails.
+
+The checks read what the layout flow has already built and never start it.
+Run ``make bank-final`` (and ``make top-final`` for the top) first. Their
+work files go to ``build/checks/``. The simulator's commands stand in
+``tools/sim.mk``; the targets themselves stand in ``scripts/checks.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - target
+     - checks
+     - bad input
+   * - ``make xcheck``
+     - four-state run of the RTL from an unknown start
+     - ``make xcheck-bad``: a reset never asserted
+   * - ``make slvt``
+     - SLVT share of the bank, the top and the whole
+     - ``make slvt-bad``: ``tests/cases/slvt_bad.v``
+   * - ``make scan-bank``
+     - shift through the bank's four chains
+     - ``make scan-bank-bad``: ``tests/cases/bank_scan_bad.sed``
+   * - ``make scan-top``
+     - shift through the top's 48 chains
+     -
+
+Bench runs
+----------
+
+``make sim`` runs the top-level testbench once for each entry of the bench's
+plusargs in the design description, in the simulator's four-state mode from
+an unknown start, with ``+period_ns`` set to the first clock's period
+(0.914 ns). The file list is written by ``scripts/bench_files.py`` from the
+design description: the RTL files, the macros' models from ``sim/`` (the
+bank's RTL stands for the bank), the kit's sequential cell models
+(``asap7sc7p5t_SEQ_RVT_TT_220101.v``, for the clock gate, read where the kit
+keeps it), the bench files and the include folders. A run passes when the
+simulator ends without an error and the last line of the bench's output is
+``BENCH PASS``. The logs are ``build/sim/test=NAME.log``, with the
+simulator's own messages beside them in ``.log.err``. The nine runs take
+about 5 s together. The bench itself is described in *Verification*.
+
+Four-state check
+----------------
+
+``tests/xcheck_tb.sv`` simulates ``ofb_top`` as RTL from an all-unknown start,
+with no random initial values. Both resets are asserted from time 0 for 16
+``clk_reg`` cycles (about 70 ``clk_core`` cycles) and then released. From the eighth
+``clk_reg`` edge of the reset on, the bench checks at every rising edge of
+the port's clock that none of these outputs is unknown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - output
+     - checked
+   * - ``arr_a_ready``, ``arr_b_ready``
+     - every ``clk_core`` cycle
+   * - ``arr_x_done``, ``arr_x_hit``, ``arr_x_refuse``
+     - every ``clk_core`` cycle
+   * - ``drn_valid``
+     - every ``clk_core`` cycle
+   * - ``drn_data``, ``drn_queue``, ``drn_offset``, ``drn_bytes``,
+       ``drn_end``, ``drn_poison``
+     - while ``drn_valid`` is high
+   * - ``reg_ack``
+     - every ``clk_reg`` cycle
+   * - ``reg_rdata``
+     - while ``reg_ack`` is high
+
+After the release the inputs stay idle for 40 cycles, every valid low and
+every data input unknown. Then port A sends a packet of three flits that
+faults and one flit that misses, and port B a packet of two flits that
+faults. Queue, offset, bytes, end and data are unknown whenever valid is low.
+Both queues are resolved, with ``res_queue`` unknown outside the resolve, and
+drain with ``drn_ready`` high. A read of PARKS follows, with ``reg_wdata`` and
+the ignored ``reg_addr[1:0]`` unknown. The bench also expects 5 parks, no
+refusal, 5 drained flits and PARKS reading 5, so that a run in which nothing
+moves cannot pass. ``scan_en`` and ``test_mode`` are 0 and ``scan_in`` is
+unknown. The run ends with ``XCHECK PASS`` or ``XCHECK FAIL``, and the RTL's
+own assertions run with it.
+
+``make xcheck-bad`` runs the same bench twice with ``+skip_reset=core`` and
+``+skip_reset=reg``, which hold that reset pin high from time 0. Each run must
+end with ``XCHECK FAIL``. Without the core reset every control output of the
+core is unknown from the first check on and the RTL's assertions fire.
+Without the register reset ``reg_ack`` stays 0, because the state of the
+register front end stays unknown and the acknowledge is an AND with the
+synchronized acknowledge, so the register read is never answered and the
+bench fails on that instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - run
+     - result
+     - time
+   * - ``make xcheck``
+     - PASS, no unknown output, 5 parks and 5 drains
+     - 0.3 s
+   * - ``make xcheck-bad``, core
+     - FAIL, 4,302 unknown output values
+     - 0.6 s for both
+   * - ``make xcheck-bad``, register
+     - FAIL, no ``reg_ack`` for the read
+     - 
+
+What it does not check:
+
+* The netlists. An unknown condition sends the RTL's ``if`` to its ``else``
+  branch and matches no ``case`` item, which can hide an unknown that the
+  gates would show, as it hides the missing register reset above.
+* Unknowns inside the design that no checked output shows, and ``scan_out``.
+* Any reset sequence but this one, a reset in mid-traffic, waits, refusals,
+  error injection and the drain port held low.
+
+SLVT share
+----------
+
+``scripts/slvt_share.py`` counts the standard cells of each level's netlist by
+the suffix of their names (``_SL`` SLVT, ``_L`` LVT, ``_R`` RVT) and fails when
+SLVT cells are more than 35% of a level's cells or of the whole, as the plan
+asks (*Receive overflow buffer: plan*, Targets). Tap, filler and decap cells
+have no logic and are left out, so the share is the higher one. Macros are
+not counted. The whole is the top with each bank instance counted with the
+bank's cells.
+
+``make slvt`` reads the bank's final netlist ``build/ofb_bank/final.v`` and
+the top's ``build/ofb_top/final.v``. Where the top has no final netlist yet,
+it says so and reads the placed top ``build/ofb_top/place.def`` (its
+components) instead. A level whose netlist is missing fails the check.
+``make slvt-bad`` reads ``tests/cases/slvt_bad.v``, with 4 SLVT cells among 11
+logic cells (36.4%) and three taps that would bring the share under the limit
+if they were counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 18 18
+
+   * - level
+     - netlist read
+     - cells
+     - SLVT
+     - share
+   * - bank
+     - ``final.v``
+     - 21,569
+     - 238
+     - 1.1%
+   * - top
+     - ``place.def`` (no ``final.v``)
+     - 82,263
+     - 14,410
+     - 17.5%
+   * - whole
+     - top and 8 banks
+     - 254,815
+     - 16,314
+     - 6.4%
+
+Both targets take under a second. ``make slvt-bad`` fails the bad netlist at
+36.4%, as it must.
+
+What it does not check: cells that the placed top still lacks (clock tree and
+hold buffers, until the final netlist is read), the share by area or by
+leakage, and the threshold of the macros.
+
+Scan shift
+----------
+
+``scripts/scan_chains.py`` reads a netlist, traces each chain backwards from
+``scan_out[i]`` through buffers and inverters to the ``SI`` pin of each
+``SDFH`` scan flop in turn, until it reaches an input port. That gives each
+chain's length, the port it starts from, its polarity and the clock of its
+flops (followed back through buffers and clock gates to a port). ASAP7's
+``SDFH`` has only ``QN``, so every flop inverts, and a chain inverts when it
+holds an odd number of flops and inverters. The trace fails a chain that
+starts anywhere but ``scan_in[i]``, passes through any other cell, mixes
+clocks or has no flop, and it fails when a scan flop lies on no chain.
+
+The script then writes a bench and runs the netlist in the simulator with
+delays and timing checks off, from an all-unknown start. Cells come from a
+run-time copy of the kit's Verilog models (``$FLOW_HOME/platforms/asap7/
+verilog/stdcell``) under ``build/checks/``, with the RVT modules copied under
+the LVT and SLVT names, and the SRAMs from the project's models in ``sim/``.
+``scan_en`` and ``test_mode`` are held at 1, every clock port that a chain
+uses toggles at the shift period of 10 ns, and every other input is unknown.
+Each ``scan_in[i]`` gets a marker (``11101``, the chain's number in six bits,
+then ``0``) followed by ``0011`` repeated, for the longest chain's length
+plus 64 bits. After every shift, each ``scan_out[i]`` must be unknown one
+shift before its chain's length and, from then on, equal the bit shifted in
+that many shifts before, inverted where the chain inverts. The marker carries
+the chain's number, so a chain that arrives at another chain's output fails
+even at the same length.
+
+``make scan-bank`` runs it on ``build/ofb_bank/final.v``. ``make scan-top``
+runs it on ``build/ofb_top/final.v`` with the bank's final netlist as
+``ofb_bank``, so that chains 0 to 31 run through the banks' own chains.
+Another netlist can be given with ``SCAN_BANK_NETLIST`` or
+``SCAN_TOP_NETLIST``. ``make scan-bank-bad`` applies
+``tests/cases/bank_scan_bad.sed`` to a copy of the bank's netlist, which swaps
+the first links of chains 0 and 3, and succeeds only when the shift
+simulation itself ends with ``SCAN FAIL``.
+
+Results on the bank's final netlist, in 1.1 s for the whole target:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 18 32
+
+   * - chain
+     - flops
+     - polarity
+     - clock
+     - shift
+   * - 0
+     - 879
+     - inverting
+     - ``clk_core``
+     - 943 bits, 65 checked, ok
+   * - 1
+     - 879
+     - inverting
+     - ``clk_core``
+     - 943 bits, 65 checked, ok
+   * - 2
+     - 879
+     - inverting
+     - ``clk_core``
+     - 943 bits, 65 checked, ok
+   * - 3
+     - 876
+     - not inverting
+     - ``clk_core``
+     - 943 bits, 68 checked, ok
+
+All 3,513 scan flops of the bank lie on the chains, and the bank has no other
+flop. With the links swapped, chains 0 and 3 fail on bits 9 and 10 (the
+chain's number in the marker), and the trace reports that ``scan_out[0]`` is
+reached from ``scan_in[3]``.
+
+``make scan-top`` fails while the top has no final netlist. A netlist written
+from the placed top (``build/ofb_top/place.odb``), given as
+``SCAN_TOP_NETLIST``, shifted through all 48 chains in 7 s: chains 0 to 31 as
+in the bank, chains 32 to 46 with 1,313 flops each on ``clk_core``, and chain
+47 with 78 flops on ``clk_reg``. The four flops of the two reset
+synchronizers, which have asynchronous clears and no scan twin, are the only
+flops off the chains.
+
+What it does not check:
+
+* Timing of the shift path. Delays are off, so hold on the chains is left to
+  sign-off's shift mode.
+* Capture. ``scan_en`` stays at 1, so the functional path into each flop, the
+  clock gates' enables and the ``test_mode`` bypass of the reset
+  synchronizers are not exercised.
+* Chain length against the plan's limit, which the floorplan checks judge.
+* The order of flops within a chain, which any stitching may choose.

@@ -1,0 +1,98 @@
+# Project checks: four-state reset, SLVT share, scan shift
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+include $(CHECKS_ROOT)/tools/tools.mk
+include $(CHECKS_ROOT)/tools/sim.mk
+
+CHECKS_BUILD = $(CHECKS_ROOT)/build/checks
+CHECKS_SCRIPTS = $(CHECKS_ROOT)/scripts
+CHECKS_CASES = $(CHECKS_ROOT)/tests/cases
+CHECKS_BANK = $(CHECKS_ROOT)/build/ofb_bank
+CHECKS_TOP = $(CHECKS_ROOT)/build/ofb_top
+
+.PHONY: xcheck xcheck-bad slvt slvt-bad scan-bank scan-bank-bad scan-top
+
+# Four-state run of the top from an unknown start: $(call xcheck_run,NAME,PLUSARGS)
+XCHECK = $(CHECKS_BUILD)/xcheck
+XCHECK_BENCH = $(CHECKS_ROOT)/tests/xcheck_tb.sv
+xcheck_run = status=1; last=; \
+  mkdir -p $(XCHECK) && \
+  design=$$(python3 $(CHECKS_SCRIPTS)/bench_files.py $(CHECKS_ROOT)/designs/ofb_top.json --extra $(SIM_ICG_MODEL) \
+    --after $(XCHECK_BENCH) -o $(XCHECK)/files.f) && \
+  set -- $$design && \
+  start=$$(date +%s) && \
+  { $(call sim_run,$(XCHECK)/files.f,xcheck_tb,$(2) +period_ns=$$2,$(XCHECK)/$(1).log,$(XCHECK)/cache); \
+    status=$$?; \
+    grep -h '^\[[0-9]*\] xcheck' $(XCHECK)/$(1).log | sed "s/^/$(1): /"; \
+    last=$$(tail -n 1 $(XCHECK)/$(1).log); \
+    echo "$(1): simulator exit $$status, last line '$$last', $$(( $$(date +%s) - start )) s"; }
+
+xcheck:
+	@$(call xcheck_run,xcheck,); \
+	if [ $$status -eq 0 ] && [ "$$last" = "XCHECK PASS" ]; then \
+	  echo "xcheck: PASS, no control output unknown after reset"; \
+	else \
+	  tail -n 5 $(XCHECK)/xcheck.log.err; \
+	  echo "xcheck: FAIL, log in $(XCHECK)/xcheck.log"; exit 1; \
+	fi
+
+# See the check fail when one reset is never asserted
+# Only the bench's own verdict counts, so that a run that cannot compile does not pass as a failure.
+xcheck-bad:
+	@for reset in core reg; do \
+	  $(call xcheck_run,xcheck-no-$$reset-reset,+skip_reset=$$reset); \
+	  if [ "$$last" != "XCHECK FAIL" ]; then \
+	    echo "xcheck-bad: the check did not fail without the $$reset reset"; exit 1; \
+	  fi; \
+	  echo "xcheck-bad: the check failed without the $$reset reset, as it must"; \
+	done
+
+# SLVT share of the bank and the top, the top's final netlist or else its placed layout
+slvt:
+	@top=$(CHECKS_TOP)/final.v; \
+	if [ ! -f $$top ] && [ -f $(CHECKS_TOP)/place.def ]; then \
+	  echo "slvt: $$top is absent, reading the placed top instead"; top=$(CHECKS_TOP)/place.def; \
+	fi; \
+	python3 $(CHECKS_SCRIPTS)/slvt_share.py --level bank=$(CHECKS_BANK)/final.v --level top=$$top
+
+slvt-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 $(CHECKS_SCRIPTS)/slvt_share.py --level top=$(CHECKS_CASES)/slvt_bad.v > $(CHECKS_BUILD)/slvt_bad.txt; \
+	status=$$?; cat $(CHECKS_BUILD)/slvt_bad.txt; \
+	if [ $$status -ne 0 ] && tail -n 1 $(CHECKS_BUILD)/slvt_bad.txt | grep -q '^slvt: FAIL'; then \
+	  echo "slvt-bad: the check failed the bad netlist, as it must"; \
+	else \
+	  echo "slvt-bad: the check did not fail the bad netlist"; exit 1; \
+	fi
+
+# Scan shift through every chain: $(call scan_run,WORK,NETLISTS,TOP,CHAINS)
+SCAN_MODELS = $(wildcard $(CHECKS_ROOT)/sim/*.sv)
+SCAN_BANK_NETLIST ?= $(CHECKS_BANK)/final.v
+SCAN_TOP_NETLIST ?= $(CHECKS_TOP)/final.v
+scan_run = python3 $(CHECKS_SCRIPTS)/scan_chains.py $(addprefix --netlist ,$(2)) --top $(3) --chains $(4) \
+  --models $(SCAN_MODELS) --cells $(SIM_CELLS) --out $(1) --simulate '$(call sim_netlist,$(1)/cache)'
+
+scan-bank:
+	@$(call scan_run,$(CHECKS_BUILD)/scan_bank,$(SCAN_BANK_NETLIST),ofb_bank,4)
+
+# Swap two links of the bank's chains in a copy of its netlist, and see the shift fail
+SCAN_BAD = $(CHECKS_BUILD)/scan_bank_bad
+scan-bank-bad:
+	@mkdir -p $(SCAN_BAD)
+	@sed -f $(CHECKS_CASES)/bank_scan_bad.sed $(SCAN_BANK_NETLIST) > $(SCAN_BAD)/netlist.v
+	@changed=$$(diff $(SCAN_BANK_NETLIST) $(SCAN_BAD)/netlist.v | grep -c '^>'); \
+	if [ $$changed -ne 2 ]; then \
+	  echo "scan-bank-bad: bank_scan_bad.sed changed $$changed lines of the netlist, not two"; exit 1; \
+	fi
+	@diff $(SCAN_BANK_NETLIST) $(SCAN_BAD)/netlist.v | grep '^[<>]' | sed 's/^/scan-bank-bad: /'
+	@$(call scan_run,$(SCAN_BAD),$(SCAN_BAD)/netlist.v,ofb_bank,4) > $(SCAN_BAD)/scan.txt; \
+	status=$$?; cat $(SCAN_BAD)/scan.txt; \
+	if [ $$status -ne 0 ] && grep -q '^SCAN FAIL' $(SCAN_BAD)/sim.log; then \
+	  echo "scan-bank-bad: the shift simulation failed the swapped links, as it must"; \
+	else \
+	  echo "scan-bank-bad: the shift simulation did not fail the swapped links"; exit 1; \
+	fi
+
+# The top's 48 chains, 32 of them through the banks' netlists
+scan-top:
+	@$(call scan_run,$(CHECKS_BUILD)/scan_top,$(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST),ofb_top,48)
