@@ -49,7 +49,7 @@ set_load 10 [all_outputs]
 # Port budgets against the mean clock arrival at the port registers
 set core_clock [at_mean_arrival clk_core]
 
-# Write commands, from the control's cycle-3 logic at the elbow
+# Write commands, from the write command registers at the elbow
 set write_inputs [get_ports {wa_valid wa_row* wa_data* wa_link* wa_inject
                              wb_valid wb_row* wb_data* wb_link* wb_inject}]
 set_input_delay {*}$core_clock -max 550 $write_inputs

@@ -40,9 +40,11 @@
    "rtl/ofb_registers.sv",
    "rtl/ofb_reset_sync.sv",
    "rtl/ofb_return_merge.sv",
+   "rtl/ofb_return_tap.sv",
    "rtl/ofb_sync.sv",
    "rtl/ofb_top.sv",
    "rtl/ofb_write_channel.sv",
+   "rtl/ofb_write_register.sv",
    "tb/ofb_tb_pkg.sv",
    "tb/ofb_tb.sv"
   ],

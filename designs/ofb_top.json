@@ -21,11 +21,13 @@
   "rtl/ofb_registers.sv",
   "rtl/ofb_reset_sync.sv",
   "rtl/ofb_return_merge.sv",
+  "rtl/ofb_return_tap.sv",
   "rtl/ofb_sram_256x128.sv",
   "rtl/ofb_sram_256x32.sv",
   "rtl/ofb_sync.sv",
   "rtl/ofb_top.sv",
-  "rtl/ofb_write_channel.sv"
+  "rtl/ofb_write_channel.sv",
+  "rtl/ofb_write_register.sv"
  ],
  "inc": [],
  "clocks": [

@@ -118,17 +118,19 @@ Pipeline
      - registered hit and context next state; credit spent, banks chosen
      - SRAM read
    * - 3
-     - row popped, link entry assembled, write command registered in the
-       channel at the bank
+     - row popped and link entry assembled in cycle 2; write command
+       register of the port at the elbow, broadcast to the banks
      - SRAM output register, link parity; link entry out of the bank
    * - 4
-     - bank input register, write buffer; response at the west edge
+     - bank input register, the bank's write valid decoded at the bank;
+       response at the west edge
      - SEC-DED correction, bank output register; link back at the drain
    * - 5
-     - write retires to the SRAMs when the bank has no read
+     - write buffer; the write retires to the SRAMs in the first cycle
+       without a read
      - return register at the top; the lane's next read can issue
    * - 6
-     - 
+     - registered retire pulse back at the top
      - drain output register: ``drn_valid``
 
 The drain latency is 6 cycles against a limit of 8, the same for every bank.
@@ -145,16 +147,19 @@ drain in cycle 4, and the lane's next read can issue in cycle 5. The loop of
 wire stage on the request or link path adds one cycle each; the loop stays
 within the lanes up to 8 cycles.
 
-**Write credits and** ``WB_DEPTH``. A credit is spent at the end of cycle 2,
-the write enters the write buffer at the end of cycle 4, retires at the
-earliest in cycle 5, the registered retire pulse reaches the top in cycle 6
-and the credit can be spent again at the end of cycle 7: a loop of 5 cycles.
-A bank retires one write in every cycle without a read, and the drain reads
-each bank once in eight cycles, so a bank that one port writes every cycle
-retires 7 writes in 8 cycles and holds one more. To keep one flit a port a
-cycle through the loop, a bank needs 5 credits for the loop and one for the
-cycle lost to the drain's read: ``WB_DEPTH`` = 6. At 4 or 5, a burst that
-lands on a bank being drained waits. The accepted range is 4 to 6.
+**Write credits and** ``WB_DEPTH``. A credit is spent with the registered
+decision (the edge that ends cycle 1), the write is at the bank's pins in
+cycle 3, in its input register in cycle 4 and in the write buffer in cycle 5,
+retires at the earliest in cycle 5, and the registered retire pulse is at the
+top in cycle 6; the credit counter takes it at the end of that cycle and the
+lookup can spend it again at the end of cycle 7: a loop of 6 cycles. A bank
+that one port writes every cycle therefore needs 6 credits, and a bank retires
+one write in every cycle without a read. The drain reads each bank once in
+eight cycles, so with ``WB_DEPTH`` = 6 a burst into one bank waits about one
+cycle in eight, and the lane rule spreads ordinary traffic over all eight banks
+(a quarter of a write a bank a cycle). At 4 or 5, a burst that lands on a bank
+being drained waits for every second or third credit. The accepted range is
+4 to 6; 6 is chosen.
 
 **Skid buffer.** ``arr_x_ready`` is registered at the west edge, and a wait is
 known in the lookup stage, a cycle's wire away at the elbow. The skid buffer
@@ -192,9 +197,10 @@ at most 12 um wide.
   next to the drain port on the notch's inner edges. The arrival port
   registers sit at the west end of the central channel.
 * Buses. Both arrival flits are broadcast along the central channel and, over
-  the east north-row bank on M7, along the north channel. Each bank's
-  write-command registers sit in the channel at that bank, so the 2-to-8 write
-  crossbar is the broadcast plus a per-bank write valid. Returns are ORed along
+  the east north-row bank on M7, along the north channel, so the 2-to-8 write
+  crossbar is the broadcast plus a per-bank write valid. The write command is
+  registered once a port at the elbow and captured by each bank's own input
+  registers next to its north edge. Returns are ORed along
   each channel towards the elbow, so about 1,200 wires rather than 4,500 reach
   it. Crossbar wires cross partitions on M6 and M7 only.
 * Layers. The top routes M1 to M7; M8 and M9 carry power. The notch is blocked

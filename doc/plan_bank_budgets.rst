@@ -22,8 +22,8 @@ Budgets
      - output
      - left in the bank
    * - ``wa_*``, ``wb_*``
-     - the control's cycle-3 write command at the elbow and the flit data
-       register of the arrival pipeline, up to 450 um away
+     - the write command register of each port at the elbow, up to
+       450 um away
      - 550 ps
      -
      - 334 ps
@@ -65,13 +65,11 @@ derate, from the kit's Liberty and the platform's wire values (M6 at
 * 40 ps is held for the skew between the top's tree and the bank's, and for
   detours around the banks.
 
-Write commands are registered by the bank's own input registers, next to
-its north edge; the top has no second register for them. The command leaves
-the control about 205 ps after the clock (the row popped from the prefetch
-queue and the link entry assembled), and reaches the bank at the far end of the
-long leg through three hops and the per-bank valid decode: 205 + 3 x 62 + 30 +
-40 = 461 ps, against a budget of 550 ps. The flit data comes from a register
-and takes less.
+Write commands come from one register a port at the elbow and are captured
+by the bank's own input registers next to its north edge. To the bank at the
+far end of the long leg the broadcast takes three hops and the per-bank valid
+decode: 90 + 3 x 62 + 30 + 40 = 346 ps, against a budget of 550 ps. The budget
+keeps room for a fourth hop where the bus detours around the notch.
 
 Requests, frees, takes, injection columns and the distributed core reset come
 from registers at the elbow. From the bank at the far end of the long leg

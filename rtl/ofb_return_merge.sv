@@ -1,68 +1,47 @@
 // Return register
-module ofb_return_merge #(
-  parameter int BANKS = 8
-) (
-  input  logic                    clk_core,
-  input  logic                    rst_core_n,
+module ofb_return_merge (
+  input  logic         clk_core,
+  input  logic         rst_core_n,
 
-  // One-hot returns of the banks
-  input  logic [BANKS-1:0]        rt_valid,
-  input  logic [BANKS-1:0][255:0] rt_data,
-  input  logic [BANKS-1:0][5:0]   rt_bytes,
-  input  logic [BANKS-1:0]        rt_end,
-  input  logic [BANKS-1:0]        rt_poison,
-  input  logic [BANKS-1:0][2:0]   st_corrected,
-  input  logic [BANKS-1:0]        st_uncorrectable,
+  // Return chains of the central and north channels
+  input  logic [268:0] south_chain,
+  input  logic [268:0] north_chain,
 
   // Return register
-  output logic                    return_valid,
-  output logic [255:0]            return_data,
-  output logic [5:0]              return_bytes,
-  output logic                    return_end,
-  output logic                    return_poison,
-  output logic [2:0]              return_corrected,
-  output logic                    return_uncorrectable
+  output logic         return_valid,
+  output logic [255:0] return_data,
+  output logic [5:0]   return_bytes,
+  output logic         return_end,
+  output logic         return_poison,
+  output logic [2:0]   return_corrected,
+  output logic         return_uncorrectable
 );
 
-  logic [255:0] merged_data;
-  logic [5:0]   merged_bytes;
-  logic [2:0]   merged_corrected;
+  logic [268:0] merged;
 
-  // OR the returns. A bank that does not return drives zeros.
-  always_comb begin
-    merged_data      = '0;
-    merged_bytes     = '0;
-    merged_corrected = '0;
-    for (int k = 0; k < BANKS; k++) begin
-      merged_data      = merged_data | rt_data[k];
-      merged_bytes     = merged_bytes | rt_bytes[k];
-      merged_corrected = merged_corrected | st_corrected[k];
-    end
-  end
+  // OR the two chains, which at most one bank drives in a cycle
+  assign merged = south_chain | north_chain;
 
+  // Unpack in the order of ofb_return_tap
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       return_valid         <= 1'b0;
       return_end           <= 1'b0;
       return_poison        <= 1'b0;
-      return_corrected     <= '0;
       return_uncorrectable <= 1'b0;
+      return_corrected     <= '0;
     end else begin
-      return_valid         <= |rt_valid;
-      return_end           <= |rt_end;
-      return_poison        <= |rt_poison;
-      return_corrected     <= merged_corrected;
-      return_uncorrectable <= |st_uncorrectable;
+      return_valid         <= merged[268];
+      return_end           <= merged[267];
+      return_poison        <= merged[266];
+      return_uncorrectable <= merged[265];
+      return_corrected     <= merged[264:262];
     end
   end
 
   always_ff @(posedge clk_core) begin
-    return_data  <= merged_data;
-    return_bytes <= merged_bytes;
+    return_bytes <= merged[261:256];
+    return_data  <= merged[255:0];
   end
-
-  // Check that at most one bank returns in a cycle
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
-    $onehot0(rt_valid));
 
 endmodule

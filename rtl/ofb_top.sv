@@ -105,18 +105,22 @@ module ofb_top (
   logic [255:0]            write_b_data;
   logic [29:0]             write_b_link;
   logic                    write_b_inject;
+  logic                    next_write_a_valid;
+  logic [2:0]              next_write_a_bank;
+  logic [7:0]              next_write_a_row;
+  logic [255:0]            next_write_a_data;
+  logic [29:0]             next_write_a_link;
+  logic                    next_write_a_inject;
+  logic                    next_write_b_valid;
+  logic [2:0]              next_write_b_bank;
+  logic [7:0]              next_write_b_row;
+  logic [255:0]            next_write_b_data;
+  logic [29:0]             next_write_b_link;
+  logic                    next_write_b_inject;
 
   // Bank pins
   logic [BANKS-1:0]        wa_valid;
-  logic [BANKS-1:0][7:0]   wa_row;
-  logic [BANKS-1:0][255:0] wa_data;
-  logic [BANKS-1:0][29:0]  wa_link;
-  logic [BANKS-1:0]        wa_inject;
   logic [BANKS-1:0]        wb_valid;
-  logic [BANKS-1:0][7:0]   wb_row;
-  logic [BANKS-1:0][255:0] wb_data;
-  logic [BANKS-1:0][29:0]  wb_link;
-  logic [BANKS-1:0]        wb_inject;
   logic [BANKS-1:0]        read_valid;
   logic [7:0]              read_row;
   logic [BANKS-1:0]        free_valid;
@@ -139,6 +143,7 @@ module ofb_top (
   logic [BANKS-1:0]        rt_poison;
   logic [BANKS-1:0][2:0]   st_corrected;
   logic [BANKS-1:0]        st_uncorrectable;
+  logic [BANKS-1:0][268:0] return_chain;
 
   // Return register and drain output
   logic                    return_valid;
@@ -263,18 +268,18 @@ module ofb_top (
     .arr_b_refuse            (arr_b_refuse),
     .res_valid               (res_valid),
     .res_queue               (res_queue),
-    .write_a_valid           (write_a_valid),
-    .write_a_bank            (write_a_bank),
-    .write_a_row             (write_a_row),
-    .write_a_data            (write_a_data),
-    .write_a_link            (write_a_link),
-    .write_a_inject          (write_a_inject),
-    .write_b_valid           (write_b_valid),
-    .write_b_bank            (write_b_bank),
-    .write_b_row             (write_b_row),
-    .write_b_data            (write_b_data),
-    .write_b_link            (write_b_link),
-    .write_b_inject          (write_b_inject),
+    .write_a_valid           (next_write_a_valid),
+    .write_a_bank            (next_write_a_bank),
+    .write_a_row             (next_write_a_row),
+    .write_a_data            (next_write_a_data),
+    .write_a_link            (next_write_a_link),
+    .write_a_inject          (next_write_a_inject),
+    .write_b_valid           (next_write_b_valid),
+    .write_b_bank            (next_write_b_bank),
+    .write_b_row             (next_write_b_row),
+    .write_b_data            (next_write_b_data),
+    .write_b_link            (next_write_b_link),
+    .write_b_inject          (next_write_b_inject),
     .credit_retire           (credit_retire),
     .alloc_valid             (alloc_valid),
     .alloc_row               (alloc_row),
@@ -319,245 +324,144 @@ module ofb_top (
     assign alloc_row[k] = {alloc_row_1[k], alloc_row_0[k]};
   end
 
-  // Write command registers, one set in the channel at each bank
+  // Register the write commands at the elbow
+  // The row and link leave the control late in the cycle, after the prefetch
+  // queue pop, so one register for each port sits between the control and
+  // the broadcast to the eight banks.
+  ofb_write_register u_write_register_a (
+    .clk_core    (clk_core),
+    .rst_core_n  (top_rst_n[0]),
+    .scan_en     (scan_en),
+    .next_valid  (next_write_a_valid),
+    .next_bank   (next_write_a_bank),
+    .next_row    (next_write_a_row),
+    .next_data   (next_write_a_data),
+    .next_link   (next_write_a_link),
+    .next_inject (next_write_a_inject),
+    .valid       (write_a_valid),
+    .bank        (write_a_bank),
+    .row         (write_a_row),
+    .data        (write_a_data),
+    .link        (write_a_link),
+    .inject      (write_a_inject)
+  );
+
+  ofb_write_register u_write_register_b (
+    .clk_core    (clk_core),
+    .rst_core_n  (top_rst_n[0]),
+    .scan_en     (scan_en),
+    .next_valid  (next_write_b_valid),
+    .next_bank   (next_write_b_bank),
+    .next_row    (next_write_b_row),
+    .next_data   (next_write_b_data),
+    .next_link   (next_write_b_link),
+    .next_inject (next_write_b_inject),
+    .valid       (write_b_valid),
+    .bank        (write_b_bank),
+    .row         (write_b_row),
+    .data        (write_b_data),
+    .link        (write_b_link),
+    .inject      (write_b_inject)
+  );
+
+  // Decode each bank's write valid
+  // The command fields are broadcast, and each bank's input registers hold the
+  // command. The decodes and the return taps stay modules of their own, so that
+  // each is placed at its bank and synthesis keeps the return ORs as chains.
+  (* keep_hierarchy *)
   ofb_write_channel #(
     .BANK (0)
   ) u_write_channel_0 (
-    .clk_core       (clk_core),
-    .rst_core_n     (bank_rst_n[0]),
-    .scan_en        (scan_en),
-    .write_a_valid  (write_a_valid),
-    .write_a_bank   (write_a_bank),
-    .write_a_row    (write_a_row),
-    .write_a_data   (write_a_data),
-    .write_a_link   (write_a_link),
-    .write_a_inject (write_a_inject),
-    .write_b_valid  (write_b_valid),
-    .write_b_bank   (write_b_bank),
-    .write_b_row    (write_b_row),
-    .write_b_data   (write_b_data),
-    .write_b_link   (write_b_link),
-    .write_b_inject (write_b_inject),
-    .wa_valid       (wa_valid[0]),
-    .wa_row         (wa_row[0]),
-    .wa_data        (wa_data[0]),
-    .wa_link        (wa_link[0]),
-    .wa_inject      (wa_inject[0]),
-    .wb_valid       (wb_valid[0]),
-    .wb_row         (wb_row[0]),
-    .wb_data        (wb_data[0]),
-    .wb_link        (wb_link[0]),
-    .wb_inject      (wb_inject[0])
+    .write_a_valid (write_a_valid),
+    .write_a_bank  (write_a_bank),
+    .write_b_valid (write_b_valid),
+    .write_b_bank  (write_b_bank),
+    .wa_valid      (wa_valid[0]),
+    .wb_valid      (wb_valid[0])
   );
 
+  (* keep_hierarchy *)
   ofb_write_channel #(
     .BANK (1)
   ) u_write_channel_1 (
-    .clk_core       (clk_core),
-    .rst_core_n     (bank_rst_n[1]),
-    .scan_en        (scan_en),
-    .write_a_valid  (write_a_valid),
-    .write_a_bank   (write_a_bank),
-    .write_a_row    (write_a_row),
-    .write_a_data   (write_a_data),
-    .write_a_link   (write_a_link),
-    .write_a_inject (write_a_inject),
-    .write_b_valid  (write_b_valid),
-    .write_b_bank   (write_b_bank),
-    .write_b_row    (write_b_row),
-    .write_b_data   (write_b_data),
-    .write_b_link   (write_b_link),
-    .write_b_inject (write_b_inject),
-    .wa_valid       (wa_valid[1]),
-    .wa_row         (wa_row[1]),
-    .wa_data        (wa_data[1]),
-    .wa_link        (wa_link[1]),
-    .wa_inject      (wa_inject[1]),
-    .wb_valid       (wb_valid[1]),
-    .wb_row         (wb_row[1]),
-    .wb_data        (wb_data[1]),
-    .wb_link        (wb_link[1]),
-    .wb_inject      (wb_inject[1])
+    .write_a_valid (write_a_valid),
+    .write_a_bank  (write_a_bank),
+    .write_b_valid (write_b_valid),
+    .write_b_bank  (write_b_bank),
+    .wa_valid      (wa_valid[1]),
+    .wb_valid      (wb_valid[1])
   );
 
+  (* keep_hierarchy *)
   ofb_write_channel #(
     .BANK (2)
   ) u_write_channel_2 (
-    .clk_core       (clk_core),
-    .rst_core_n     (bank_rst_n[2]),
-    .scan_en        (scan_en),
-    .write_a_valid  (write_a_valid),
-    .write_a_bank   (write_a_bank),
-    .write_a_row    (write_a_row),
-    .write_a_data   (write_a_data),
-    .write_a_link   (write_a_link),
-    .write_a_inject (write_a_inject),
-    .write_b_valid  (write_b_valid),
-    .write_b_bank   (write_b_bank),
-    .write_b_row    (write_b_row),
-    .write_b_data   (write_b_data),
-    .write_b_link   (write_b_link),
-    .write_b_inject (write_b_inject),
-    .wa_valid       (wa_valid[2]),
-    .wa_row         (wa_row[2]),
-    .wa_data        (wa_data[2]),
-    .wa_link        (wa_link[2]),
-    .wa_inject      (wa_inject[2]),
-    .wb_valid       (wb_valid[2]),
-    .wb_row         (wb_row[2]),
-    .wb_data        (wb_data[2]),
-    .wb_link        (wb_link[2]),
-    .wb_inject      (wb_inject[2])
+    .write_a_valid (write_a_valid),
+    .write_a_bank  (write_a_bank),
+    .write_b_valid (write_b_valid),
+    .write_b_bank  (write_b_bank),
+    .wa_valid      (wa_valid[2]),
+    .wb_valid      (wb_valid[2])
   );
 
+  (* keep_hierarchy *)
   ofb_write_channel #(
     .BANK (3)
   ) u_write_channel_3 (
-    .clk_core       (clk_core),
-    .rst_core_n     (bank_rst_n[3]),
-    .scan_en        (scan_en),
-    .write_a_valid  (write_a_valid),
-    .write_a_bank   (write_a_bank),
-    .write_a_row    (write_a_row),
-    .write_a_data   (write_a_data),
-    .write_a_link   (write_a_link),
-    .write_a_inject (write_a_inject),
-    .write_b_valid  (write_b_valid),
-    .write_b_bank   (write_b_bank),
-    .write_b_row    (write_b_row),
-    .write_b_data   (write_b_data),
-    .write_b_link   (write_b_link),
-    .write_b_inject (write_b_inject),
-    .wa_valid       (wa_valid[3]),
-    .wa_row         (wa_row[3]),
-    .wa_data        (wa_data[3]),
-    .wa_link        (wa_link[3]),
-    .wa_inject      (wa_inject[3]),
-    .wb_valid       (wb_valid[3]),
-    .wb_row         (wb_row[3]),
-    .wb_data        (wb_data[3]),
-    .wb_link        (wb_link[3]),
-    .wb_inject      (wb_inject[3])
+    .write_a_valid (write_a_valid),
+    .write_a_bank  (write_a_bank),
+    .write_b_valid (write_b_valid),
+    .write_b_bank  (write_b_bank),
+    .wa_valid      (wa_valid[3]),
+    .wb_valid      (wb_valid[3])
   );
 
+  (* keep_hierarchy *)
   ofb_write_channel #(
     .BANK (4)
   ) u_write_channel_4 (
-    .clk_core       (clk_core),
-    .rst_core_n     (bank_rst_n[4]),
-    .scan_en        (scan_en),
-    .write_a_valid  (write_a_valid),
-    .write_a_bank   (write_a_bank),
-    .write_a_row    (write_a_row),
-    .write_a_data   (write_a_data),
-    .write_a_link   (write_a_link),
-    .write_a_inject (write_a_inject),
-    .write_b_valid  (write_b_valid),
-    .write_b_bank   (write_b_bank),
-    .write_b_row    (write_b_row),
-    .write_b_data   (write_b_data),
-    .write_b_link   (write_b_link),
-    .write_b_inject (write_b_inject),
-    .wa_valid       (wa_valid[4]),
-    .wa_row         (wa_row[4]),
-    .wa_data        (wa_data[4]),
-    .wa_link        (wa_link[4]),
-    .wa_inject      (wa_inject[4]),
-    .wb_valid       (wb_valid[4]),
-    .wb_row         (wb_row[4]),
-    .wb_data        (wb_data[4]),
-    .wb_link        (wb_link[4]),
-    .wb_inject      (wb_inject[4])
+    .write_a_valid (write_a_valid),
+    .write_a_bank  (write_a_bank),
+    .write_b_valid (write_b_valid),
+    .write_b_bank  (write_b_bank),
+    .wa_valid      (wa_valid[4]),
+    .wb_valid      (wb_valid[4])
   );
 
+  (* keep_hierarchy *)
   ofb_write_channel #(
     .BANK (5)
   ) u_write_channel_5 (
-    .clk_core       (clk_core),
-    .rst_core_n     (bank_rst_n[5]),
-    .scan_en        (scan_en),
-    .write_a_valid  (write_a_valid),
-    .write_a_bank   (write_a_bank),
-    .write_a_row    (write_a_row),
-    .write_a_data   (write_a_data),
-    .write_a_link   (write_a_link),
-    .write_a_inject (write_a_inject),
-    .write_b_valid  (write_b_valid),
-    .write_b_bank   (write_b_bank),
-    .write_b_row    (write_b_row),
-    .write_b_data   (write_b_data),
-    .write_b_link   (write_b_link),
-    .write_b_inject (write_b_inject),
-    .wa_valid       (wa_valid[5]),
-    .wa_row         (wa_row[5]),
-    .wa_data        (wa_data[5]),
-    .wa_link        (wa_link[5]),
-    .wa_inject      (wa_inject[5]),
-    .wb_valid       (wb_valid[5]),
-    .wb_row         (wb_row[5]),
-    .wb_data        (wb_data[5]),
-    .wb_link        (wb_link[5]),
-    .wb_inject      (wb_inject[5])
+    .write_a_valid (write_a_valid),
+    .write_a_bank  (write_a_bank),
+    .write_b_valid (write_b_valid),
+    .write_b_bank  (write_b_bank),
+    .wa_valid      (wa_valid[5]),
+    .wb_valid      (wb_valid[5])
   );
 
+  (* keep_hierarchy *)
   ofb_write_channel #(
     .BANK (6)
   ) u_write_channel_6 (
-    .clk_core       (clk_core),
-    .rst_core_n     (bank_rst_n[6]),
-    .scan_en        (scan_en),
-    .write_a_valid  (write_a_valid),
-    .write_a_bank   (write_a_bank),
-    .write_a_row    (write_a_row),
-    .write_a_data   (write_a_data),
-    .write_a_link   (write_a_link),
-    .write_a_inject (write_a_inject),
-    .write_b_valid  (write_b_valid),
-    .write_b_bank   (write_b_bank),
-    .write_b_row    (write_b_row),
-    .write_b_data   (write_b_data),
-    .write_b_link   (write_b_link),
-    .write_b_inject (write_b_inject),
-    .wa_valid       (wa_valid[6]),
-    .wa_row         (wa_row[6]),
-    .wa_data        (wa_data[6]),
-    .wa_link        (wa_link[6]),
-    .wa_inject      (wa_inject[6]),
-    .wb_valid       (wb_valid[6]),
-    .wb_row         (wb_row[6]),
-    .wb_data        (wb_data[6]),
-    .wb_link        (wb_link[6]),
-    .wb_inject      (wb_inject[6])
+    .write_a_valid (write_a_valid),
+    .write_a_bank  (write_a_bank),
+    .write_b_valid (write_b_valid),
+    .write_b_bank  (write_b_bank),
+    .wa_valid      (wa_valid[6]),
+    .wb_valid      (wb_valid[6])
   );
 
+  (* keep_hierarchy *)
   ofb_write_channel #(
     .BANK (7)
   ) u_write_channel_7 (
-    .clk_core       (clk_core),
-    .rst_core_n     (bank_rst_n[7]),
-    .scan_en        (scan_en),
-    .write_a_valid  (write_a_valid),
-    .write_a_bank   (write_a_bank),
-    .write_a_row    (write_a_row),
-    .write_a_data   (write_a_data),
-    .write_a_link   (write_a_link),
-    .write_a_inject (write_a_inject),
-    .write_b_valid  (write_b_valid),
-    .write_b_bank   (write_b_bank),
-    .write_b_row    (write_b_row),
-    .write_b_data   (write_b_data),
-    .write_b_link   (write_b_link),
-    .write_b_inject (write_b_inject),
-    .wa_valid       (wa_valid[7]),
-    .wa_row         (wa_row[7]),
-    .wa_data        (wa_data[7]),
-    .wa_link        (wa_link[7]),
-    .wa_inject      (wa_inject[7]),
-    .wb_valid       (wb_valid[7]),
-    .wb_row         (wb_row[7]),
-    .wb_data        (wb_data[7]),
-    .wb_link        (wb_link[7]),
-    .wb_inject      (wb_inject[7])
+    .write_a_valid (write_a_valid),
+    .write_a_bank  (write_a_bank),
+    .write_b_valid (write_b_valid),
+    .write_b_bank  (write_b_bank),
+    .wa_valid      (wa_valid[7]),
+    .wb_valid      (wb_valid[7])
   );
 
   // Banks
@@ -568,15 +472,15 @@ module ofb_top (
     .scan_in          (scan_in[3:0]),
     .scan_out         (scan_out[3:0]),
     .wa_valid         (wa_valid[0]),
-    .wa_row           (wa_row[0]),
-    .wa_data          (wa_data[0]),
-    .wa_link          (wa_link[0]),
-    .wa_inject        (wa_inject[0]),
+    .wa_row           (write_a_row),
+    .wa_data          (write_a_data),
+    .wa_link          (write_a_link),
+    .wa_inject        (write_a_inject),
     .wb_valid         (wb_valid[0]),
-    .wb_row           (wb_row[0]),
-    .wb_data          (wb_data[0]),
-    .wb_link          (wb_link[0]),
-    .wb_inject        (wb_inject[0]),
+    .wb_row           (write_b_row),
+    .wb_data          (write_b_data),
+    .wb_link          (write_b_link),
+    .wb_inject        (write_b_inject),
     .ij_column_0      (inject_column_0),
     .ij_column_1      (inject_column_1),
     .ij_double        (inject_double),
@@ -610,15 +514,15 @@ module ofb_top (
     .scan_in          (scan_in[7:4]),
     .scan_out         (scan_out[7:4]),
     .wa_valid         (wa_valid[1]),
-    .wa_row           (wa_row[1]),
-    .wa_data          (wa_data[1]),
-    .wa_link          (wa_link[1]),
-    .wa_inject        (wa_inject[1]),
+    .wa_row           (write_a_row),
+    .wa_data          (write_a_data),
+    .wa_link          (write_a_link),
+    .wa_inject        (write_a_inject),
     .wb_valid         (wb_valid[1]),
-    .wb_row           (wb_row[1]),
-    .wb_data          (wb_data[1]),
-    .wb_link          (wb_link[1]),
-    .wb_inject        (wb_inject[1]),
+    .wb_row           (write_b_row),
+    .wb_data          (write_b_data),
+    .wb_link          (write_b_link),
+    .wb_inject        (write_b_inject),
     .ij_column_0      (inject_column_0),
     .ij_column_1      (inject_column_1),
     .ij_double        (inject_double),
@@ -652,15 +556,15 @@ module ofb_top (
     .scan_in          (scan_in[11:8]),
     .scan_out         (scan_out[11:8]),
     .wa_valid         (wa_valid[2]),
-    .wa_row           (wa_row[2]),
-    .wa_data          (wa_data[2]),
-    .wa_link          (wa_link[2]),
-    .wa_inject        (wa_inject[2]),
+    .wa_row           (write_a_row),
+    .wa_data          (write_a_data),
+    .wa_link          (write_a_link),
+    .wa_inject        (write_a_inject),
     .wb_valid         (wb_valid[2]),
-    .wb_row           (wb_row[2]),
-    .wb_data          (wb_data[2]),
-    .wb_link          (wb_link[2]),
-    .wb_inject        (wb_inject[2]),
+    .wb_row           (write_b_row),
+    .wb_data          (write_b_data),
+    .wb_link          (write_b_link),
+    .wb_inject        (write_b_inject),
     .ij_column_0      (inject_column_0),
     .ij_column_1      (inject_column_1),
     .ij_double        (inject_double),
@@ -694,15 +598,15 @@ module ofb_top (
     .scan_in          (scan_in[15:12]),
     .scan_out         (scan_out[15:12]),
     .wa_valid         (wa_valid[3]),
-    .wa_row           (wa_row[3]),
-    .wa_data          (wa_data[3]),
-    .wa_link          (wa_link[3]),
-    .wa_inject        (wa_inject[3]),
+    .wa_row           (write_a_row),
+    .wa_data          (write_a_data),
+    .wa_link          (write_a_link),
+    .wa_inject        (write_a_inject),
     .wb_valid         (wb_valid[3]),
-    .wb_row           (wb_row[3]),
-    .wb_data          (wb_data[3]),
-    .wb_link          (wb_link[3]),
-    .wb_inject        (wb_inject[3]),
+    .wb_row           (write_b_row),
+    .wb_data          (write_b_data),
+    .wb_link          (write_b_link),
+    .wb_inject        (write_b_inject),
     .ij_column_0      (inject_column_0),
     .ij_column_1      (inject_column_1),
     .ij_double        (inject_double),
@@ -736,15 +640,15 @@ module ofb_top (
     .scan_in          (scan_in[19:16]),
     .scan_out         (scan_out[19:16]),
     .wa_valid         (wa_valid[4]),
-    .wa_row           (wa_row[4]),
-    .wa_data          (wa_data[4]),
-    .wa_link          (wa_link[4]),
-    .wa_inject        (wa_inject[4]),
+    .wa_row           (write_a_row),
+    .wa_data          (write_a_data),
+    .wa_link          (write_a_link),
+    .wa_inject        (write_a_inject),
     .wb_valid         (wb_valid[4]),
-    .wb_row           (wb_row[4]),
-    .wb_data          (wb_data[4]),
-    .wb_link          (wb_link[4]),
-    .wb_inject        (wb_inject[4]),
+    .wb_row           (write_b_row),
+    .wb_data          (write_b_data),
+    .wb_link          (write_b_link),
+    .wb_inject        (write_b_inject),
     .ij_column_0      (inject_column_0),
     .ij_column_1      (inject_column_1),
     .ij_double        (inject_double),
@@ -778,15 +682,15 @@ module ofb_top (
     .scan_in          (scan_in[23:20]),
     .scan_out         (scan_out[23:20]),
     .wa_valid         (wa_valid[5]),
-    .wa_row           (wa_row[5]),
-    .wa_data          (wa_data[5]),
-    .wa_link          (wa_link[5]),
-    .wa_inject        (wa_inject[5]),
+    .wa_row           (write_a_row),
+    .wa_data          (write_a_data),
+    .wa_link          (write_a_link),
+    .wa_inject        (write_a_inject),
     .wb_valid         (wb_valid[5]),
-    .wb_row           (wb_row[5]),
-    .wb_data          (wb_data[5]),
-    .wb_link          (wb_link[5]),
-    .wb_inject        (wb_inject[5]),
+    .wb_row           (write_b_row),
+    .wb_data          (write_b_data),
+    .wb_link          (write_b_link),
+    .wb_inject        (write_b_inject),
     .ij_column_0      (inject_column_0),
     .ij_column_1      (inject_column_1),
     .ij_double        (inject_double),
@@ -820,15 +724,15 @@ module ofb_top (
     .scan_in          (scan_in[27:24]),
     .scan_out         (scan_out[27:24]),
     .wa_valid         (wa_valid[6]),
-    .wa_row           (wa_row[6]),
-    .wa_data          (wa_data[6]),
-    .wa_link          (wa_link[6]),
-    .wa_inject        (wa_inject[6]),
+    .wa_row           (write_a_row),
+    .wa_data          (write_a_data),
+    .wa_link          (write_a_link),
+    .wa_inject        (write_a_inject),
     .wb_valid         (wb_valid[6]),
-    .wb_row           (wb_row[6]),
-    .wb_data          (wb_data[6]),
-    .wb_link          (wb_link[6]),
-    .wb_inject        (wb_inject[6]),
+    .wb_row           (write_b_row),
+    .wb_data          (write_b_data),
+    .wb_link          (write_b_link),
+    .wb_inject        (write_b_inject),
     .ij_column_0      (inject_column_0),
     .ij_column_1      (inject_column_1),
     .ij_double        (inject_double),
@@ -862,15 +766,15 @@ module ofb_top (
     .scan_in          (scan_in[31:28]),
     .scan_out         (scan_out[31:28]),
     .wa_valid         (wa_valid[7]),
-    .wa_row           (wa_row[7]),
-    .wa_data          (wa_data[7]),
-    .wa_link          (wa_link[7]),
-    .wa_inject        (wa_inject[7]),
+    .wa_row           (write_a_row),
+    .wa_data          (write_a_data),
+    .wa_link          (write_a_link),
+    .wa_inject        (write_a_inject),
     .wb_valid         (wb_valid[7]),
-    .wb_row           (wb_row[7]),
-    .wb_data          (wb_data[7]),
-    .wb_link          (wb_link[7]),
-    .wb_inject        (wb_inject[7]),
+    .wb_row           (write_b_row),
+    .wb_data          (write_b_data),
+    .wb_link          (write_b_link),
+    .wb_inject        (write_b_inject),
     .ij_column_0      (inject_column_0),
     .ij_column_1      (inject_column_1),
     .ij_double        (inject_double),
@@ -897,19 +801,139 @@ module ofb_top (
     .st_uncorrectable (st_uncorrectable[7])
   );
 
-  // Return register
-  ofb_return_merge #(
-    .BANKS (BANKS)
-  ) u_return (
+  // OR the returns along each channel towards the elbow
+  // Banks 0 to 2 join from the west and bank 4 from the east at u_return_tap_3,
+  // below the elbow. Banks 5 to 7 run along the north channel.
+  (* keep_hierarchy *)
+  ofb_return_tap #(
+    .CHAINS (1)
+  ) u_return_tap_0 (
+    .chain_in         ('0),
+    .rt_valid         (rt_valid[0]),
+    .rt_data          (rt_data[0]),
+    .rt_bytes         (rt_bytes[0]),
+    .rt_end           (rt_end[0]),
+    .rt_poison        (rt_poison[0]),
+    .st_corrected     (st_corrected[0]),
+    .st_uncorrectable (st_uncorrectable[0]),
+    .chain_out        (return_chain[0])
+  );
+
+  (* keep_hierarchy *)
+  ofb_return_tap #(
+    .CHAINS (1)
+  ) u_return_tap_1 (
+    .chain_in         (return_chain[0]),
+    .rt_valid         (rt_valid[1]),
+    .rt_data          (rt_data[1]),
+    .rt_bytes         (rt_bytes[1]),
+    .rt_end           (rt_end[1]),
+    .rt_poison        (rt_poison[1]),
+    .st_corrected     (st_corrected[1]),
+    .st_uncorrectable (st_uncorrectable[1]),
+    .chain_out        (return_chain[1])
+  );
+
+  (* keep_hierarchy *)
+  ofb_return_tap #(
+    .CHAINS (1)
+  ) u_return_tap_2 (
+    .chain_in         (return_chain[1]),
+    .rt_valid         (rt_valid[2]),
+    .rt_data          (rt_data[2]),
+    .rt_bytes         (rt_bytes[2]),
+    .rt_end           (rt_end[2]),
+    .rt_poison        (rt_poison[2]),
+    .st_corrected     (st_corrected[2]),
+    .st_uncorrectable (st_uncorrectable[2]),
+    .chain_out        (return_chain[2])
+  );
+
+  (* keep_hierarchy *)
+  ofb_return_tap #(
+    .CHAINS (2)
+  ) u_return_tap_3 (
+    .chain_in         ({return_chain[4], return_chain[2]}),
+    .rt_valid         (rt_valid[3]),
+    .rt_data          (rt_data[3]),
+    .rt_bytes         (rt_bytes[3]),
+    .rt_end           (rt_end[3]),
+    .rt_poison        (rt_poison[3]),
+    .st_corrected     (st_corrected[3]),
+    .st_uncorrectable (st_uncorrectable[3]),
+    .chain_out        (return_chain[3])
+  );
+
+  (* keep_hierarchy *)
+  ofb_return_tap #(
+    .CHAINS (1)
+  ) u_return_tap_4 (
+    .chain_in         ('0),
+    .rt_valid         (rt_valid[4]),
+    .rt_data          (rt_data[4]),
+    .rt_bytes         (rt_bytes[4]),
+    .rt_end           (rt_end[4]),
+    .rt_poison        (rt_poison[4]),
+    .st_corrected     (st_corrected[4]),
+    .st_uncorrectable (st_uncorrectable[4]),
+    .chain_out        (return_chain[4])
+  );
+
+  (* keep_hierarchy *)
+  ofb_return_tap #(
+    .CHAINS (1)
+  ) u_return_tap_5 (
+    .chain_in         ('0),
+    .rt_valid         (rt_valid[5]),
+    .rt_data          (rt_data[5]),
+    .rt_bytes         (rt_bytes[5]),
+    .rt_end           (rt_end[5]),
+    .rt_poison        (rt_poison[5]),
+    .st_corrected     (st_corrected[5]),
+    .st_uncorrectable (st_uncorrectable[5]),
+    .chain_out        (return_chain[5])
+  );
+
+  (* keep_hierarchy *)
+  ofb_return_tap #(
+    .CHAINS (1)
+  ) u_return_tap_6 (
+    .chain_in         (return_chain[5]),
+    .rt_valid         (rt_valid[6]),
+    .rt_data          (rt_data[6]),
+    .rt_bytes         (rt_bytes[6]),
+    .rt_end           (rt_end[6]),
+    .rt_poison        (rt_poison[6]),
+    .st_corrected     (st_corrected[6]),
+    .st_uncorrectable (st_uncorrectable[6]),
+    .chain_out        (return_chain[6])
+  );
+
+  (* keep_hierarchy *)
+  ofb_return_tap #(
+    .CHAINS (1)
+  ) u_return_tap_7 (
+    .chain_in         (return_chain[6]),
+    .rt_valid         (rt_valid[7]),
+    .rt_data          (rt_data[7]),
+    .rt_bytes         (rt_bytes[7]),
+    .rt_end           (rt_end[7]),
+    .rt_poison        (rt_poison[7]),
+    .st_corrected     (st_corrected[7]),
+    .st_uncorrectable (st_uncorrectable[7]),
+    .chain_out        (return_chain[7])
+  );
+
+  // Check that at most one bank returns in a cycle
+  assert property (@(posedge clk_core) disable iff (top_rst_n[2] !== 1'b1)
+    $onehot0(rt_valid));
+
+  // Merge the two chains into the return register at the elbow
+  ofb_return_merge u_return (
     .clk_core             (clk_core),
     .rst_core_n           (top_rst_n[2]),
-    .rt_valid             (rt_valid),
-    .rt_data              (rt_data),
-    .rt_bytes             (rt_bytes),
-    .rt_end               (rt_end),
-    .rt_poison            (rt_poison),
-    .st_corrected         (st_corrected),
-    .st_uncorrectable     (st_uncorrectable),
+    .south_chain          (return_chain[3]),
+    .north_chain          (return_chain[7]),
     .return_valid         (return_valid),
     .return_data          (return_data),
     .return_bytes         (return_bytes),

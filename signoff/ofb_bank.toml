@@ -32,7 +32,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
 
-# Write commands come from the control's cycle-3 logic at the elbow, up to 450 um away.
+# Write commands come from one register a port at the elbow, up to 450 um away.
 [[timing.port]]
 name = ["wa_*", "wb_*"]
 input_ns = [0.0, 0.550]
