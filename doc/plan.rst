@@ -270,6 +270,7 @@ Targets
      - one cycle from the registered queue to the registered hit
      - assertion in the RTL, run by every bench run
    * - cells
-     - bank about 20,000, top about 17,000, corrected from the first
-       synthesis
-     - synthesis, recorded in ``runs/``
+     - first planned at about 20,000 a bank and 17,000 at the top; corrected
+       from the first synthesis to 14,700 a bank (``WB_DEPTH`` = 6) and
+       57,000 at the top
+     - synthesis, recorded in ``runs/synthesis.rst``
