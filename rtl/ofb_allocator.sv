@@ -30,6 +30,16 @@ module ofb_allocator (
   output logic [11:0]  free_slots
 );
 
+  // Arm the checks at the first reset
+  // Simulation may start from any state, which means nothing before a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int BANKS = 8;
 
   logic [7:0]  entry [BANKS][8];
@@ -107,18 +117,18 @@ module ofb_allocator (
     end
 
     // Check that a take never finds the queue short and a push never overfills it
-    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
       {1'b0, take} <= count[k]);
 
-    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
       count_next <= 4'd8);
 
-    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
       push_1 |-> push_0);
 
     // Check that a pushed row is not already queued
     for (genvar i = 0; i < 8; i++) begin : g_unique
-      assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+      assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
         push_0 && (4'(i) < count[k]) |-> entry[k][i] != row_0);
     end
   end

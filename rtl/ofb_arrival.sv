@@ -49,6 +49,16 @@ module ofb_arrival #(
   output logic [255:0] write_data
 );
 
+  // Arm the checks at the first reset
+  // Simulation may start from any state, which means nothing before a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   typedef struct packed {
@@ -279,11 +289,11 @@ module ofb_arrival #(
   end
 
   // Check that the buffer never overfills
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     occupancy <= COUNT_BITS'(DEPTH - 1));
 
   // Check that a flit in the lookup stage is the oldest entry
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     look_valid |-> occupancy != '0);
 
 endmodule

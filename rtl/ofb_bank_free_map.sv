@@ -15,6 +15,16 @@ module ofb_bank_free_map (
   output logic [8:0] free_count
 );
 
+  // Arm the checks at the first reset
+  // Simulation may start from any state, which means nothing before a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [255:0] map;
   logic [127:0] even_rows;
   logic [127:0] odd_rows;
@@ -98,19 +108,19 @@ module ofb_bank_free_map (
   end
 
   // Check frees and takes
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     release_valid |-> !map[release_row]);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     free_valid |-> !map[free_row]);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     release_valid && free_valid |-> release_row != free_row);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     take <= 3'd4 && room <= 4'd8);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (free_count == 9'd0) == (map == '0));
 
 endmodule

@@ -24,6 +24,16 @@ module ofb_bank_write_buffer #(
   output logic         retire_done
 );
 
+  // Arm the checks at the first reset
+  // Simulation may start from any state, which means nothing before a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam logic [2:0] LAST = 3'(WB_DEPTH - 1);
 
   logic [2:0]          head;
@@ -193,19 +203,19 @@ module ofb_bank_write_buffer #(
   end
 
   // Check the credit loop and the ring
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     {1'b0, count} + 4'(a_valid) + 4'(b_valid) <= 4'(WB_DEPTH));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     ((load_a | load_b) & entry_valid) == '0);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (load_a & load_b) == '0);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     $onehot0(select_next));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     count == valid_count(entry_valid) && head <= LAST && tail <= LAST);
 
 endmodule

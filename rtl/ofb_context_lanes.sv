@@ -34,6 +34,16 @@ module ofb_context_lanes (
   output logic [127:0]  lane_valid
 );
 
+  // Arm the checks at the first reset
+  // Simulation may start from any state, which means nothing before a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar c = 0; c < 16; c++) begin : g_context
     for (genvar l = 0; l < 8; l++) begin : g_lane
       logic        a_here;
@@ -104,7 +114,7 @@ module ofb_context_lanes (
       assign lane_tail[(8*c+l)*11 +: 11] = ~tail_n;
 
       // Check that no two writers meet on one lane
-      assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+      assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
         !(a_here & b_here) && !(link_here & ((a_here & a_own) | (b_here & b_own))));
     end
   end

@@ -118,6 +118,16 @@ module ofb_context_table #(
   input  logic          config_error_clear
 );
 
+  // Arm the checks at the first reset
+  // Simulation may start from any state, which means nothing before a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int CONTEXTS = 16;
   localparam int BANKS    = 8;
 
@@ -1036,7 +1046,7 @@ module ofb_context_table #(
     assign context_limit[12*c +: 12] = limit[c];
 
     // Check that a resolved context's limit is its count
-    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
       resolved[c] |-> limit[c] == count[c]);
   end
 
@@ -1312,50 +1322,50 @@ module ofb_context_table #(
   end
 
   // Check the one-cycle lookup, lookup stage register to registered hit
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     a_valid & ~a_wait |=> a_done);
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     ~(a_valid & ~a_wait) |=> ~a_done);
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     b_valid & ~b_wait |=> b_done);
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     ~(b_valid & ~b_wait) |=> ~b_done);
 
   // Check one live context a queue
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     $onehot0(hit_a) && $onehot0(hit_b) && $onehot0(hit_r));
 
   // Check credits within 0 to WB_DEPTH
   for (genvar k = 0; k < BANKS; k++) begin : g_credit_check
-    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
       credit[k] <= 3'(WB_DEPTH));
 
-    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
       3'(a_park & a_bank[k]) + 3'(b_park & b_bank[k]) <= credit[k]);
   end
 
   // Check that the rows taken are queued
   for (genvar k = 0; k < BANKS; k++) begin : g_row_check
-    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
       take_next[3*k +: 3] <= 3'd4);
 
-    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
       take_next[3*k +: 3] > 3'd2 |-> rows_four[k]);
 
-    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
       take_next[3*k +: 3] != 3'd0 |-> rows_two[k]);
   end
 
   // Check that an admitted packet's allocations always find a row: a park
   // never waits for rows while slots beyond the hold-back are free
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     ~(a_go & a_candidate & ~rows_any_a & ~unreserved[14] & (unreserved[13:0] >= 14'd32)));
 
   // Check that a reservation never goes negative
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     ~((a_park & ~a_packet_new & (a_sel_reserve < 12'(a_slots)))
       | (b_park & ~b_packet_new & (b_reserve_current < 12'(b_slots)))));
 

@@ -41,6 +41,16 @@ module ofb_drain_output #(
   output logic [3:0]   accept_context
 );
 
+  // Arm the checks at the first reset
+  // Simulation may start from any state, which means nothing before a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int BUFFER_DEPTH = OUTPUT_DEPTH - 1;
   localparam int COUNT_BITS   = $clog2(BUFFER_DEPTH + 1);
 
@@ -211,10 +221,10 @@ module ofb_drain_output #(
 
   // Check that the drain never overfills the output and that a tagged read
   // comes with its flit
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     push |-> (count < COUNT_BITS'(BUFFER_DEPTH)) | pop);
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     tag_valid & ~tag_drop & ~tag_final |-> return_valid);
 
 endmodule

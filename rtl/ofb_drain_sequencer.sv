@@ -50,6 +50,16 @@ module ofb_drain_sequencer #(
   output logic          count_link_error
 );
 
+  // Arm the checks at the first reset
+  // Simulation may start from any state, which means nothing before a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int CONTEXTS    = 16;
   localparam int CREDIT_BITS = $clog2(OUTPUT_DEPTH + 1);
 
@@ -295,7 +305,7 @@ module ofb_drain_sequencer #(
     assign context_drained[c]    = (in_flight[c] == '0) & (issued[c] == context_limit[12*c +: 12]);
     assign context_final_done[c] = (in_flight[c] == '0) & final_sent[c];
 
-    assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+    assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
       !(in_flight[c] == '0 && (leave_here || drop_here)));
   end
 
@@ -431,16 +441,16 @@ module ofb_drain_sequencer #(
   end
 
   // Check the link back against the reads in flight and the credit bounds
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     back_valid == pipe_read[3]);
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     credits <= CREDIT_BITS'(OUTPUT_DEPTH));
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     (context_close & queued) == 16'd0);
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     $onehot0(link_valid));
 
 endmodule

@@ -16,6 +16,16 @@ module ofb_register_front (
   input  logic [31:0] cross_rdata
 );
 
+  // Arm the checks at the first reset
+  // Simulation may start from any state, which means nothing before a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_reg) begin
+    if (rst_reg_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   typedef enum logic [1:0] {
     SETTLE  = 2'd0,
     IDLE    = 2'd1,
@@ -113,16 +123,16 @@ module ofb_register_front (
   end
 
   // Check the handshake
-  assert property (@(posedge clk_reg) disable iff (rst_reg_n !== 1'b1)
+  assert property (@(posedge clk_reg) disable iff (!checks_armed || rst_reg_n !== 1'b1)
     reg_ack |=> !reg_ack);
 
-  assert property (@(posedge clk_reg) disable iff (rst_reg_n !== 1'b1)
+  assert property (@(posedge clk_reg) disable iff (!checks_armed || rst_reg_n !== 1'b1)
     cross_req & !ack_seen |=> cross_req);
 
-  assert property (@(posedge clk_reg) disable iff (rst_reg_n !== 1'b1)
+  assert property (@(posedge clk_reg) disable iff (!checks_armed || rst_reg_n !== 1'b1)
     $rose(cross_req) |-> $past(!ack_seen));
 
-  assert property (@(posedge clk_reg) disable iff (rst_reg_n !== 1'b1)
+  assert property (@(posedge clk_reg) disable iff (!checks_armed || rst_reg_n !== 1'b1)
     cross_req |=> $stable({cross_write, cross_addr, cross_wdata}));
 
 endmodule

@@ -38,6 +38,16 @@ module ofb_registers (
   output logic        inject_double
 );
 
+  // Arm the checks at the first reset
+  // Simulation may start from any state, which means nothing before a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam logic [15:2] ADDR_CONTROL        = 14'h0000;
   localparam logic [15:2] ADDR_STATUS         = 14'h0001;
   localparam logic [15:2] ADDR_ERROR_CLEAR    = 14'h0002;
@@ -255,16 +265,16 @@ module ofb_registers (
   end
 
   // Check the handshake
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     $rose(cross_ack) |-> $past(state == ACCESS));
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     cross_ack & req_seen |=> cross_ack);
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     cross_ack |=> $stable(cross_rdata));
 
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     (state == ACCESS) |-> $past(state == IDLE) & $past(req_seen));
 
 endmodule

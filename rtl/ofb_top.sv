@@ -58,6 +58,16 @@ module ofb_top (
   output logic [31:0]  reg_rdata
 );
 
+  // Arm the checks at the first reset
+  // Simulation may start from any state, which means nothing before a reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (top_rst_n[2] === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int BANKS = 8;
 
   // Resets
@@ -925,7 +935,7 @@ module ofb_top (
   );
 
   // Check that at most one bank returns in a cycle
-  assert property (@(posedge clk_core) disable iff (top_rst_n[2] !== 1'b1)
+  assert property (@(posedge clk_core) disable iff (!checks_armed || top_rst_n[2] !== 1'b1)
     $onehot0(rt_valid));
 
   // Merge the two chains into the return register at the elbow
