@@ -32,12 +32,13 @@ name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
 # Port budgets in the modes that the specification leaves open
-# Scan ports carry no data in func, and the functional ports keep their func budgets in shift.
+# Scan ports carry no data in func and keep the bank's scan budget; the functional ports keep
+# their func budgets in shift.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["arr_a_*", "arr_b_*"]
