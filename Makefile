@@ -48,7 +48,7 @@ ci: ci-function ci-layout ci-early
 
 ci-function:
 	$(call signoff_only,ofb_top,lock$(COMMA)design$(COMMA)bench$(COMMA)mutants,function)
-	$(call signoff_only,ofb_bank,lock$(COMMA)design$(COMMA)bench,function)
+	$(call signoff_only,ofb_bank,lock$(COMMA)design$(COMMA)bench$(COMMA)mutants,function)
 
 ci-layout: bank-place bank-check bank-check-bad bank-equiv bank-equiv-bad xcheck xcheck-bad
 
