@@ -151,3 +151,12 @@ bank-cts: $(BANK_BUILD)/cts.odb
 bank-route: $(BANK_BUILD)/route.odb
 bank-final: $(BANK_BUILD)/final.odb
 bank-abstract: $(BANK_ABSTRACT)/ofb_bank.lef
+
+# Layout picture of the routed bank
+$(BANK_ROOT)/doc/images/ofb_bank.png: $(BANK_BUILD)/final.odb $(BANK_SCRIPTS)/layout_image.tcl
+	mkdir -p $(@D)
+	IMAGE_LEFS='$(BANK_LEFS)' IMAGE_DEF=$(BANK_BUILD)/final.def IMAGE_WIDTH=900 IMAGE_FILE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(BANK_SCRIPTS)/layout_image.tcl
+
+.PHONY: bank-image
+bank-image: $(BANK_ROOT)/doc/images/ofb_bank.png

@@ -96,13 +96,16 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	$(TOP_FLOW) do-route
 	$(call top_def,5_route,route)
 	$(call top_report,5_route,route)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 # Fill, final database, netlist and GDS
-TOP_FINAL_INPUTS = $(TOP_BUILD)/route.odb $(TOP_SCRIPTS)/top_final.tcl
+TOP_FINAL_INPUTS = $(TOP_BUILD)/route.odb $(TOP_SCRIPTS)/top_final.tcl $(TOP_ROOT)/build/ofb_bank/final.gds
 $(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS)))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.inputs
+	cp $(TOP_BUILD)/route.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_BUILD)/route.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
 	$(call top_def,6_final,final)
@@ -135,6 +138,11 @@ $(TOP_ROOT)/doc/images/ofb_top_place.png: $(TOP_BUILD)/place.odb $(TOP_SCRIPTS)/
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_SCRIPTS)/top_image.tcl
 
 # Stage targets
+$(TOP_ROOT)/doc/images/ofb_top.png: $(TOP_BUILD)/final.odb $(TOP_SCRIPTS)/layout_image.tcl
+	mkdir -p $(@D)
+	IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$(TOP_BUILD)/final.def IMAGE_WIDTH=1400 IMAGE_FILE=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_SCRIPTS)/layout_image.tcl
+
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-image
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -142,4 +150,4 @@ top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final.odb
-top-image: $(TOP_ROOT)/doc/images/ofb_top_place.png
+top-image: $(TOP_ROOT)/doc/images/ofb_top_place.png $(TOP_ROOT)/doc/images/ofb_top.png
