@@ -1,5 +1,5 @@
 # Top level sign-off
-include = "signoff/ofb_top.limits.toml"
+include = ["signoff/ofb_top.limits.toml", "signoff/ofb_top.bumps.toml"]
 design = "designs/ofb_top.json"
 patience = 4
 
@@ -86,3 +86,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Register port bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]"]
+reason = "Register addresses are word aligned, so the two byte-address bits are not decoded; write data bits 15 to 11 and 29 to 25 belong to no field of any register in the register map."
