@@ -4,3 +4,5 @@ ofb_bank_place,2026-12-22,ofb_bank,final,0.0311,0.0,0.0163,0,0,11566.0,21346,01a
 ofb_top_place,2026-12-22,ofb_top,place,-0.0043,-0.0055,0.0043,,,154935.2,82263,dc5e7d7
 ofb_top_place,2026-12-22,ofb_top,cts,-0.0523,-1.9674,0.0015,,,154935.2,91448,dc5e7d7
 ofb_top_place,2026-12-22,ofb_top,global route (stopped),,,,107573,,154935.2,,dc5e7d7
+ofb_top_route,2026-12-22,ofb_top,route,-0.2867,-36.3045,0.0124,,0,154935.2,,2900f07
+ofb_top_route,2026-12-22,ofb_top,flat timing SS func,-0.3158,-149.9568,0.0116,,,,,2900f07

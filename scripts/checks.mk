@@ -96,3 +96,52 @@ scan-bank-bad:
 # The top's 48 chains, 32 of them through the banks' netlists
 scan-top:
 	@$(call scan_run,$(CHECKS_BUILD)/scan_top,$(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST),ofb_top,48)
+
+# Flat timing across both levels, one session a corner and mode
+# Each bank copy reads the bank's extracted parasitics under its instance path.
+FLAT_STA ?= sta
+FLAT = $(CHECKS_BUILD)/flat
+FLAT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_TOP_NETLIST ?= $(CHECKS_TOP)/final.v
+FLAT_TOP_SPEF ?= $(CHECKS_TOP)/flow/results/asap7/ofb_top/base/6_final.spef
+FLAT_BANK_NETLIST ?= $(CHECKS_BANK)/final.v
+FLAT_BANK_SPEF ?= $(CHECKS_BANK)/flow/results/asap7/ofb_bank/base/6_final.spef
+FLAT_SDC ?= $(CHECKS_ROOT)/constraints/ofb_top.sdc
+FLAT_UNANNOTATED_MAX ?= 0
+flat_corner_name = $(if $(filter slow,$(1)),SS,FF)
+flat_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(FLAT_LIB_DIR)/asap7sc7p5t_$(group)) \
+  $(FLAT)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(FLAT_LIB_DIR)/fakeram_256x128.lib $(FLAT_LIB_DIR)/fakeram7_256x32.lib
+
+# Copy the sequential libraries with the clock gate's output condition removed
+# The stock condition leaves the registers behind a clock gate unclocked once test_mode is held.
+$(FLAT)/asap7sc7p5t_SEQ_%.lib: $(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_%.lib
+	@mkdir -p $(FLAT)
+	sed 's/^ *when : "(ENA) + (!ENA \* SE)";//' $< > $@
+
+# $(call flat_run,CORNER,MODE,REPORT DIR,SDC)
+flat_run = mkdir -p $(3) && \
+  FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORTS=$(3) FLAT_SDC=$(4) FLAT_LIBS='$(call flat_libs,$(call flat_corner_name,$(1)))' \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+  FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) \
+  $(FLAT_STA) -no_init -no_splash -exit $(CHECKS_SCRIPTS)/flat_timing.tcl > $(3)/sta.log 2>&1; \
+  status=$$?; grep -h "^FLAT\|^corner" $(3)/sta.log; exit $$status
+
+FLAT_SEQ = $(foreach vt,LVT RVT SLVT,$(foreach c,SS FF,$(FLAT)/asap7sc7p5t_SEQ_$(vt)_$(c)_nldm_220123.lib))
+FLAT_CASES = slow-func slow-shift fast-func fast-shift
+
+.PHONY: flat-timing flat-timing-bad $(addprefix flat-,$(FLAT_CASES))
+flat-timing: $(addprefix flat-,$(FLAT_CASES))
+	@echo "flat-timing: setup and hold met at SS and FF in func and shift"
+
+$(addprefix flat-,$(FLAT_CASES)): flat-%: $(FLAT_SEQ)
+	@echo "flat timing: $*"
+	@$(call flat_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT)/$*,$(FLAT_SDC))
+
+# Cut the clock period in a copy of the constraints, and see the check fail
+flat-timing-bad: $(FLAT_SEQ)
+	@mkdir -p $(FLAT)/bad
+	@sed 's/set core_period 914/set core_period 300/' $(FLAT_SDC) > $(FLAT)/bad/ofb_top.sdc
+	@if ( $(call flat_run,slow,func,$(FLAT)/bad,$(FLAT)/bad/ofb_top.sdc) ); then \
+	  echo "flat-timing-bad: the check passed a 300 ps clock"; exit 1; fi
+	@echo "flat-timing-bad: the check fails on a 300 ps clock"
