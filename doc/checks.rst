@@ -271,3 +271,26 @@ What it does not check:
   synchronizers are not exercised.
 * Chain length against the plan's limit, which the floorplan checks judge.
 * The order of flops within a chain, which any stitching may choose.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` runs in OpenSTA, one session for each corner and
+mode, so that no view mixes corners. It reads the corner's cell libraries, the
+SRAM views, the bank's and the top's final netlists, links ``ofb_top``, reads
+the top's extracted parasitics and then the bank's for each of the eight copies
+with ``read_spef -path``, and applies the top's constraints in the mode with
+propagated clocks. The SRAMs have only a typical view, so their cell delays get
+a further 10%. Sequential libraries are read from a run-time copy in which the
+clock gate's output arc has no condition, so that the registers behind a gate
+stay clocked when ``test_mode`` is held. The check fails on an unlinked or
+missing file, a driver with loads but no parasitics, an unconstrained endpoint,
+an unreadable report, or negative setup or hold slack. Adders leave their
+``CON`` output on a net without loads, and those drivers are not counted.
+
+``make flat-timing`` runs SS and FF in ``func`` and ``shift``; ``make
+flat-slow-func`` and the like run one. ``make flat-timing-bad`` cuts the clock
+to 300 ps in a copy of the constraints and succeeds only when the check fails.
+The first run (SS, ``func``, commit ``2900f07``) failed with setup WNS
+-315.8 ps over 1,701 endpoints and hold +11.6 ps. The other three runs and the
+bad-input run have not been run yet.
