@@ -292,5 +292,6 @@ an unreadable report, or negative setup or hold slack. Adders leave their
 flat-slow-func`` and the like run one. ``make flat-timing-bad`` cuts the clock
 to 300 ps in a copy of the constraints and succeeds only when the check fails.
 The first run (SS, ``func``, commit ``2900f07``) failed with setup WNS
--315.8 ps over 1,701 endpoints and hold +11.6 ps. The other three runs and the
-bad-input run have not been run yet.
+-315.8 ps over 1,701 endpoints and hold +11.6 ps. ``make flat-timing-bad``
+then failed as it should (setup WNS -929.8 ps at 300 ps). SS ``shift`` and
+both FF runs have not been run yet.
