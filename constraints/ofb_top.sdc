@@ -73,12 +73,12 @@ set_output_delay {*}$reg_clock -max 1600 $register_outputs
 set_output_delay {*}$reg_clock -min 0 $register_outputs
 
 # Scan ports, 4 ns each way in shift
-# Outside shift the scan ports carry no data; they keep the bank's own scan budget so
-# that their paths stay timed.
+# Outside shift the tester holds the scan ports and reads nothing from them, so no outside
+# delay is budgeted. Their wires inside the die stay timed at the core period.
 if {$ofb_mode eq "shift"} {
   set scan_budget 4000
 } else {
-  set scan_budget 400
+  set scan_budget 0
 }
 set core_scan_inputs {}
 set core_scan_outputs {}

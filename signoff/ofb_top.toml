@@ -32,13 +32,13 @@ name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
 # Port budgets in the modes that the specification leaves open
-# Scan ports carry no data in func and keep the bank's scan budget; the functional ports keep
-# their func budgets in shift.
+# The tester holds the scan ports in func and reads nothing from them, so they get no outside
+# delay there. The functional ports keep their func budgets in shift.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = ["arr_a_*", "arr_b_*"]
