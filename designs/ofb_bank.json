@@ -62,7 +62,8 @@
    "+test=refusals",
    "+test=wrap",
    "+test=resets",
-   "+test=registers"
+   "+test=registers",
+   "+test=bank_sweep"
   ],
   "instance": "dut.u_bank_0"
  },

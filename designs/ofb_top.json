@@ -74,7 +74,8 @@
    "+test=refusals",
    "+test=wrap",
    "+test=resets",
-   "+test=registers"
+   "+test=registers",
+   "+test=bank_sweep"
   ]
  },
  "spec": "doc/interface.rst",

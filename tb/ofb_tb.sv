@@ -1039,6 +1039,7 @@ module ofb_tb;
   endtask
 
   `include "ofb_tb_tests.svh"
+  `include "ofb_tb_bank_tests.svh"
 
   initial begin
     string test;
@@ -1064,6 +1065,7 @@ module ofb_tb;
       "wrap": test_wrap();
       "resets": test_resets();
       "registers": test_registers();
+      "bank_sweep": test_bank_sweep();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
     note("final register check");
