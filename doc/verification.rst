@@ -4,7 +4,7 @@ Verification
 The top-level testbench ``ofb_tb`` drives ``ofb_top`` through its ports only
 and checks every response, every drained flit and every register read against
 a reference model. The model is written from *Interface of the receive
-overflow buffer* alone, without the RTL. The bench has nine runs, selected
+overflow buffer* alone, without the RTL. The bench has ten runs, selected
 with ``+test=NAME``. A run prints its progress as it goes, ``FIGURE`` lines for
 the figures it measures, and ends with ``BENCH PASS``. The first mismatch
 prints the cycle and the expected and seen values, then ``BENCH FAIL``, and
@@ -63,6 +63,9 @@ Structure
        monitors, register port tasks, background traffic
    * - ``tb/ofb_tb_tests.svh``
      - the runs' sequences, included in ``ofb_tb``
+   * - ``tb/ofb_tb_bank_tests.svh``
+     - the sequences aimed at bank 0, the bank under test in the bank
+       partition's sign-off, included in ``ofb_tb``
    * - ``tb/ofb_tb_pkg.sv``
      - flit type, the failure report, and the classes below
    * - ``tb/ofb_model.svh``
@@ -292,6 +295,23 @@ Runs
        back requests; exact counters after parks, refusals, drains, a stray
        resolve and an offset error, and after writes to them.
      -
+   * - ``bank_sweep``
+     - ``max_packet_flits`` 16. One context is held unresolved while it
+       parks 1,600 flits, so that it keeps about 200 rows of bank 0, and in
+       every round a short context of 8 or 16 flits opens on port B, is
+       resolved, drains and closes. The short contexts' rows in bank 0 come
+       back through the read and through the free of unused tail slots while
+       the rows around them stay held, and are taken again. The held context
+       then drains, and the whole is repeated with 60 rounds. Every data and
+       check column is then injected into a flit written to bank 0 (with
+       ports A and B taking turns), each paired with the neighbouring column
+       of another word, so that both words are corrected. Then two columns
+       of one word on every ninth column (poisoned), single columns with the
+       second column field set but not armed, and eight link columns
+       (parity bit, next slot, byte count, end, sequence number and three at
+       random), each stopping its context until ERROR_CLEAR. CORRECTED,
+       UNCORRECTABLE and LINK_ERRORS are read after every group.
+     -
 
 Figures
 -------
@@ -370,9 +390,12 @@ first complete pass.
    * - ``registers``
      - 3,997
      - 0.34
-   * - all nine
-     - 33,778
-     - 3.0
+   * - ``bank_sweep``
+     - 29,187
+     - 2.55
+   * - all ten
+     - 62,965
+     - 5.6
 
 Readings of the specification
 -----------------------------
@@ -419,3 +442,9 @@ What is not covered
 the write buffer's own overflow assertion lives in the bank. A packet longer
 than its reservation is never sent. The scan ports are held at 0 and
 ``scan_out`` is not checked. Counters are not run to their 32-bit wrap.
+
+A row lost from a bank's free map cannot be seen at the ports. The top takes
+its rows from the next bank that has them, and admission holds back at least
+32 slots, so the buffer never needs its last row. The bank's own assertion
+that ``al_free`` is 0 exactly when the map is empty covers this case in
+simulation of the RTL.
