@@ -293,5 +293,43 @@ flat-slow-func`` and the like run one. ``make flat-timing-bad`` cuts the clock
 to 300 ps in a copy of the constraints and succeeds only when the check fails.
 The first run (SS, ``func``, commit ``2900f07``) failed with setup WNS
 -315.8 ps over 1,701 endpoints and hold +11.6 ps. ``make flat-timing-bad``
-then failed as it should (setup WNS -929.8 ps at 300 ps). SS ``shift`` and
-both FF runs have not been run yet.
+then failed as it should (setup WNS -929.8 ps at 300 ps).
+
+At commit ``3341373`` all four runs were made:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS
+     - setup TNS
+     - failing endpoints
+     - hold WNS
+   * - SS, ``func``
+     - -193.0 ps
+     - -111.8 ns
+     - 1,893
+     - +14.6 ps
+   * - SS, ``shift``
+     - +392.6 ps
+     - 0
+     - 0
+     - +14.6 ps
+   * - FF, ``func``
+     - +167.5 ps
+     - 0
+     - 0
+     - +2.6 ps
+   * - FF, ``shift``
+     - +633.1 ps
+     - 0
+     - 0
+     - +2.6 ps
+
+The worst SS paths cross the levels: the top's write command registers into
+a bank's write register (``u_write_register_b.data[39]`` to
+``u_bank_4/wb_data_q[39]``, -193.0 ps) and a bank's return data into the
+top's return register (``u_bank_0/u_read_path.rt_data[241]`` to
+``u_return.return_data[241]``, -190.3 ps). On the first, the write register
+is clocked behind its clock gate 118 ps later than the bank's register, so
+flat timing is worse than the top's own analysis with the bank's views.
