@@ -37,3 +37,7 @@ PNR_FLOW_ARGS = OPENROAD_EXE=$(LAYPNR)
 POPPY_SIM = $(POPPY) sim
 POPPY_VERILATE = $(POPPY) verilate
 EQCHECK_RUN = $(EQCHECK) --config
+
+# OpenROAD shell for the checks that read routed databases
+# The installed openroad cannot read the database schema that laypnr writes.
+ODB_SHELL = $(LAYPNR)
