@@ -108,6 +108,10 @@ FLAT_BANK_NETLIST ?= $(CHECKS_BANK)/final.v
 FLAT_BANK_SPEF ?= $(CHECKS_BANK)/flow/results/asap7/ofb_bank/base/6_final.spef
 FLAT_SDC ?= $(CHECKS_ROOT)/constraints/ofb_top.sdc
 FLAT_UNANNOTATED_MAX ?= 0
+FLAT_TOP_ODB ?= $(CHECKS_TOP)/final.odb
+FLAT_ODB_SHELL ?= $(ODB_SHELL)
+FLAT_BUDGET_CAP ?=
+FLAT_INTERFACE_SLACK_MIN ?= 0
 flat_corner_name = $(if $(filter slow,$(1)),SS,FF)
 flat_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(FLAT_LIB_DIR)/asap7sc7p5t_$(group)) \
@@ -119,18 +123,33 @@ $(FLAT)/asap7sc7p5t_SEQ_%.lib: $(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_%.lib
 	@mkdir -p $(FLAT)
 	sed 's/^ *when : "(ENA) + (!ENA \* SE)";//' $< > $@
 
+# $(call flat_routes,CORNER,MODE,REPORT DIR)
+flat_routes = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORTS=$(3) FLAT_TOP_ODB=$(FLAT_TOP_ODB) \
+  FLAT_INTERFACE_SLACK_MIN=$(FLAT_INTERFACE_SLACK_MIN) \
+  $(FLAT_ODB_SHELL) -no_init -no_splash -exit $(CHECKS_SCRIPTS)/flat_interface_routes.tcl > $(3)/routes.log 2>&1
+
 # $(call flat_run,CORNER,MODE,REPORT DIR,SDC)
-flat_run = mkdir -p $(3) && \
+# The timing session also checks the bank port budgets and lists each bank's worst interface
+# paths, whose route lengths a second session reads from the routed top.
+flat_run = mkdir -p $(3) && rm -f $(3)/port_budgets.txt $(3)/interface_paths.* && \
+  start=$$(date +%s) && \
   FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORTS=$(3) FLAT_SDC=$(4) FLAT_LIBS='$(call flat_libs,$(call flat_corner_name,$(1)))' \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
-  FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) \
+  FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) FLAT_BUDGET_CAP=$(FLAT_BUDGET_CAP) \
   $(FLAT_STA) -no_init -no_splash -exit $(CHECKS_SCRIPTS)/flat_timing.tcl > $(3)/sta.log 2>&1; \
-  status=$$?; grep -h "^FLAT\|^corner" $(3)/sta.log; exit $$status
+  status=$$?; \
+  if [ -f $(3)/port_budgets.txt ]; then cat $(3)/port_budgets.txt; fi; \
+  $(call flat_routes,$(1),$(2),$(3)); \
+  route_status=$$?; \
+  if [ -f $(3)/interface_paths.rst ]; then cat $(3)/interface_paths.rst; fi; \
+  grep -h "^FLAT\|^corner" $(3)/sta.log; grep -h "^FLAT\|^interfaces:" $(3)/routes.log; \
+  echo "flat timing: $(1) $(2) took $$(( $$(date +%s) - start )) s"; \
+  [ $$status -eq 0 ] && [ $$route_status -eq 0 ]
 
 FLAT_SEQ = $(foreach vt,LVT RVT SLVT,$(foreach c,SS FF,$(FLAT)/asap7sc7p5t_SEQ_$(vt)_$(c)_nldm_220123.lib))
 FLAT_CASES = slow-func slow-shift fast-func fast-shift
 
-.PHONY: flat-timing flat-timing-bad $(addprefix flat-,$(FLAT_CASES))
+.PHONY: flat-timing flat-timing-bad flat-budgets-bad flat-interfaces-bad $(addprefix flat-,$(FLAT_CASES))
 flat-timing: $(addprefix flat-,$(FLAT_CASES))
 	@echo "flat-timing: setup and hold met at SS and FF in func and shift"
 
@@ -145,3 +164,34 @@ flat-timing-bad: $(FLAT_SEQ)
 	@if ( $(call flat_run,slow,func,$(FLAT)/bad,$(FLAT)/bad/ofb_top.sdc) ); then \
 	  echo "flat-timing-bad: the check passed a 300 ps clock"; exit 1; fi
 	@echo "flat-timing-bad: the check fails on a 300 ps clock"
+
+# Cap every bank port budget at 5 ps, and see the budget check fail
+# Only the budget check's own verdict counts, since the flat timing itself may fail as well.
+flat-budgets-bad: FLAT_BUDGET_CAP = 5
+flat-budgets-bad: $(FLAT_SEQ)
+	@( $(call flat_run,slow,func,$(FLAT)/budgets-bad,$(FLAT_SDC)) ) || true
+	@if grep -q '^FLAT BUDGETS FAIL' $(FLAT)/budgets-bad/sta.log; then \
+	  echo "flat-budgets-bad: the budget check fails on 5 ps budgets"; \
+	else \
+	  echo "flat-budgets-bad: the budget check did not fail on 5 ps budgets"; exit 1; \
+	fi
+
+# Ask every interface path of the SS func run for 2 ns of slack, and see the interface check fail
+# The timing session's path list is reused, since the slack floor is judged in the route session.
+flat-interfaces-bad: FLAT_INTERFACE_SLACK_MIN = 2000
+flat-interfaces-bad:
+	@if [ ! -f $(FLAT)/slow-func/interface_paths.tsv ]; then \
+	  echo "flat-interfaces-bad: no path list in $(FLAT)/slow-func, run make flat-slow-func first"; exit 1; \
+	fi
+	@mkdir -p $(FLAT)/interfaces-bad
+	@cp $(FLAT)/slow-func/interface_paths.tsv $(FLAT)/interfaces-bad/
+	@if $(call flat_routes,slow,func,$(FLAT)/interfaces-bad); then \
+	  echo "flat-interfaces-bad: the interface check passed a 2 ns slack floor"; exit 1; \
+	fi
+	@grep -h "^FLAT\|^interfaces:" $(FLAT)/interfaces-bad/routes.log
+	@if grep -q '^FLAT INTERFACES FAIL' $(FLAT)/interfaces-bad/routes.log && \
+	  [ $$(grep -c '^interfaces: .* slack .* below 2000' $(FLAT)/interfaces-bad/routes.log) -eq 16 ]; then \
+	  echo "flat-interfaces-bad: the interface check fails all 16 paths on a 2 ns slack floor"; \
+	else \
+	  echo "flat-interfaces-bad: the interface check did not fail every path on a 2 ns slack floor"; exit 1; \
+	fi

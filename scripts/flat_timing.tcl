@@ -109,11 +109,26 @@ set out [open $report_dir/summary.txt w]
 puts $out $summary
 close $out
 
-# Fail on a violation or an unconstrained endpoint
+# Judge the timing, then run the port checks before failing
+set failures {}
 if {$unconstrained_count > 0} {
-  fail "$unconstrained_count unconstrained endpoints"
+  lappend failures "FLAT FAIL $corner $mode: $unconstrained_count unconstrained endpoints"
+} elseif {$setup_wns < 0 || $hold_wns < 0} {
+  lappend failures "FLAT FAIL $corner $mode: setup WNS [format %.1f $setup_wns] ps, hold WNS [format %.1f $hold_wns] ps"
+} else {
+  puts "FLAT PASS $corner $mode"
 }
-if {$setup_wns < 0 || $hold_wns < 0} {
-  fail "setup WNS [format %.1f $setup_wns] ps, hold WNS [format %.1f $hold_wns] ps"
+
+# Check the bank port budgets and find the interface paths
+if {[catch {source [file join [file dirname [info script]] flat_ports.tcl]} message]} {
+  puts $::errorInfo
+  fail "port checks stopped: $message"
 }
-puts "FLAT PASS $corner $mode"
+
+# Fail on any of the checks
+foreach failure $failures {
+  puts $failure
+}
+if {[llength $failures] > 0} {
+  exit 1
+}
