@@ -36,6 +36,11 @@ work files go to ``build/checks/``. The simulator's commands stand in
    * - ``make scan-top``
      - shift through the top's 48 chains
      -
+   * - ``make flat-timing``
+     - flat setup and hold, the bank port budgets and the interface paths,
+       at SS and FF in ``func`` and ``shift``
+     - ``make flat-timing-bad``, ``make flat-budgets-bad``, ``make
+       flat-interfaces-bad``
 
 Bench runs
 ----------
@@ -333,3 +338,130 @@ top's return register (``u_bank_0/u_read_path.rt_data[241]`` to
 ``u_return.return_data[241]``, -190.3 ps). On the first, the write register
 is clocked behind its clock gate 118 ps later than the bank's register, so
 flat timing is worse than the top's own analysis with the bank's views.
+
+Bank port budgets
+~~~~~~~~~~~~~~~~~
+
+The bank's constraints give each group of its ports a budget outside the
+bank, counted from the mean clock arrival at the bank's flops. The flat timing
+session measures how much of each budget the top takes in each of the eight
+copies, and writes the table to ``port_budgets.txt`` in the report folder
+(``build/checks/flat/slow-func/`` and the like).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 60 25
+
+   * - group
+     - ports
+     - budget
+   * - write
+     - ``wa_*``, ``wb_*``
+     - 550 ps
+   * - elbow_in
+     - ``rd_valid``, ``rd_row``, ``fr_valid``, ``fr_row``, ``al_take``,
+       ``ij_column_0``, ``ij_column_1``, ``ij_double``, ``rst_core_n``
+     - 400 ps
+   * - elbow_out
+     - ``rt_*``, ``cr_retire``, ``al_valid``, ``al_row_0``, ``al_row_1``,
+       ``al_free``, ``st_*``
+     - 450 ps
+   * - scan_in
+     - ``scan_en``, ``scan_in``
+     - 400 ps, 4 ns in ``shift``
+   * - scan_out
+     - ``scan_out``
+     - 450 ps, 4 ns in ``shift``
+
+The reference is the mean over the copy's own flops (``u_bank_N/...``) of
+each clock pin's rising-edge arrival, midway between early and late. For an input, the
+top's share is the latest arrival at the first cell inputs inside the copy
+that the port drives, less that mean. The arrival is taken there because a
+hierarchical pin has no timing node, so the bank's short wire from its port
+to the input buffer is counted as the top's. For an output, the top's share
+is its delay from the copy's driver to the capturing register, plus the
+register's setup time (or the output delay of a top port), less the capture
+clock's lead over the copy's mean. The setup uncertainty is left out, because
+the bank's own timing applies it, and no CRPR credit is taken. The drivers of
+a group are ranked by their required time, and the three latest are measured
+along their worst path.
+
+The scan groups count only in ``shift``, where the chains carry data. In
+``func`` they are listed as not counted. A group with no timed path, such as
+``scan_en`` under case analysis, is listed without figures. The check fails
+with a ``FLAT BUDGETS FAIL`` line when a counted group exceeds its budget.
+``make flat-budgets-bad`` caps every budget at 5 ps (``FLAT_BUDGET_CAP``) and
+succeeds only when the check fails. Hold budgets (the inputs' minimum delay
+of 0) are not checked here.
+
+Interface paths
+~~~~~~~~~~~~~~~
+
+The same session finds each copy's worst setup path through its request pins
+(``wa_*``, ``wb_*``, ``rd_*``, ``fr_*``) and through its return pins
+(``rt_*``, ``al_valid``, ``al_row_*``, ``al_free``, ``st_*``, ``cr_retire``).
+It counts the cells on the top side of each path, between the top register
+and the bank pin, and lists the top nets of that side in
+``interface_paths.tsv``. A second session in the router's OpenROAD shell
+(``$(ODB_SHELL)``, see ``tools/``) reads the routed top database, adds up the
+routed wire length of those nets and writes ``interface_paths.rst``. A net's
+length is that of its whole route, branches to other loads included, so the
+figure bounds the path's own wire from above. The check fails with a ``FLAT
+INTERFACES FAIL`` line when a path's slack is below
+``FLAT_INTERFACE_SLACK_MIN`` (0 ps), or a net is missing or unrouted in the
+database. ``make flat-interfaces-bad`` reads the path list of the last ``make
+flat-slow-func`` run, raises the floor to 2 ns and succeeds only when all 16
+paths fail.
+
+
+The first run of both checks (SS, ``func``, top and bank of commit
+``3341373``) took 1,476 s with the flat timing itself, whose setup WNS there is
+-193.0 ps. Every counted group of every copy is over its budget (24 of 24),
+so the budget check fails. The inputs arrive late mainly because the top's
+write and elbow registers sit behind clock gates and are clocked later than
+the copies' flops, whose mean arrival is 600 to 637 ps, and the top's wire to
+the far copies adds about 700 ps of buffered route. The outputs lose on the
+same clock offset in the other direction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 18 38
+
+   * - group
+     - budget
+     - copies over
+     - worst used
+     - worst copy and port
+   * - write
+     - 550 ps
+     - 8 of 8
+     - 883.3 ps
+     - ``u_bank_4``, ``wb_data[195]``
+   * - elbow_in
+     - 400 ps
+     - 8 of 8
+     - 849.2 ps
+     - ``u_bank_0``, ``rd_row[5]``
+   * - elbow_out
+     - 450 ps
+     - 8 of 8
+     - 865.8 ps
+     - ``u_bank_0``, ``rt_data[221]``
+
+The interface check fails on 11 of its 16 paths:
+
+========  ==========  ======  ==========  ==========  ======  ==========
+          request                         return
+bank      slack (ps)  stages  route (um)  slack (ps)  stages  route (um)
+========  ==========  ======  ==========  ==========  ======  ==========
+u_bank_0  -163.4      16      789.3       -190.3      14      802.4
+u_bank_1  3.5         14      560.8       -73.6       10      471.2
+u_bank_2  9.0         11      560.7       39.9        8       253.7
+u_bank_3  -143.1      16      732.5       50.9        9       282.0
+u_bank_4  -193.0      16      786.2       -141.9      13      500.1
+u_bank_5  -171.0      17      810.7       -122.0      16      427.6
+u_bank_6  -89.3       13      670.7       -46.3       12      615.0
+u_bank_7  -134.2      21      738.0       165.9       10      138.1
+========  ==========  ======  ==========  ==========  ======  ==========
+
+``make flat-interfaces-bad`` then failed all 16 paths, as it should.
