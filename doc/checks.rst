@@ -417,11 +417,12 @@ paths fail.
 The first run of both checks (SS, ``func``, top and bank of commit
 ``3341373``) took 1,476 s with the flat timing itself, whose setup WNS there is
 -193.0 ps. Every counted group of every copy is over its budget (24 of 24),
-so the budget check fails. The inputs arrive late mainly because the top's
-write and elbow registers sit behind clock gates and are clocked later than
-the copies' flops, whose mean arrival is 600 to 637 ps, and the top's wire to
-the far copies adds about 700 ps of buffered route. The outputs lose on the
-same clock offset in the other direction.
+so the budget check fails. The copies' flops have a mean clock arrival of 600
+to 637 ps. The worst flat path (``u_write_register_b.data[39]`` into
+``u_bank_4``) is launched by a top flop behind a clock gate at 697 ps, and
+takes about 690 ps from its clock pin to the copy's input buffer, most of it
+in the buffered route across the die. The other groups have not been traced
+yet.
 
 .. list-table::
    :header-rows: 1
