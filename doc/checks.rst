@@ -420,7 +420,7 @@ The first run of both checks (SS, ``func``, top and bank of commit
 so the budget check fails. The copies' flops have a mean clock arrival of 600
 to 637 ps. The worst flat path (``u_write_register_b.data[39]`` into
 ``u_bank_4``) is launched by a top flop behind a clock gate at 697 ps, and
-takes about 690 ps from its clock pin to the copy's input buffer, most of it
+takes about 790 ps from its clock pin to the copy's input buffer, most of it
 in the buffered route across the die. The other groups have not been traced
 yet.
 
