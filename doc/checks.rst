@@ -466,3 +466,11 @@ u_bank_7  -134.2      21      738.0       165.9       10      138.1
 ========  ==========  ======  ==========  ==========  ======  ==========
 
 ``make flat-interfaces-bad`` then failed all 16 paths, as it should.
+
+In SS ``shift`` (1,103 s) the flat timing passes (setup WNS +392.6 ps) and
+every interface path has more than 8.8 ns of slack, but the budget check fails
+all 40 groups. The functional groups keep their ``func`` figures, since the
+bank's constraints apply the same budgets in every mode. The scan groups use
+4,285 to 4,804 ps of their 4 ns, because the worst scan path into or out of
+each copy runs from or to a die scan port, whose own budget outside the die
+is 4 ns as well.
