@@ -47,9 +47,10 @@ signoff_only = $(SIGNOFF) run $(ROOT)/signoff/$(1).toml -j $(JOBS) --only $(2) -
 ci: ci-function ci-layout ci-early
 	@echo "CI PASS"
 
+# Coverage runs from RTL freeze on
 ci-function:
-	$(call signoff_only,ofb_top,lock$(COMMA)design$(COMMA)bench$(COMMA)mutants,function)
-	$(call signoff_only,ofb_bank,lock$(COMMA)design$(COMMA)bench$(COMMA)mutants,function)
+	$(call signoff_only,ofb_top,lock$(COMMA)design$(COMMA)bench$(COMMA)mutants$(COMMA)coverage,function)
+	$(call signoff_only,ofb_bank,lock$(COMMA)design$(COMMA)bench$(COMMA)mutants$(COMMA)coverage,function)
 
 ci-layout: bank-place bank-check bank-check-bad bank-equiv bank-equiv-bad xcheck xcheck-bad
 
@@ -60,11 +61,19 @@ ci-early: bank-place top-synth
 COMMA := ,
 
 # Full sign-off: both levels to GDS, the command at each level, then the project's checks
+# Every run is made even when an earlier one fails, and the target fails at the end if any did.
+# A top run holds about 25 GB, and a flat timing session about 7 GB, so they run one at a time.
+SIGNOFF_JOBS ?= 3
 .PHONY: signoff
 signoff: bank-final bank-abstract top-final
-	$(SIGNOFF) run $(ROOT)/signoff/ofb_bank.toml -j $(JOBS) --out $(SIGNOFF_OUT)/ofb_bank
-	$(SIGNOFF) run $(ROOT)/signoff/ofb_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/ofb_top
-	$(MAKE) -f $(ROOT)/Makefile xcheck slvt scan-bank scan-top $(SIGNOFF_CHECKS)
+	@failed=""; \
+	$(SIGNOFF) run $(ROOT)/signoff/ofb_bank.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ofb_bank || failed="$$failed ofb_bank"; \
+	$(SIGNOFF) run $(ROOT)/signoff/ofb_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ofb_top || failed="$$failed ofb_top"; \
+	for check in xcheck slvt scan-bank scan-top flat-timing $(SIGNOFF_CHECKS); do \
+	  $(MAKE) -f $(ROOT)/Makefile $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every run passed"
 
 # Hand-off views of both levels
 HANDOFF = $(ROOT)/build/handoff
