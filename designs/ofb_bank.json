@@ -63,7 +63,8 @@
    "+test=wrap",
    "+test=resets",
    "+test=registers",
-   "+test=bank_sweep"
+   "+test=bank_sweep",
+   "+test=injection_sweep"
   ],
   "instance": "dut.u_bank_0"
  },

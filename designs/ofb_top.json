@@ -75,7 +75,8 @@
    "+test=wrap",
    "+test=resets",
    "+test=registers",
-   "+test=bank_sweep"
+   "+test=bank_sweep",
+   "+test=injection_sweep"
   ]
  },
  "spec": "doc/interface.rst",

@@ -1038,6 +1038,7 @@ module ofb_tb;
     end
   endtask
 
+  `include "ofb_tb_top_tests.svh"
   `include "ofb_tb_tests.svh"
   `include "ofb_tb_bank_tests.svh"
 
@@ -1066,6 +1067,7 @@ module ofb_tb;
       "resets": test_resets();
       "registers": test_registers();
       "bank_sweep": test_bank_sweep();
+      "injection_sweep": test_injection_sweep();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
     note("final register check");

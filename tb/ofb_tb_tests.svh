@@ -529,7 +529,7 @@
     resolve_all();
     wait_idle();
 
-    note("bank_stress: sixteen contexts aimed at one bank, bursts of two writes a cycle while it is drained");
+    note("bank_stress: sixteen contexts aimed at one bank, bursts of two writes a cycle while it is drained, some faulting");
     reg_write_value(CONTROL, 32'd40);
     bank = rng.range(0, 7);
     foreach (open_mask[i]) begin
@@ -547,18 +547,28 @@
     ready_low[1] = 0;
     longest_wait[0] = 0;
     longest_wait[1] = 0;
-    aligned_rounds(16, 0);
+    faulted.delete();
+    rounds_with_b_faults(16, 16);
     wait_responses(20000);
     note($sformatf("bank_stress: ready low %0d cycles on A and %0d on B; longest response %0d and %0d cycles",
                    ready_low[0], ready_low[1], longest_wait[0], longest_wait[1]));
     if (ready_low[0] == 0 || ready_low[1] == 0) begin
       bench_fail("bank_stress: the burst did not make both ports wait");
     end
+    wait_quiet();
+    foreach (faulted[i]) begin
+      if (!queue_unresolved(faulted[i])) begin
+        bench_fail($sformatf("bank_stress: the faulting flit of queue %h, which waited in the burst, left its context resolved",
+                             faulted[i]));
+      end
+    end
     strict_timing = 1;
     strict_ready = 1;
     resolve_all();
     wait_idle();
     reg_write_value(CONTROL, 32'd128);
+
+    credit_corner(rng.range(0, 7));
   endtask
 
   // Injected data and link errors; a resolve that overtakes a waiting flit
@@ -1146,6 +1156,9 @@
     join
     reg_expect(CONTROL, 32'h0000_0080, 32'hFFFF_FFFF, "CONTROL");
     cycles(200);
+
+    test_mode_release();
+    cycles(100);
 
     note("resets: end the traffic and drain");
     traffic_stop();
