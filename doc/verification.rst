@@ -4,7 +4,7 @@ Verification
 The top-level testbench ``ofb_tb`` drives ``ofb_top`` through its ports only
 and checks every response, every drained flit and every register read against
 a reference model. The model is written from *Interface of the receive
-overflow buffer* alone, without the RTL. The bench has ten runs, selected
+overflow buffer* alone, without the RTL. The bench has eleven runs, selected
 with ``+test=NAME``. A run prints its progress as it goes, ``FIGURE`` lines for
 the figures it measures, and ends with ``BENCH PASS``. The first mismatch
 prints the cycle and the expected and seen values, then ``BENCH FAIL``, and
@@ -66,6 +66,9 @@ Structure
    * - ``tb/ofb_tb_bank_tests.svh``
      - the sequences aimed at bank 0, the bank under test in the bank
        partition's sign-off, included in ``ofb_tb``
+   * - ``tb/ofb_tb_top_tests.svh``
+     - the injection sweep and the corner sequences that ``bank_stress`` and
+       ``resets`` call, included in ``ofb_tb``
    * - ``tb/ofb_tb_pkg.sv``
      - flit type, the failure report, and the classes below
    * - ``tb/ofb_model.svh``
@@ -240,7 +243,15 @@ Runs
        cycle. Then sixteen contexts all point at one bank and get 16 rounds
        of two writes a cycle to that bank while all of them drain: both ports
        must wait at some point, and every flit is answered once, in order,
-       and drained.
+       and drained. Port B's flits fault one in seven from its seventeenth
+       on, eight in all, so that a faulting flit waits in every entry of B's
+       arrival buffer: each faulted context must stay unresolved. Last,
+       sixteen contexts of at least eight flits (parking into tail slots
+       allocated ahead) point at one bank. One flit on A leaves the bank five
+       credits, then both ports ask in every cycle for 16 rounds, B's
+       contexts turning by one each round and the ports swapping after
+       eight, so that B asks for each context once when the bank has one
+       credit left and A parks there too. Every flit must drain intact.
      - R2, R4, R5
    * - ``errors_and_waits``
      - Injection of one data column, two adjacent data columns (two
@@ -286,7 +297,11 @@ Runs
        the first ``clk_reg`` cycle after the release; parking and draining
        go on with strict checks. A register write presented during a core
        reset is served after it. A read under way when a core reset takes
-       effect.
+       effect. ``rst_reg_n`` pulled low in test mode and released 0.6 ns
+       before ``test_mode`` falls, with a read open: the read must return
+       CONTROL no later than the longest of six undisturbed reads plus five
+       cycles. ``rst_core_n`` pulsed the same way in mid-traffic: parking
+       goes on and no reset is seen.
      - R8, R16
    * - ``registers``
      - Reset value of every register and of unlisted addresses; CONTROL keeps
@@ -311,6 +326,17 @@ Runs
        (parity bit, next slot, byte count, end, sequence number and three at
        random), each stopping its context until ERROR_CLEAR. CORRECTED,
        UNCORRECTABLE and LINK_ERRORS are read after every group.
+   * - ``injection_sweep``
+     - A context whose next flit goes into bank 5 takes 144 flits with
+       INJECT armed, columns *c* + 1 and *c* for every even *c* up to 286,
+       so that every data and check column is flipped once alone in its
+       word. A context on bank 6 takes 288 such flits, columns (*c* + 4) mod
+       288 and *c* for every *c* below 288, so that every column is the
+       second of a double error in one word. Seven more flits follow each
+       injected one, to come back to the bank, and a packet ends and the next
+       starts inside each group of eight so that the context stays open.
+       Every flit is checked at the drain port (corrected data, or poison),
+       and CORRECTED, UNCORRECTABLE and INJECT after each bank.
      -
 
 Figures
@@ -353,8 +379,8 @@ lies in the window, and the drain rate flits accepted in the window.
 Run times
 ---------
 
-Measured in Verilator 5.046 on one thread, with the design as of the bench's
-first complete pass.
+Measured in Verilator 5.046 by the sign-off command's bench check, one thread
+a run, with the design as of the injection sweep's addition.
 
 .. list-table::
    :header-rows: 1
@@ -365,37 +391,40 @@ first complete pass.
      - seconds
    * - ``workload``
      - 4,540
-     - 0.41
+     - 0.64
    * - ``latency``
      - 1,209
-     - 0.11
+     - 0.17
    * - ``ordering``
      - 2,934
-     - 0.25
+     - 0.39
    * - ``bank_stress``
-     - 1,980
-     - 0.17
+     - 3,091
+     - 0.40
    * - ``errors_and_waits``
      - 4,168
-     - 0.36
+     - 0.56
    * - ``refusals``
-     - 6,623
-     - 0.58
+     - 6,619
+     - 0.89
    * - ``wrap``
      - 5,424
-     - 0.48
+     - 0.69
    * - ``resets``
-     - 2,903
-     - 0.27
+     - 3,892
+     - 0.39
    * - ``registers``
      - 3,997
-     - 0.34
+     - 0.51
    * - ``bank_sweep``
      - 29,187
      - 2.55
-   * - all ten
-     - 62,965
-     - 5.6
+   * - ``injection_sweep``
+     - 18,851
+     - 2.42
+   * - all eleven
+     - TOTAL_CYCLES
+     - TOTAL_SECONDS
 
 Readings of the specification
 -----------------------------
@@ -434,6 +463,9 @@ below.
        synchronizer
    * - context reuse "about 8 cycles later"
      - up to 100 cycles when many contexts close together
+   * - ``test_mode`` "holds both reset synchronizers released"
+     - a reset pin that toggles in test mode leaves its domain running, also
+       when it is released just before ``test_mode`` falls
 
 What is not covered
 -------------------
@@ -448,3 +480,16 @@ its rows from the next bank that has them, and admission holds back at least
 32 slots, so the buffer never needs its last row. The bank's own assertion
 that ``al_free`` is 0 exactly when the map is empty covers this case in
 simulation of the RTL.
+Every injection column is swept only in banks 5 and 6; the other banks see
+the random columns of ``errors_and_waits``.
+
+Three of the top's drawn mutants survive every run, and no functional test can
+tell them from the design. Loading the register front end's crossing fields
+only while a request is up, rather than only while none is, loads the same
+values, because the port holds them stable for the whole request; the
+difference is a crossing hazard that zero-delay simulation does not show.
+Counting context 9's final flit as sent matters only if ERROR_CLEAR arrives
+before that flit is issued, but the final flit issues at most two cycles after
+the stop and ERROR_CLEAR can act three cycles after it at the earliest. Bank
+7's ``read_valid`` without its reset differs only in the first cycle of a core
+reset, and every flop it feeds is reset in that cycle too.
