@@ -380,7 +380,9 @@ Run times
 ---------
 
 Measured in Verilator 5.046 by the sign-off command's bench check, one thread
-a run, with the design as of the injection sweep's addition.
+a run. The ``bank_sweep`` row comes from its own bench check, the others from
+the check that added ``injection_sweep``; the cycle counts are those of ``make
+sim`` with all eleven runs.
 
 .. list-table::
    :header-rows: 1
@@ -423,8 +425,8 @@ a run, with the design as of the injection sweep's addition.
      - 18,851
      - 2.42
    * - all eleven
-     - TOTAL_CYCLES
-     - TOTAL_SECONDS
+     - 83,912
+     - 9.6
 
 Readings of the specification
 -----------------------------
