@@ -274,3 +274,21 @@ Targets
        from the first synthesis to 14,700 a bank (``WB_DEPTH`` = 6) and
        57,000 at the top
      - synthesis, recorded in ``runs/synthesis.rst``
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``6210d0d``, the last commit that changed
+``rtl/``. The first full pass ran on it: both levels to GDS, the sign-off
+command at each level, flat timing and the project's checks. Coverage meets
+90% of lines and branches at both levels, and CI runs the coverage check on
+every landing from the freeze on. After the freeze, an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
+The first pass leaves the top's timing and IR drop open. The reports name the
+causes that a later RTL change may answer: the full-adder chain of the
+context table's reservation count (``admit_one``, -132.6 ps at route) and the
+single write register of each port at the elbow, which drives all eight banks
+across the die (-181.9 ps at sign-off into ``u_bank_4``). The outline is fixed
+with the freeze: a die of 543.024 x 354.240 um with the notch described in
+*Top floorplan*, and banks of 82.104 x 146.880 um.

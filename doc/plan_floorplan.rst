@@ -13,7 +13,9 @@ layers, power grid and scan chains that the floorplan scripts produce.
 The outline is computed, not typed in. At the floorplan step the flow reads
 the bank abstract's size and the synthesized top netlist, and the outline
 script derives every dimension below from them. You find the figures of a run
-in ``build/ofb_top/outline.txt``. The outline becomes fixed at RTL freeze.
+in ``build/ofb_top/outline.txt``. The outline is fixed at the RTL freeze
+(commit ``6210d0d``): a die of 543.024 x 354.240 um, with banks of
+82.104 x 146.880 um.
 
 Outline
 -------

@@ -6,3 +6,11 @@ ofb_top_place,2026-12-22,ofb_top,cts,-0.0523,-1.9674,0.0015,,,154935.2,91448,dc5
 ofb_top_place,2026-12-22,ofb_top,global route (stopped),,,,107573,,154935.2,,dc5e7d7
 ofb_top_route,2026-12-22,ofb_top,route,-0.2867,-36.3045,0.0124,,0,154935.2,,2900f07
 ofb_top_route,2026-12-22,ofb_top,flat timing SS func,-0.3158,-149.9568,0.0116,,,,,2900f07
+ofb_top_scan_clock,2026-12-22,ofb_top,place,-0.0118,-0.0400,0.0223,,,154935.2,84152,3341373
+ofb_top_scan_clock,2026-12-22,ofb_top,cts,-0.0875,-7.2333,0.0055,,,154935.2,94023,3341373
+ofb_top_scan_clock,2026-12-22,ofb_top,route,-0.1326,-29.5786,0.0049,,0,154935.2,,3341373
+ofb_top_scan_clock,2026-12-22,ofb_top,flat timing SS func,-0.1930,-111.7629,0.0146,,,,,3341373
+ofb_top_scan_clock,2026-12-22,ofb_top,flat timing SS shift,0.3926,0.0,0.0146,,,,,3341373
+ofb_top_scan_clock,2026-12-22,ofb_top,flat timing FF func,0.1675,0.0,0.0026,,,,,3341373
+ofb_top_scan_clock,2026-12-22,ofb_top,flat timing FF shift,0.6331,0.0,0.0026,,,,,3341373
+ofb_bank_signoff,2026-12-22,ofb_bank,sign-off (SIGNOFF PASS),0.0770,0.0,0.0159,,0,11566.0,,528ddc3
