@@ -241,6 +241,10 @@ and M7 straps between the crossbar buses down to the banks' M5 straps. The
 2.5% static IR-drop limit is split 2.0% for the top and 0.5% inside the bank,
 since the drops of the two levels add. Macro power is taken as 6 mW for each
 256x128 and 2 mW for each 256x32 macro at full access rate, 16 mW a bank.
+The M8 and M9 straps are 1.6 um wide at a 5.4 um pitch for each rail. M9 is
+thin, and sign-off takes each bank's current at the middle of its M5 straps,
+so at a 10.8 um pitch the drop at the bank midlines was 4.2%; at 5.4 um it is
+1.09% (``runs/ofb_top_signoff.rst``).
 
 Targets
 -------
