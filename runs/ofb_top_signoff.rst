@@ -1,0 +1,92 @@
+Top sign-off, first whole run
+=============================
+
+The top's whole sign-off run (``signoff run signoff/ofb_top.toml -j 3
+--record``) was started at commit ``528ddc3`` on the top routed at commit
+``3341373`` (``runs/ofb_top_scan_clock.rst``). Two earlier starts were ended
+by the machine running out of memory while flat timing ran beside them; the
+run needs about 25 GB, and ``make signoff`` now runs one level at a time.
+
+Its verdicts, as printed:
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 70 s
+           fail cells: 56924 cells (at most 51000), buffers and ties aside; 34000 planned
+   PASS  placement    4 of 4 items passed, 70 s
+   PASS  structure    7 of 7 items passed, 89 s
+   PASS  design       14 of 14 items passed, 112 s
+   PASS  grid         7 of 7 items passed, 272 s
+   PASS  equiv        6 of 6 items passed, 866 s
+   PASS  crossings    5 of 5 items passed, 1310 s
+   PASS  lvs          7 of 7 items passed, 1608 s
+   PASS  macros       7 of 7 items passed, 2486 s
+   PASS  power        4 of 4 items passed, 2575 s
+   PASS  coverage     3 of 3 items passed, 2693 s
+   PASS  electrical   13 of 13 items passed, 2727 s
+   PASS  parasitics   3 of 3 items passed, 2729 s
+   PASS  bench        14 of 14 items passed, 2730 s
+   FAIL  slack        38 of 39 items passed, 2733 s
+           fail setup/func/SS: -0.1819 ns (at least 0), u_write_register_a.data[12]$_DFF_P_/QN to u_bank_4/wa_data[12]; 1601 of 37257 endpoints miss, by 87.49 ns in all
+   PASS  corners      11 of 11 items passed, 2733 s
+   FAIL  ir           0 of 2 items passed, 2958 s
+           fail drop/VDD: 3.9951 % (at most 2), 28 mV at u_bank_2 (227.724, 75.6)
+           fail drop/VSS: 4.1613 % (at most 2), 29.1 mV at u_bank_0 (54.3, 75.603)
+   PASS  rtl          7 of 7 items passed, 2974 s
+   PASS  routing      6 of 6 items passed, 3915 s
+   PASS  gatesim      20 of 20 items passed, 4353 s
+   OPEN  mutants      1 of 2 items passed, 10685 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught
+
+The run had not finished the timing audit (``clocks``, ``sdc``,
+``constrained``, ``exceptions``) or ``drc`` when this record was written:
+``drc`` runs on 396 windows of 10 um, and had checked 152 of them after about
+two hours. Those five checks are not judged for this layout. In the windows
+checked, the router-clean layout shows markers of rules that are not among
+the kit's stock markers (``M4.W.5``, ``GCUT.AUX.1``, ``V1.M2.EN.2``,
+``M2.A.1``, ``M5.W.5``, ``M6.W.5``); they are read from the run's marker
+files, not from its verdict, and their cause is not traced yet.
+
+Timing
+------
+
+Setup fails only at SS in ``func``: -181.9 ps, 1,601 endpoints, TNS
+-87.5 ns. The worst paths run from the elbow's write command registers into
+the far banks and from the far banks' return data into the elbow, as flat
+timing shows too (``doc/checks.rst``). Each port has one write command
+register at the elbow, which drives all eight banks, so the path into bank 4
+crosses about 790 um of buffered wire. Hold is met at every corner in both
+modes, least +12.3 ps at SS and +2.0 ps at FF. ``shift`` meets setup with
++389 ps at SS.
+
+IR drop
+-------
+
+The drop is largest at the middle of the banks, where sign-off puts each
+bank's current (its own run's 33.6 mW) on the middle of its M5 straps. From
+there the current reaches the bumps through the M8 and M9 mesh, and M9 is
+thin. With the M8 and M9 straps at half the pitch (5.4 um, commit
+``39f19fe``), an IR-only run (``--only ir``) on the rebuilt top gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD and VSS drop
+   * - M8 and M9 at 10.8 um (``3341373``)
+     - 4.00%, 4.16% (28 mV, 29.1 mV)
+   * - M8 and M9 at 5.4 um (``39f19fe``)
+     - 1.09% (7.6 mV)
+
+The rebuilt top's route report reads setup WNS -142.8 ps and TNS -25.8 ns at
+SS, against -132.6 ps and -29.6 ns before. The other checks of that layout
+are in the section below.
+
+Mutants
+-------
+
+This run's bench was that of commit ``528ddc3``, which caught 23 of 30 of
+the top's mutants. The bench of commit ``82e6872`` adds the injection sweep
+and the corner cases of ``bank_stress`` and ``resets``; its function run
+(``--only lock,design,bench,mutants,coverage,gatesim``) passed every check,
+with 27 of 30 mutants caught (90%) and 20 of 20 in control logic.
