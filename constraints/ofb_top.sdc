@@ -73,12 +73,13 @@ set_output_delay {*}$reg_clock -max 1600 $register_outputs
 set_output_delay {*}$reg_clock -min 0 $register_outputs
 
 # Scan ports, 4 ns each way in shift
-# Outside shift the tester holds the scan ports and reads nothing from them, so no outside
-# delay is budgeted. Their wires inside the die stay timed at the core period.
+# Outside shift the tester holds the scan ports and reads nothing from them, so they get only
+# a nominal 10 ps outside, since sign-off wants every budget above zero. Their wires inside
+# the die stay timed at the core period.
 if {$ofb_mode eq "shift"} {
   set scan_budget 4000
 } else {
-  set scan_budget 0
+  set scan_budget 10
 }
 set core_scan_inputs {}
 set core_scan_outputs {}

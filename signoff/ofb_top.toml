@@ -32,13 +32,13 @@ name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
 # Port budgets in the modes that the specification leaves open
-# The tester holds the scan ports in func and reads nothing from them, so they get no outside
-# delay there. The functional ports keep their func budgets in shift.
+# The tester holds the scan ports in func and reads nothing from them, so they get a nominal
+# 10 ps outside there. The functional ports keep their func budgets in shift.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.010]
+output_ns = [0.0, 0.010]
 
 [[timing.port]]
 name = ["arr_a_*", "arr_b_*"]
