@@ -90,3 +90,18 @@ the top's mutants. The bench of commit ``82e6872`` adds the injection sweep
 and the corner cases of ``bank_stress`` and ``resets``; its function run
 (``--only lock,design,bench,mutants,coverage,gatesim``) passed every check,
 with 27 of 30 mutants caught (90%) and 20 of 20 in control logic.
+
+Layout of commit ``ad3701f``
+----------------------------
+
+The early run of CI then failed the constraint check on the scan ports' 0 ps
+func budget, since sign-off wants every port budget above zero. Commit
+``ad3701f`` gives them a nominal 10 ps in func. The top was rebuilt from
+synthesis with that budget and the 5.4 um M8 and M9 pitch: setup WNS at SS
++18.2 ps after placement, -5.1 ps after the clock tree and -135.4 ps at route
+(TNS -35.5 ns), hold +13.1 ps at route, 0 violations after detailed routing.
+CI passed on this commit (``make ci`` in a clean clone with an empty HOME).
+A sign-off run of the layout checks (``--only
+sdc,constrained,grid,routing,power,ir,corners,parasitics,slack,electrical,lvs``)
+was started on it; ``drc``, ``equiv``, ``rtl`` and the rest of the timing audit
+have not been run on this layout.

@@ -14,3 +14,8 @@ ofb_top_scan_clock,2026-12-22,ofb_top,flat timing SS shift,0.3926,0.0,0.0146,,,,
 ofb_top_scan_clock,2026-12-22,ofb_top,flat timing FF func,0.1675,0.0,0.0026,,,,,3341373
 ofb_top_scan_clock,2026-12-22,ofb_top,flat timing FF shift,0.6331,0.0,0.0026,,,,,3341373
 ofb_bank_signoff,2026-12-22,ofb_bank,sign-off (SIGNOFF PASS),0.0770,0.0,0.0159,,0,11566.0,,528ddc3
+ofb_top_signoff,2026-12-22,ofb_top,sign-off (stopped before drc and the timing audit),-0.1819,-87.49,0.0020,,,188500.0,,528ddc3
+ofb_top_grid,2026-12-23,ofb_top,route,-0.1428,-25.7768,0.0064,,,,,39f19fe
+ofb_top_grid,2026-12-23,ofb_top,place,0.0182,0.0,0.0225,,,,,ad3701f
+ofb_top_grid,2026-12-23,ofb_top,cts,-0.0051,-0.0373,0.0142,,,,,ad3701f
+ofb_top_grid,2026-12-23,ofb_top,route,-0.1354,-35.4746,0.0131,,0,,,ad3701f
