@@ -485,6 +485,12 @@ simulation of the RTL.
 Every injection column is swept only in banks 5 and 6; the other banks see
 the random columns of ``errors_and_waits``.
 
+When the simulator starts every register from a random value
+(``+verilator+rand+reset+2``), the top's assertion that at most one bank
+returns in a cycle fires at 1 ns, before the first reset, because its disable
+condition reads registers that are not reset yet. The runs start from zeros,
+so this is a known miss of the assertion's guard, not of the design.
+
 Three of the top's drawn mutants survive every run, and no functional test can
 tell them from the design. Loading the register front end's crossing fields
 only while a request is up, rather than only while none is, loads the same
