@@ -103,5 +103,22 @@ synthesis with that budget and the 5.4 um M8 and M9 pitch: setup WNS at SS
 CI passed on this commit (``make ci`` in a clean clone with an empty HOME).
 A sign-off run of the layout checks (``--only
 sdc,constrained,grid,routing,power,ir,corners,parasitics,slack,electrical,lvs``)
-was started on it; ``drc``, ``equiv``, ``rtl`` and the rest of the timing audit
-have not been run on this layout.
+gave, before this record was written:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 244 s
+   PASS  lvs          7 of 7 items passed, 856 s
+   PASS  power        4 of 4 items passed, 1103 s
+   PASS  electrical   13 of 13 items passed, 1178 s
+   PASS  parasitics   3 of 3 items passed, 1180 s
+   FAIL  slack        36 of 39 items passed, 1183 s
+           fail setup/func/SS: -0.25295 ns (at least 0), u_write_register_b.data[245]$_DFF_P_/QN to u_bank_4/wb_data[245]; 1605 of 37257 endpoints miss, by 125.5 ns in all
+           fail hold/func/FF: -0.012022 ns (at least 0), u_return.return_data[193]$_DFF_P_/QN to u_control.u_arrival_a.g_entry[4].entry_data_n[18]$_DFF_P_/SI; 4 of 37255 endpoints miss, by 0.03306 ns in all
+           fail hold/shift/FF: -0.012022 ns (at least 0), same path
+   PASS  corners      11 of 11 items passed, 1183 s
+
+This layout misses setup by more than the layout of ``3341373`` (-252.9 ps
+against -181.9 ps, on the same write paths into bank 4), and misses hold at
+FF by 12.0 ps on four scan inputs. Its IR result, ``drc``, ``equiv``, ``rtl``
+and the timing audit were not in hand when this record was written.
