@@ -22,6 +22,8 @@ SYNTH_LIBERTY = $(foreach vt,LVT RVT SLVT, \
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 SYNTH_TOOL_FILES = $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
 TOP_SYNTH_TOOL_FILES = $(SYNTH_TOOL_FILES)
+TOP_TOOL_FILES = $(TOOLS_DIR)/hooks/top_settings.tcl $(TOOLS_DIR)/tools.mk
+TOP_ECO_TOOL_FILES = $(TOOLS_DIR)/hooks/top_eco.tcl
 
 # Synthesize: $(call synth_netlist,TOP,BLACKBOXES,SOURCES,SDC,NETLIST,WORK)
 synth_netlist = mkdir -p $(6) && LIBERTY_FILES='$(SYNTH_LIBERTY)' DONT_USE='$(SYNTH_DONT_USE)' \
@@ -32,6 +34,12 @@ synth_top = $(call synth_netlist,$(1),$(2),$(3),$(4),$(5),$(6))
 
 # Place and route: the platform's make flow, run by laypnr
 PNR_FLOW_ARGS = OPENROAD_EXE=$(LAYPNR)
+
+# The top's own settings: a hook after the floorplan, and the effort of every step
+TOP_PNR_FLOW_ARGS = $(PNR_FLOW_ARGS) TOP_TOOL_SETTINGS=$(TOOLS_DIR)/hooks/top_settings.tcl OR_ARGS='-effort high'
+
+# Timing repair on the routed top
+TOP_ECO_SCRIPT = $(TOOLS_DIR)/hooks/top_eco.tcl
 
 # Simulation and equivalence
 POPPY_SIM = $(POPPY) sim
