@@ -10,12 +10,14 @@ elbow block fills the space between the north row and the notch, next to the
 drain port. This page derives the outline and gives the positions, pins,
 layers, power grid and scan chains that the floorplan scripts produce.
 
-The outline is computed, not typed in. At the floorplan step the flow reads
+The outline was computed, not typed in. At the floorplan step the flow reads
 the bank abstract's size and the synthesized top netlist, and the outline
-script derives every dimension below from them. You find the figures of a run
-in ``build/ofb_top/outline.txt``. The outline is fixed at the RTL freeze
-(commit ``6210d0d``): a die of 543.024 x 354.240 um, with banks of
-82.104 x 146.880 um.
+script derives every dimension below from them. The outline is fixed at the RTL
+freeze (commit ``6210d0d``): a die of 543.024 x 354.240 um with an arrival
+column of 12.528 um, and banks of 82.104 x 146.880 um. From the freeze on, the
+configuration names these figures (``TOP_FROZEN_OUTLINE``), and the outline
+step keeps them and reports the derived outline beside them, in
+``build/ofb_top/outline.txt``.
 
 Outline
 -------
@@ -149,7 +151,8 @@ placement put them.
      - holds
    * - arrival column, A
      - x 4.32 to 14.688, y 177.12 to 352.08
-     - port registers, skid buffer entries and responses of port A
+     - port registers, the skid buffer's data, write select and clock gates,
+       the data selects and the responses of port A
    * - arrival column, B
      - x 4.32 to 14.688, y 2.16 to 177.12
      - the same of port B
@@ -158,11 +161,18 @@ placement put them.
      - registers of ``u_write_channel_k``
    * - elbow
      - x 274.344 to 356.4, y 177.12 to 352.08
-     - the elbow block, its logic included
+     - the elbow block, its logic included, and of both arrival stages the
+       lookup registers and the skid buffer's fields, flags, read select and
+       occupancy
 
-Only the registers of the arrival column are steered. The lookup logic mixes
-the skid buffers' state into the context table's decisions, so logic that is
-pinned to either end makes paths that cross the die more than once.
+Only the registers of the arrival column are steered there. The skid buffer is
+split by what its registers feed. Its data feeds the write command, so it stays
+at the west edge. Its fields feed the lookup registers, and the context
+table's decision advances its read select in the same cycle, so fields, flags,
+read select and occupancy stand at the elbow. A split at the buffer's edge made
+paths that crossed the die twice in one cycle, from the decision to the read
+select at the west edge and back through the fields to the lookup registers
+(-102.3 ps at sign-off). Logic that is not steered follows its registers.
 
 Pins
 ----

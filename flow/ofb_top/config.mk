@@ -31,7 +31,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(BANK_SLOW_LIB))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(BANK_FAST_LIB))
 export ADDITIONAL_LIBS = $(wildcard $(BANK_SLOW_LIB))
 
-# Floorplan: outline derived from the bank and the netlist
+# Floorplan: outline of the RTL freeze (die width, height, arrival column in um), which the
+# outline step keeps while it derives one from the bank and the netlist for its report
+export TOP_FROZEN_OUTLINE = 543.024 354.240 12.528
 export TOP_OUTLINE_SETTINGS = $(TOP_BUILD)/outline.mk
 export TOP_OUTLINE_REPORT = $(TOP_BUILD)/outline.txt
 -include $(TOP_OUTLINE_SETTINGS)
@@ -57,6 +59,9 @@ export SETUP_SLACK_MARGIN = 0
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Timing repair on the routed top, against the functional constraints
+export TOP_FUNC_SDC = $(TOP_ROOT)/constraints/ofb_top.func.sdc
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final.tcl

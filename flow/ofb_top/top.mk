@@ -16,7 +16,7 @@ TOP_BANK_FILES = $(TOP_BANK_VIEWS)/ofb_bank.lef $(wildcard $(TOP_BANK_VIEWS)/ofb
 # DFFHQx4 has no scan twin, and the platform overwrites a DONT_USE_CELLS that the configuration sets.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
-  NUM_CORES=$(TOP_THREADS) BANK_VIEWS=$(TOP_BANK_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(PNR_FLOW_ARGS)
+  NUM_CORES=$(TOP_THREADS) BANK_VIEWS=$(TOP_BANK_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_PNR_FLOW_ARGS)
 
 # Write a stage's DEF, and its timing report
 top_def = $(TOP_FLOW) run RUN_SCRIPT=$(TOP_SCRIPTS)/top_def.tcl TOP_STAGE=$(1) TOP_DEF=$(TOP_BUILD)/$(2).def \
@@ -48,6 +48,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
 
 # Floorplan: outline, pins, banks, notch, scan flops, grid
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.v $(TOP_ROOT)/constraints/ofb_top.sdc $(TOP_CONFIG) $(TOP_BANK_FILES) \
+  $(TOP_TOOL_FILES) \
   $(addprefix $(TOP_SCRIPTS)/,top_plan.tcl top_outline.tcl top_pins.tcl top_floorplan.tcl top_macros.tcl \
   top_pdn.tcl top_obstructions.tcl top_bumps.tcl top_def.tcl)
 $(eval $(call top_stamp,floorplan,$(TOP_FLOORPLAN_INPUTS)))
@@ -99,13 +100,26 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
+# Timing repair on the routed database, as a stage of its own
+TOP_ECO_INPUTS = $(TOP_BUILD)/route.odb $(TOP_ECO_TOOL_FILES) $(TOP_ROOT)/constraints/ofb_top.func.sdc
+$(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS)))
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
+	cp $(TOP_BUILD)/route.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_BUILD)/route.sdc $(TOP_RESULTS)/5_route.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=eco
+	$(call top_def,5_route,eco)
+	$(call top_report,5_route,eco)
+	cp $(TOP_BUILD)/route.sdc $(TOP_BUILD)/eco.sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
+
 # Fill, final database, netlist and GDS
-TOP_FINAL_INPUTS = $(TOP_BUILD)/route.odb $(TOP_SCRIPTS)/top_final.tcl $(TOP_ROOT)/build/ofb_bank/final.gds
+TOP_FINAL_INPUTS = $(TOP_BUILD)/eco.odb $(TOP_SCRIPTS)/top_final.tcl $(TOP_ROOT)/build/ofb_bank/final.gds
 $(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS)))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.inputs
-	cp $(TOP_BUILD)/route.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_BUILD)/route.sdc $(TOP_RESULTS)/5_route.sdc
+	cp $(TOP_BUILD)/eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_BUILD)/eco.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
 	$(call top_def,6_final,final)
@@ -143,11 +157,12 @@ $(TOP_ROOT)/doc/images/ofb_top.png: $(TOP_BUILD)/final.odb $(TOP_SCRIPTS)/layout
 	IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$(TOP_BUILD)/final.def IMAGE_WIDTH=1400 IMAGE_FILE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_SCRIPTS)/layout_image.tcl
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-image
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-image
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-image: $(TOP_ROOT)/doc/images/ofb_top_place.png $(TOP_ROOT)/doc/images/ofb_top.png

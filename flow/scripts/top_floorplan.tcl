@@ -56,3 +56,8 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan: swapped $swapped flops; kept out of scan: $kept"
+
+# Apply the router's own settings of the top
+if {[info exists ::env(TOP_TOOL_SETTINGS)]} {
+  source $::env(TOP_TOOL_SETTINGS)
+}

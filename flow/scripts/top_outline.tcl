@@ -31,6 +31,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 lassign [bank_size] bank_w bank_h
 set arrival_area [expr {[dict get $areas arrival_a] + [dict get $areas arrival_b]}]
 set outline [derive_outline $bank_w $bank_h $arrival_area [dict get $areas elbow] [dict get $areas rest]]
+
+# Keep the outline of the RTL freeze, and report the derived one beside it
+# The derivation moves with every netlist and with the split of the cells into regions, while
+# the outline must stay fixed from the freeze on.
+if {[info exists ::env(TOP_FROZEN_OUTLINE)]} {
+  lassign $::env(TOP_FROZEN_OUTLINE) frozen_w frozen_h frozen_column
+  dict set outline derived_die_w [dict get $outline die_w]
+  dict set outline derived_die_h [dict get $outline die_h]
+  dict set outline derived_column [dict get $outline column]
+  dict set outline die_w $frozen_w
+  dict set outline die_h $frozen_h
+  dict set outline column $frozen_column
+}
 set die_w [dict get $outline die_w]
 set die_h [dict get $outline die_h]
 

@@ -10,8 +10,10 @@ set ::top_y_grid 2.16
 set ::top_elbow_modules {u_control u_return u_drain_output}
 set ::top_free_modules {u_return}
 set ::top_arrival_modules {u_control.u_arrival_a u_control.u_arrival_b}
-set ::top_lookup_registers {u_control.u_arrival_?.look_*}
-set ::top_port_registers {port_* g_entry* in_* response_*}
+set ::top_lookup_registers {u_control.u_arrival_?.look_* u_control.u_arrival_?.g_entry*.entry_fields*
+                             u_control.u_arrival_?.buffer_* u_control.u_arrival_?.read_select*
+                             u_control.u_arrival_?.occupancy*}
+set ::top_port_registers {port_* g_entry* write_select* data_select* in_* response_*}
 set ::top_pin_strip 2.16
 
 proc snap_up {value grid} {
@@ -32,10 +34,12 @@ proc in_modules {name modules} {
 }
 
 # Sort the top's cells into the arrival stages, the elbow and the rest
-# Of the arrival stages, the port registers, skid buffer entries and responses stay at the west
-# edge; their lookup registers feed the context table, so they go with the elbow, and the skid
-# buffers' controls, which both ends read, stay free. The return merge stays free too, so that
-# its OR trees form along the channels from the banks.
+# Of the arrival stages, the port registers, the skid buffer's data and write side, the data
+# selects and the responses stay at the west edge. The lookup registers, the skid buffer's
+# fields, flags, read select and occupancy go with the elbow, because the context table's
+# decisions advance the read select in the same cycle in which the fields that it selects
+# reach the lookup registers. The return merge stays free, so that its OR trees form along
+# the channels from the banks.
 # Synthesis keeps module names on registers only, so every other cell takes the side of
 # most of the cells that it shares nets with, pass by pass.
 proc cell_sides {} {
@@ -46,7 +50,7 @@ proc cell_sides {} {
       continue
     }
     set name [$inst getName]
-    if {[string match $::top_lookup_registers $name]} {
+    if {[lsearch -exact [lmap pattern $::top_lookup_registers {string match $pattern $name}] 1] >= 0} {
       dict set side $inst elbow
     } elseif {[in_modules $name $::top_arrival_modules]} {
       set port [lindex [split $name .] 1]

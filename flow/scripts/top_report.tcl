@@ -4,7 +4,17 @@ load_design $::env(TOP_STAGE).odb $::env(TOP_STAGE).sdc
 if {$::env(TOP_STAGE) ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# Extract the routed stages, estimate the others
+if {$::env(TOP_STAGE) in {5_route 6_final}} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$::env(TOP_STAGE)_report.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(TOP_STAGE)_report.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 set report [open $::env(TOP_REPORT) w]
 foreach corner {slow fast} {
