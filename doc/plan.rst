@@ -296,3 +296,33 @@ single write register of each port at the elbow, which drives all eight banks
 across the die (-181.9 ps at sign-off into ``u_bank_4``). The outline is fixed
 with the freeze: a die of 543.024 x 354.240 um with the notch described in
 *Top floorplan*, and banks of 82.104 x 146.880 um.
+
+Two RTL changes followed the freeze, each for a path of the top's sign-off run
+that crossed the die after the lookup stage's decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - change
+     - report line
+     - effect
+   * - The context table reads the tail slot of the lane that the drain frees
+       through its own read, instead of through the lane that every context's
+       park decision reads. Only closed contexts are cleaned, and the
+       decisions read only live ones, so the outcome is the same. An assertion
+       checks that no context is live and being cleaned at once.
+     - ``u_control.u_drain_sequencer.clean_lane[1]`` to
+       ``u_control.u_arrival_b.data_select``, -85.6 ps, 48 endpoints (layout
+       A of ``runs/ofb_top_closure.rst``)
+     - the cleaning lane leaves the decision paths of both ports
+   * - The arrival stage's data selects load the read select every cycle
+       instead of when a flit leaves the lookup stage. A write command reads
+       them only in the cycle after a flit left, when both agree.
+     - ``u_control.u_context_table.count[5][0]`` to
+       ``u_control.u_arrival_b.data_select[7][4]``, -56.0 ps (layout B)
+     - the decision to leave no longer crosses the die to the west edge
+
+Both passed the bench, coverage and the mutant run (27 of 30 caught, as
+before). The outline stays as frozen, and from the freeze on the configuration
+names it (see *Top floorplan*).

@@ -91,7 +91,6 @@ module ofb_arrival #(
   logic [DEPTH-1:0]      read_select;
   logic [DEPTH-1:0]      second_select;
   logic [COUNT_BITS-1:0] occupancy;
-  logic                  leave;
 
   // Candidate for the lookup stage
   fields_t               second_fields;
@@ -139,8 +138,6 @@ module ofb_arrival #(
   assign cycle_valid               = port_valid | other_valid;
 
   // Write an entry for every transfer cycle, empty when this port had none
-  assign leave = look_valid & look_leave;
-
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     assign buffer_enable[e] = port_valid & write_select[e];
 
@@ -250,11 +247,13 @@ module ofb_arrival #(
 
   // Point at the decided flit's data for the write command, with one copy of
   // the select for each 32 data bits to keep its fanout low
+  // The copies load every cycle, because only a cycle after a flit leaves does a write
+  // command read them. The late decision to leave then stays off the wire to the west edge.
   always_ff @(posedge clk_core) begin
     for (int g = 0; g < 8; g++) begin
       if (!rst_core_n) begin
         data_select[g] <= '0;
-      end else if (leave) begin
+      end else begin
         data_select[g] <= read_select;
       end
     end

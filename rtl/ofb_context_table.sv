@@ -583,11 +583,11 @@ module ofb_context_table #(
   assign free_two     = |(free_context & ~free_first);
 
   // Read each context's next lane: home bank and the tail slot allocated
-  // ahead; a closed context shows the lane that the drain is freeing
+  // ahead
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       logic [2:0] lane_after;
-      lane_now[c]        = dirty[c] ? clean_lane : count[c][2:0];
+      lane_now[c]        = count[c][2:0];
       lane_after         = lane_now[c] + 3'd1;
       home_now[c]        = 8'(1) << (3'(c) + lane_now[c]);
       home_after[c]      = 8'(1) << (3'(c) + lane_after);
@@ -598,12 +598,10 @@ module ofb_context_table #(
     end
   end
 
-  always_comb begin
-    clean_slot = '0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      clean_slot = clean_slot | ({11{clean_context == 4'(c)}} & tail_now[c]);
-    end
-  end
+  // Read the tail slot of the lane that the drain is freeing
+  // It has a read of its own, because the park decisions read only live contexts and must not
+  // wait for the cleaning lane.
+  assign clean_slot = lane_tail[(8*int'(clean_context) + int'(clean_lane))*11 +: 11];
 
   // Outcome in each context, ahead of the hits
   always_comb begin
@@ -1337,6 +1335,12 @@ module ofb_context_table #(
   // Check one live context a queue
   assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     $onehot0(hit_a) && $onehot0(hit_b) && $onehot0(hit_r));
+
+  // Check that no context is live while the drain frees its tail slots
+  // The park decisions read every context's lane as its count gives it, which holds only for
+  // contexts that are not being cleaned.
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
+    (live & dirty) == '0);
 
   // Check credits within 0 to WB_DEPTH
   for (genvar k = 0; k < BANKS; k++) begin : g_credit_check
