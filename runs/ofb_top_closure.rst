@@ -1,0 +1,89 @@
+Top timing closure
+==================
+
+The layout of commit ``ad3701f`` missed setup at SS in ``func`` by 252.9 ps on
+1,605 of 37,257 endpoints (TNS -125.5 ns), while the flow's own report read
+-135.4 ps. Most failing paths ran from the write command registers into the
+far banks and from the banks' returns into the elbow, through long chains of
+small buffers (1,750 ps/mm against about 330 ps/mm that the best repeaters
+reach on those layers). Four layouts were built from the same bank and
+compared by the sign-off command's slack check alone
+(``signoff run signoff/ofb_top.toml --only slack``, its own ``--out`` each).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 20 20
+
+   * - layout
+     - change against the one before
+     - setup SS ``func``
+     - hold FF
+   * - ``ad3701f``
+     - stock router settings
+     - -252.9 ps, 1,605 ends, TNS -125.5 ns
+     - -12.0 ps, 4 ends
+   * - A
+     - the router aims timing and repair at sign-off, with crosstalk terms;
+       repair may spend area (a price of 20 against 1.2); long late nets get
+       spacing and width; every step at high effort
+     - -102.3 ps, 114 ends, TNS -6.0 ns
+     - +0.3 ps
+   * - B
+     - port budgets as fixed times for the aim; the outline of the freeze;
+       the skid buffer split by what its registers feed; the cleaning lane
+       read apart from the park decisions (RTL)
+     - -62.6 ps, 92 ends, TNS -3.0 ns
+     - -6.0 ps, 11 ends
+   * - C
+     - B, and registers that drive three or more banks moved to the point
+       nearest to their farthest pin
+     - global routing failed
+     - not run
+   * - D
+     - B, and the data selects loaded every cycle (RTL)
+     - -8.2 ps, 1 end
+     - -2.5 ps, 3 ends
+
+Layout A changed nothing but the router's settings. With the stock settings
+the flow timed the top on estimated wires without crosstalk and repaired
+little; the aimed flow read the same placement at -494 ps and repaired it
+hard. A's worst paths then ran inside the arrival stage: the read select of
+the skid buffer stood at the west edge with the buffer, the context table's
+decision advanced it from the elbow, and the fields it selected went back to
+the lookup registers at the elbow in the same cycle::
+
+   fail setup/func/SS: -0.10234 ns (at least 0), u_control.u_arrival_a.read_select[5]$_DFFE_PP_/QN
+        to u_control.u_arrival_a.look_offset_end[24]$_DFF_P_/D; 114 of 37257 endpoints miss
+
+Layout B steers the buffer's fields, flags, read select and occupancy to the
+elbow and keeps its data at the west edge. It also reads the tail slot that the
+drain frees apart from the lane that every park decision reads, which took
+``clean_lane`` off 48 paths into the data selects (-85.6 ps in A).
+
+Layout C failed in global routing. The moved registers (625, on average
+131 um nearer to their farthest pin) took their inputs from the west edge and
+sent their outputs back west to ``u_bank_0`` and ``u_bank_5``, so the central
+channel next to ``u_bank_1`` had to carry both::
+
+   [WARNING GRT-1285] 3425 nets must cross the edge of the area from (102.0, 148.2) to (122.0, 177.3) um,
+   but at these settings the router counts 2611 tracks across it, so the route can't finish.
+
+The move was dropped. Layout D keeps B and has the data selects, which steer
+the write data at the west edge, load every cycle, so the decision to leave
+the lookup stage no longer crosses the die (-56.0 ps in B). One endpoint of D
+missed setup, ``u_control.u_context_table.limit[1][4]`` to
+``u_control.u_drain_sequencer.head_one_hot[7]`` (-8.2 ps), and three scan
+inputs between skid buffer entries of different clock gates missed hold.
+
+Repair on the routed top
+------------------------
+
+The aim read the routed layout B at -302 ps of setup, where sign-off read
+-62.6 ps, so a repair that judges its rounds by the aim chases paths that
+sign-off does not report. On layout B it undid three of four rounds. The stage
+``top-eco`` therefore repairs against the functional constraints on extracted
+parasitics, without the aim. On layout D it read -13.7 ps of setup and -3.5 ps
+of hold before its first round, and +1.2 ps and +5.7 ps after it.
