@@ -339,6 +339,43 @@ top's return register (``u_bank_0/u_read_path.rt_data[241]`` to
 is clocked behind its clock gate 118 ps later than the bank's register, so
 flat timing is worse than the top's own analysis with the bank's views.
 
+At commit ``4f2ad74``, whose top closes setup and hold at sign-off
+(``runs/ofb_top_closure.rst``), the runs gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS
+     - setup TNS
+     - failing endpoints
+     - hold WNS
+   * - SS, ``func``
+     - -2.7 ps
+     - -2.7 ps
+     - 1
+     - +23.8 ps
+   * - SS, ``shift``
+     - +616.5 ps
+     - 0
+     - 0
+     - +23.8 ps
+   * - FF, ``func``
+     - +198.8 ps
+     - 0
+     - 0
+     - +5.5 ps
+   * - FF, ``shift``
+     - FF_SHIFT_SETUP
+     - 0
+     - 0
+     - FF_SHIFT_HOLD
+
+The one failing path runs from ``drn_ready`` (370 ps outside) to
+``u_control.u_drain_sequencer.credits[2]``. The top's own sign-off reads the
+same path with the bank's views and about 7 ps more slack, and its worst setup
+slack is +4.2 ps. Each run took 920 to 1,020 s.
+
 Bank port budgets
 ~~~~~~~~~~~~~~~~~
 
@@ -466,6 +503,32 @@ u_bank_7  -134.2      21      738.0       165.9       10      138.1
 ========  ==========  ======  ==========  ==========  ======  ==========
 
 ``make flat-interfaces-bad`` then failed all 16 paths, as it should.
+
+On the layout of ``4f2ad74`` (SS, ``func``) 20 of the 24 counted groups are
+over their budgets, by up to 135.3 ps (``u_bank_7``, ``write``, 685.3 ps of
+550 at ``wa_valid``). The elbow inputs use up to 527.6 ps of 400 and the elbow
+outputs up to 568.9 ps of 450, both at ``u_bank_5``. The bank's own sign-off
+leaves 77.0 ps of slack on its write inputs and more than 160 ps on the others,
+so a split that holds in all eight copies needs the bank's write inputs
+registered ahead of their logic, which is a change of the bank's RTL. Every
+interface path has positive slack:
+
+========  ==========  ======  ==========  ==========  ======  ==========
+          request                         return
+bank      slack (ps)  stages  route (um)  slack (ps)  stages  route (um)
+========  ==========  ======  ==========  ==========  ======  ==========
+u_bank_0  105.4       15      690.0       133.7       11      468.1
+u_bank_1  177.2       13      571.6       176.6       13      361.8
+u_bank_2  232.9       11      631.8       232.3       10      192.6
+u_bank_3  113.5       15      907.2       225.6       13      178.3
+u_bank_4  55.8        16      908.6       176.5       12      453.5
+u_bank_5  96.2        17      961.9       121.7       14      529.1
+u_bank_6  108.9       16      822.9       200.9       10      453.7
+u_bank_7  14.3        19      969.5       266.4       9       268.0
+========  ==========  ======  ==========  ==========  ======  ==========
+
+In ``shift`` 36 groups are over, the scan groups by up to 565.6 ps
+(``u_bank_5``, ``scan_out``), for the reason given above.
 
 In SS ``shift`` (1,103 s) the flat timing passes (setup WNS +392.6 ps) and
 every interface path has more than 8.8 ns of slack, but the budget check fails

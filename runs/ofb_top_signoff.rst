@@ -122,3 +122,61 @@ This layout misses setup by more than the layout of ``3341373`` (-252.9 ps
 against -181.9 ps, on the same write paths into bank 4), and misses hold at
 FF by 12.0 ps on four scan inputs. Its IR result, ``drc``, ``equiv``, ``rtl``
 and the timing audit were not in hand when this record was written.
+
+Layout of commit ``4f2ad74``
+----------------------------
+
+The top of ``4f2ad74`` (``runs/ofb_top_closure.rst``) had a run of every check
+but ``drc`` (``--only``, ``-j 3``, ``--record``) and a run of ``drc`` alone
+(``-j 5``, its own ``--out``), side by side, so that the DRC windows did not
+wait for the rest. Verdicts as printed, in the order they ended:
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 43 s
+           fail cells: 57634 cells (at most 51000), buffers and ties aside; 34000 planned
+   PASS  placement    4 of 4 items passed, 60 s
+   PASS  structure    7 of 7 items passed, 69 s
+   PASS  design       14 of 14 items passed, 99 s
+   PASS  crossings    5 of 5 items passed, 179 s
+   PASS  grid         7 of 7 items passed, 513 s
+   PASS  macros       7 of 7 items passed, 1619 s
+   PASS  equiv        6 of 6 items passed, 1662 s
+   PASS  lvs          7 of 7 items passed, 1716 s
+   PASS  coverage     3 of 3 items passed, 1877 s
+   PASS  bench        15 of 15 items passed, 1936 s
+   PASS  power        4 of 4 items passed, 2130 s
+   PASS  rtl          7 of 7 items passed, 2227 s
+   PASS  electrical   13 of 13 items passed, 2242 s
+   PASS  parasitics   3 of 3 items passed, 2244 s
+   PASS  slack        39 of 39 items passed, 2249 s
+   PASS  corners      11 of 11 items passed, 2249 s
+   FAIL  ir           0 of 2 items passed, 2450 s
+           fail drop/VDD: 3.4936 % (at most 2), 24.5 mV at u_bank_2 (227.292, 75.6)
+           fail drop/VSS: 3.7173 % (at most 2), 26 mV at u_bank_3 (313.5, 75.603)
+   PASS  routing      6 of 6 items passed, 2524 s
+   PASS  gatesim      22 of 22 items passed, 2682 s
+   PASS  drc          3 of 3 items passed, 3952 s
+           note: the deck ran on 396 of the die's 1980 windows; --seed draws others
+           note: 416129 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The markers of rules beyond the stock ones that the first run's window files
+showed (``GCUT.AUX.1``, ``M4.W.5`` and others) were read from the raw files,
+which also hold the markers that a window's cut edges make and the check does
+not count. On this layout the check passes. KLayout runs of the same deck on
+nine 20 um clips, six of them centred on the places of those markers, found
+none of these rules away from the clips' edges.
+
+IR drop
+~~~~~~~
+
+The IR-only run on commit ``39f19fe`` (1.09%) was made without the power
+check, so it counted the top's own 39.5 mW and none of the banks' current. In a
+run with the power check each bank counts with its own run's 33.55 mW, 311 mW
+in all, and the drop is 3.49% on VDD and 3.72% on VSS, at the middle of the
+banks (the run on ``ad3701f`` read 3.58%). The top's own cells see at most
+0.7%. The largest currents in ``ir/VDD.current.csv`` are in the M6 to M7 vias
+on the banks' middle row (y 251.46 um in the north row), up to 4.23 mA a via,
+and in the M8 straps above the south row's middle. M7 stands at 10.8 um, twice
+the pitch of M6, M8 and M9, so the next grid halves the M7 pitch over the
+banks and widens M8 and M9; it has not been built.

@@ -19,3 +19,8 @@ ofb_top_grid,2026-12-23,ofb_top,route,-0.1428,-25.7768,0.0064,,,,,39f19fe
 ofb_top_grid,2026-12-23,ofb_top,place,0.0182,0.0,0.0225,,,,,ad3701f
 ofb_top_grid,2026-12-23,ofb_top,cts,-0.0051,-0.0373,0.0142,,,,,ad3701f
 ofb_top_grid,2026-12-23,ofb_top,route,-0.1354,-35.4746,0.0131,,0,,,ad3701f
+ofb_top_closure_a,2026-12-23,ofb_top,final,-0.1023,-6.012,0.0003,,,,,uncommitted layout A (runs/ofb_top_closure.rst)
+ofb_top_closure_b,2026-12-23,ofb_top,final,-0.0626,-2.971,-0.0060,,,,,uncommitted layout B (runs/ofb_top_closure.rst)
+ofb_top_closure_c,2026-12-23,ofb_top,global route failed,,,,3425 nets over 2611 tracks,,,,uncommitted layout C (runs/ofb_top_closure.rst)
+ofb_top_closure_d,2026-12-23,ofb_top,route,-0.0082,-0.0082,-0.0025,,,,,4f2ad74 without the repair stage
+ofb_top_closure_d,2026-12-23,ofb_top,eco,0.0042,0.0,0.0071,,,,,4f2ad74
