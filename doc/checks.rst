@@ -366,15 +366,15 @@ At commit ``4f2ad74``, whose top closes setup and hold at sign-off
      - 0
      - +5.5 ps
    * - FF, ``shift``
-     - FF_SHIFT_SETUP
+     - +747.4 ps
      - 0
      - 0
-     - FF_SHIFT_HOLD
+     - +5.5 ps
 
 The one failing path runs from ``drn_ready`` (370 ps outside) to
 ``u_control.u_drain_sequencer.credits[2]``. The top's own sign-off reads the
 same path with the bank's views and about 7 ps more slack, and its worst setup
-slack is +4.2 ps. Each run took 920 to 1,020 s.
+slack is +4.2 ps. Each run took 830 to 1,020 s.
 
 Bank port budgets
 ~~~~~~~~~~~~~~~~~
@@ -527,8 +527,8 @@ u_bank_6  108.9       16      822.9       200.9       10      453.7
 u_bank_7  14.3        19      969.5       266.4       9       268.0
 ========  ==========  ======  ==========  ==========  ======  ==========
 
-In ``shift`` 36 groups are over, the scan groups by up to 565.6 ps
-(``u_bank_5``, ``scan_out``), for the reason given above.
+In ``shift`` 36 groups are over at SS and 16 at FF, the scan groups by up to
+565.6 ps (``u_bank_5``, ``scan_out``, SS), for the reason given above.
 
 In SS ``shift`` (1,103 s) the flat timing passes (setup WNS +392.6 ps) and
 every interface path has more than 8.8 ns of slack, but the budget check fails
