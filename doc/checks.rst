@@ -178,6 +178,10 @@ if they were counted.
      - 16,314
      - 6.4%
 
+On the final netlists of commit ``4f2ad74`` the top has 118,486 cells, 41,245
+of them SLVT (34.8%), and the whole 291,038 with 43,149 SLVT (14.8%); the bank
+is unchanged.
+
 Both targets take under a second. ``make slvt-bad`` fails the bad netlist at
 36.4%, as it must.
 

@@ -87,3 +87,25 @@ sign-off does not report. On layout B it undid three of four rounds. The stage
 ``top-eco`` therefore repairs against the functional constraints on extracted
 parasitics, without the aim. On layout D it read -13.7 ps of setup and -3.5 ps
 of hold before its first round, and +1.2 ps and +5.7 ps after it.
+
+Layout of the commit
+--------------------
+
+Commit ``4f2ad74`` holds layout D with the repair stage; a build from a clean
+``build/ofb_top`` at 8 threads gave the same DEF as the experiment. Its
+sign-off slack check passes:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 2249 s
+
+with setup +4.2 ps at SS in ``func`` (``drn_ready`` to
+``u_control.u_drain_sequencer.credits[2]``), hold +22.9 ps at SS and +7.1 ps
+at FF, and ``shift`` met. The rest of that run is in
+``runs/ofb_top_signoff.rst``, flat timing in ``doc/checks.rst``.
+
+The repairs bought the timing with cells. The final top netlist has 118,486
+cells, and 34.8% of them are SLVT, just under the 35% limit. The size check,
+which leaves buffers and ties aside, counts 57,634. Timing at FF in ``func`` has +189 ps of
+setup to spare, so a pass that swaps cells to slower thresholds where slack
+allows is the first thing to try when the SLVT share or leakage needs room.
