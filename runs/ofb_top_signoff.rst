@@ -177,6 +177,35 @@ in all, and the drop is 3.49% on VDD and 3.72% on VSS, at the middle of the
 banks (the run on ``ad3701f`` read 3.58%). The top's own cells see at most
 0.7%. The largest currents in ``ir/VDD.current.csv`` are in the M6 to M7 vias
 on the banks' middle row (y 251.46 um in the north row), up to 4.23 mA a via,
-and in the M8 straps above the south row's middle. M7 stands at 10.8 um, twice
-the pitch of M6, M8 and M9, so the next grid halves the M7 pitch over the
-banks and widens M8 and M9; it has not been built.
+and in the M8 straps above the south row's middle. M7 stood at 10.8 um, twice
+the pitch of M6, M8 and M9.
+
+A trial grid with M7 at 5.4 um and M8 and M9 straps of 2.0 um (the layer's
+widest) in place of 1.6 um was built from the same netlist in a scratch
+worktree, through the repair stage, and judged with ``--only
+power,ir,slack`` and ``--only power,ir`` (the second with the bank's run at
+hand, so that each bank counted its 33.55 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD drop
+     - VSS drop
+     - slack
+   * - M7 at 10.8 um, M8 and M9 1.6 um (``4f2ad74``)
+     - 3.49%
+     - 3.72%
+     - pass
+   * - M7 at 5.4 um, M8 and M9 2.0 um (trial)
+     - 2.97%
+     - 3.17%
+     - pass
+
+Over ``u_bank_2`` most of the current runs sideways in M8 and M9 (0.69 A and
+0.56 A summed over their segments, against 0.08 A in M7), away from the one
+point at the middle of each bank where sign-off puts the bank's current. A
+wider mesh only thins that crowding, so the next step is feed points nearer to
+the banks' middles (a finer bump pitch over the banks) rather than more metal.
+The trial grid was not taken into the design, since its DRC, LVS and the other
+layout checks were not run.

@@ -24,3 +24,4 @@ ofb_top_closure_b,2026-12-23,ofb_top,final,-0.0626,-2.971,-0.0060,,,,,uncommitte
 ofb_top_closure_c,2026-12-23,ofb_top,global route failed,,,,3425 nets over 2611 tracks,,,,uncommitted layout C (runs/ofb_top_closure.rst)
 ofb_top_closure_d,2026-12-23,ofb_top,route,-0.0082,-0.0082,-0.0025,,,,,4f2ad74 without the repair stage
 ofb_top_closure_d,2026-12-23,ofb_top,eco,0.0042,0.0,0.0071,,,,,4f2ad74
+ofb_top_grid_trial,2026-12-23,ofb_top,final,,,,,,,,uncommitted trial grid (M7 5.4 um; M8 and M9 2.0 um): IR 2.97% VDD and 3.17% VSS; slack passes (runs/ofb_top_signoff.rst)
