@@ -160,6 +160,15 @@ wait for the rest. Verdicts as printed, in the order they ended:
            note: the deck ran on 396 of the die's 1980 windows; --seed draws others
            note: 416129 markers lie in 16 rules that stock blocks break too, and are not judged
 
+The timing audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``) and
+the checks after it (``levels``, ``goals``, ``faults``, ``record``) had not
+finished when this record was written, two and a half hours into the run. The
+audit traces the paths of each of the 1,113 ports before and after the
+constraints are applied, and on the routed netlist of 118,486 cells it went at
+about four ports a minute. Those checks are not judged on this layout, and the
+run's figures are not in ``runs/signoff.csv``. The early run of CI, on the
+synthesized netlist, passes ``constrained``, ``exceptions`` and ``sdc``.
+
 The markers of rules beyond the stock ones that the first run's window files
 showed (``GCUT.AUX.1``, ``M4.W.5`` and others) were read from the raw files,
 which also hold the markers that a window's cut edges make and the check does
