@@ -199,8 +199,9 @@ at most 12 um wide.
 * Buses. Both arrival flits are broadcast along the central channel and, over
   the east north-row bank on M7, along the north channel, so the 2-to-8 write
   crossbar is the broadcast plus a per-bank write valid. The write command is
-  registered once a port at the elbow and captured by each bank's own input
-  registers next to its north edge. Returns are ORed along
+  registered once a port, its data near the arrival column at the west end of
+  the central channel and its row, link and bank near the elbow, and captured by
+  each bank's own input registers next to its north edge. Returns are ORed along
   each channel towards the elbow, so about 1,200 wires rather than 4,500 reach
   it. Crossbar wires cross partitions on M6 and M7 only.
 * Layers. The top routes M1 to M7; M8 and M9 carry power. The notch is blocked
