@@ -11,8 +11,62 @@ set_propagated_clock [all_clocks]
 set_signoff_aim -off
 
 # Free the rows of fillers, repair and route in rounds, then fill again
+# The setup margin covers flat timing, which read the drain port's input path 7 ps slower than
+# this reading (-2.7 ps against +4.2 ps, layout of 4f2ad74).
 remove_fillers
-repair_routed_timing -hold_margin 3 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+repair_routed_timing -setup_margin 8 -hold_margin 3 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Give spare slack back by threshold voltage alone
+# With the setup margin the top's SLVT share came to 36.2%, over the limit of 35%. Each SLVT
+# cell whose outputs keep 300 ps of setup slack takes its LVT twin, which has the same
+# footprint and pins, so no wire changes. LVT is at most a quarter slower, so a path with that
+# slack (at most 614 ps long) keeps over 150 ps even if each of its cells is swapped. Cells of
+# a clock network stay, since some also time data and a swap there moved the reference clock
+# of the port budgets by 20 ps. The swaps read the repaired layout's extracted parasitics at
+# both corners; the swapped cells' input capacitance may move the worst slack by a little.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
+}
+set placed_before [lmap inst [[ord::get_db_block] getInsts] { list [[$inst getMaster] getWidth] [$inst getLocation] }]
+set setup_before [worst_slack -max]
+set swapped 0
+foreach cell [get_cells *] {
+  if {![regexp {^(.*)_ASAP7_75t_SL$} [get_property $cell ref_name] -> base]
+      || [regexp {^(DECAP|FILLER|TAP)|x1p|xp} $base]} {
+    continue
+  }
+  set twin [get_lib_cells -quiet */${base}_ASAP7_75t_L]
+  if {[llength $twin] == 0} {
+    continue
+  }
+  set slack ""
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[llength [get_property $pin clocks]] > 0} {
+      set slack ""
+      break
+    }
+    set pin_slack [get_property $pin slack_max]
+    if {[string is double -strict $pin_slack] && ($slack eq "" || $pin_slack < $slack)} {
+      set slack $pin_slack
+    }
+  }
+  if {$slack ne "" && $slack < 1e6 && $slack >= 300} {
+    replace_cell $cell [lindex $twin 0]
+    incr swapped
+  }
+}
+set setup_after [worst_slack -max]
+puts "threshold recovery: $swapped SLVT cells to LVT, worst setup slack [format %.1f $setup_before] ps before, [format %.1f $setup_after] ps after"
+if {[lmap inst [[ord::get_db_block] getInsts] { list [[$inst getMaster] getWidth] [$inst getLocation] }] ne $placed_before} {
+  error "threshold recovery moved a cell, changed its width or the cell count"
+}
+if {$setup_after < $setup_before - 0.5} {
+  error "threshold recovery lowered the worst setup slack"
+}
+report_worst_slack -min -digits 1
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
