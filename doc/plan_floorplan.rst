@@ -240,25 +240,49 @@ Power grid
      - channels, elbow and column
    * - M6
      - 0.288
-     - 5.4
+     - 5.4, and bands of 0.768 on the bank midlines
      - everywhere, over the banks between the buses
    * - M7
      - 0.544
-     - 10.8
+     - 5.4
      - everywhere
-   * - M8, M9
+   * - M8
      - 1.6
-     - 10.8
+     - 5.832
+     - mesh fed from the bumps, a pair on each bank midline
+   * - M9
+     - 1.6
+     - 5.4
      - mesh fed from the bumps
 
 The M6 straps cross the banks' M5 straps and are tied to them where they
 cross. The V6 cuts are placed 80 nm apart and the V8 cuts 114 nm apart,
-because the default via arrays break the kit's cut spacing. The bumps of each
-rail stand on a square pitch of 43.2 um, the two rails staggered by half of
-it, and each feeds the M9 straps of its net under a 16 um pad at three points.
-The floorplan step writes these feed points for sign-off to
-``build/ofb_top/bumps.toml`` (80 VDD and 76 VSS bumps on this outline). The
-top's share of the IR-drop limit is 2.0%.
+because the default via arrays break the kit's cut spacing.
+
+A bank's supply pins are its M5 straps, which run its full height, and the
+static drop analysis of sign-off takes each bank's current (33.6 mW) at the
+middle of those straps, on the midline of the bank row. The grid gathers
+there (``flow/scripts/top_pdn.tcl``, which finds the midlines from the placed
+banks):
+
+- an M6 band of two or three VDD and VSS pairs at a pitch of 0.768 um across
+  each midline, so that a strap of each net crosses the bank straps at their
+  middle or within 0.4 um of it (pairs that would come within 0.5 um of the
+  regular M6 straps are left out: three pairs on the south row, two on the
+  north);
+- M7 at 5.4 um, so that each bank strap pair has an M7 pair within 0.4 um;
+- M8 at 5.832 um, the finest pitch from 5.4 um on the 1 nm grid that divides
+  the distance between the two midlines (174.96 um), with VDD 1.3 um below
+  and VSS 1.3 um above each midline.
+
+The bumps stand in rows along the bank midlines and at a quarter of the
+distance between them (43.74 um); along a row the two rails alternate, each
+rail at 43.2 um, 10.8 um either side of the middle of a bank. Each bump feeds
+the M9 straps of its net under a 16 um pad at three points a strap. The
+floorplan step writes these feed points for sign-off to
+``build/ofb_top/bumps.toml`` (80 VDD bumps with 720 points and 80 VSS bumps
+with 480 points on this outline: a VSS pad covers two M9 straps of its net,
+a VDD pad three). The top's share of the IR-drop limit is 2.0%.
 
 Clock and scan
 --------------

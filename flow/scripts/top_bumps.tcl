@@ -3,7 +3,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TOP_STAGE).odb $::env(TOP_STAGE).sdc
 source $::env(TOP_SCRIPTS)/top_plan.tcl
 
-# Bumps of each rail on a square pitch, the two rails staggered by half of it
+# Bumps in rows along the bank midlines, where the static drop analysis takes each bank's
+# current, and at the same pitch between them; along a row the two rails alternate 21.6 um
+# apart, each rail at 43.2 um, placed 10.8 um either side of the middle of a bank.
 set bump_pitch 43.2
 set pad_half 8.0
 set point_offsets {-6.0 0.0 6.0}
@@ -47,16 +49,37 @@ proc pad_points {straps x y half offsets} {
   return $points
 }
 
+# Rows: a quarter of the distance between the two bank midlines
+set midlines {}
+foreach inst [bank_insts] {
+  set box [$inst getBBox]
+  lappend midlines [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set midlines [lsort -unique -real $midlines]
+set row_pitch [expr {([lindex $midlines end] - [lindex $midlines 0]) / 4}]
+set rows {}
+set first [expr {[lindex $midlines 0] - $row_pitch * floor(([lindex $midlines 0] - $pad_half) / $row_pitch)}]
+for {set y $first} {$y < $die_h - $pad_half} {set y [expr {$y + $row_pitch}]} {
+  lappend rows $y
+}
+# Columns: anchored on the middle bank of the south row
+set anchor_box [[lindex [bank_insts] 2] getBBox]
+set anchor_x [microns [expr {([$anchor_box xMin] + [$anchor_box xMax]) / 2}]]
+
 set output [open $::env(TOP_BUMPS) w]
 puts $output "# Bump feed points of ofb_top on M9, written by flow/scripts/top_bumps.tcl from the floorplan"
 puts $output "\[power\]"
 set bumps {}
-foreach {net shift} {VDD 0.0 VSS 0.5} {
+foreach {net side} {VDD -1 VSS 1} {
   set straps [m9_straps $net]
   set entries {}
   set count 0
-  for {set y [expr {$bump_pitch / 2 + $shift * $bump_pitch}]} {$y < $die_h - $pad_half} {set y [expr {$y + $bump_pitch}]} {
-    for {set x [expr {$bump_pitch / 2 + $shift * $bump_pitch}]} {$x < $die_w - $pad_half} {set x [expr {$x + $bump_pitch}]} {
+  set x_first [expr {fmod($anchor_x + $side * $bump_pitch / 4, $bump_pitch)}]
+  if {$x_first < $pad_half} {
+    set x_first [expr {$x_first + $bump_pitch}]
+  }
+  foreach y $rows {
+    for {set x $x_first} {$x < $die_w - $pad_half} {set x [expr {$x + $bump_pitch}]} {
       if {$x > $notch_x - $pad_half && $y > $notch_y - $pad_half} {
         continue
       }
