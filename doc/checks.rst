@@ -182,6 +182,11 @@ On the final netlists of commit ``4f2ad74`` the top has 118,486 cells, 41,245
 of them SLVT (34.8%), and the whole 291,038 with 43,149 SLVT (14.8%); the bank
 is unchanged.
 
+On the final netlists of commit ``be10171`` (built with the repair stage of
+``8b79e46``, which swaps SLVT cells with 300 ps of setup slack to LVT) the top
+has 122,312 cells, 38,056 of them SLVT (31.1%), and the whole 294,864 with
+39,960 SLVT (13.6%). Before the swaps that top stood at 36.2%.
+
 Both targets take under a second. ``make slvt-bad`` fails the bad netlist at
 36.4%, as it must.
 
@@ -379,6 +384,42 @@ The one failing path runs from ``drn_ready`` (370 ps outside) to
 ``u_control.u_drain_sequencer.credits[2]``. The top's own sign-off reads the
 same path with the bank's views and about 7 ps more slack, and its worst setup
 slack is +4.2 ps. Each run took 830 to 1,020 s.
+
+On the layout of ``be10171`` (the midline grid, the repair aiming 8 ps past
+zero, and the threshold swaps; ``runs/ofb_top_closure.rst``) the runs gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS
+     - failing endpoints
+     - hold WNS
+   * - SS, ``func``
+     - +2.4 ps
+     - 0
+     - +20.2 ps
+   * - SS, ``shift``
+     - +498.6 ps
+     - 0
+     - +20.2 ps
+   * - FF, ``func``
+     - +190.4 ps
+     - 0
+     - +5.1 ps
+   * - FF, ``shift``
+     - +691.6 ps
+     - 0
+     - +5.1 ps
+
+The runs took 771 to 895 s. The top's own sign-off of this layout reads
+one path 2.9 ps short (the write data into ``u_bank_4``), which flat timing
+reads at +2.4 ps; each reads the bank differently, the sign-off by its views.
+On this layout 20 of the 24 counted budget groups are over in ``func``: write
+672.3 ps of 550 (``u_bank_4``), elbow inputs 639.6 ps of 400 and elbow outputs
+625.6 ps of 450 (both ``u_bank_5``); in ``shift`` the scan groups use up to
+4,515.3 ps of 4,000. All 16 interface paths have positive flat slack, least
++2.4 ps (``u_bank_4`` request, 19 stages, 976 um).
 
 Bank port budgets
 ~~~~~~~~~~~~~~~~~

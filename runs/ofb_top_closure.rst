@@ -109,3 +109,38 @@ cells, and 34.8% of them are SLVT, just under the 35% limit. The size check,
 which leaves buffers and ties aside, counts 57,634. Timing at FF in ``func`` has +189 ps of
 setup to spare, so a pass that swaps cells to slower thresholds where slack
 allows is the first thing to try when the SLVT share or leakage needs room.
+
+Layout E: the grid at the bank midlines
+---------------------------------------
+
+Sign-off's IR check takes each bank's current at the middle of its M5 supply
+straps, and on the layout of ``4f2ad74`` most of the 24.5 mV lay between that
+point and the mesh: in the bank's 0.12 um strap to the nearest M6 strap
+2.3 um away, in the two-cut V5 arrays there, in the M6 run to M7 straps up
+to 5.4 um away, and in M9 over the 10.8 um to the nearest bump row. Trials on
+a copy of the routed top with the grid rebuilt, judged by the drop at the
+bank instances with the banks at 33.55 mW each, compared M6 bands on the
+midlines, M7 at 5.4 um, M8 aligned to the midlines and bump rows along them;
+each helped, the bumps most, and the rail with a bump near a bank's middle
+gained most. Layout E takes all four (``doc/plan_floorplan.rst``).
+
+Layout E was rebuilt from the floorplan at 8 threads. The repair stage
+asked for 8 ps of setup margin, since flat timing had read the drain port's
+input path 7 ps slower than the repair. With it the SLVT share of the top
+came to 36.2% (44,305 of 122,312 cells), over the limit of 35%.
+``repair_timing -recover_power`` swapped nothing there, so the stage now
+swaps each SLVT cell whose outputs keep 300 ps of setup slack for its LVT
+twin. LVT is 18 to 22% slower than SLVT on the slow corner's tables
+(``BUFx2``, ``NAND2x1``), so such a path keeps over 150 ps. A first version
+also swapped 976 clock network cells, moved the register that the port
+budgets reference by 20 ps and lowered the worst slack from -0.7 ps to
+-20.3 ps; the stage's own check stopped it. Without them:
+
+.. code-block:: text
+
+   threshold recovery: 6249 SLVT cells to LVT, worst setup slack -0.7 ps before, -0.7 ps after
+
+and the SLVT share is 31.1% (38,056 cells), 13.6% over both levels. The
+flow's report reads the final top at +2.4 ps of setup and +20.2 ps of hold at
+SS, +5.1 ps of hold at FF. Sign-off: ``runs/ofb_top_signoff.rst``; flat
+timing: ``doc/checks.rst``.

@@ -218,3 +218,104 @@ wider mesh only thins that crowding, so the next step is feed points nearer to
 the banks' middles (a finer bump pitch over the banks) rather than more metal.
 The trial grid was not taken into the design, since its DRC, LVS and the other
 layout checks were not run.
+
+Timing audit of the layout of ``4f2ad74``
+-----------------------------------------
+
+The audit then ran alone on that layout (``--only
+clocks,sdc,constrained,exceptions,levels``, ``-j 5``, its own ``--out``) and
+took 7,324 s, the two modes side by side:
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19 items passed, 7324 s
+           note: timed by set_max_delay alone, with no port budget: rst_core_n, rst_reg_n
+   PASS  exceptions   3 of 3 items passed, 7324 s
+   PASS  clocks       16 of 16 items passed, 7324 s
+   PASS  sdc          21 of 21 items passed, 7324 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ofb_bank: build/signoff/ofb_bank/report.json says PASS, but changed since: rtl/ofb_arrival.sv, rtl/ofb_context_table.sv
+
+``levels`` failed because the bank's whole run dated from ``528ddc3``, before
+the two RTL changes after the freeze, which touch top files only. The bank's
+whole run was repeated at ``616fd3a`` (same bank RTL, same bank GDS) and
+passed: ``SIGNOFF PASS ofb_bank: 28 passed``, with ``record`` within 2% of
+``runs/signoff.csv``.
+
+Layout of commit ``be10171``
+----------------------------
+
+Commit ``be10171`` gathers the top's grid and bumps at the bank midlines
+(``doc/plan_floorplan.rst``), and commit ``8b79e46`` has the repair stage aim
+8 ps past zero setup and swap SLVT cells with 300 ps of slack to LVT
+(``runs/ofb_top_closure.rst``). The top was rebuilt from its floorplan; the
+bank was rebuilt too, and its GDS, LEF and Liberty views came out equal to
+those that signed off.
+
+An IR run on the netlist before the threshold swaps (``--only power,ir``)
+read VDD 0.84% and VSS 1.16%; its ``ir`` check failed only on the stale
+pending row, which is gone. The layout checks then ran in three runs, since a
+first run with ``-j 3`` beside flat timing and the audit was ended by the
+machine running out of memory (its driver held 20 GB) and its successor lost
+one routing tile the same way:
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 38 s
+           fail cells: 57634 cells (at most 51000), buffers and ties aside; 34000 planned
+   PASS  structure    7 of 7 items passed, 59 s
+   PASS  placement    4 of 4 items passed, 88 s
+   PASS  design       14 of 14 items passed, 93 s
+   PASS  crossings    5 of 5 items passed, 173 s
+   PASS  equiv        6 of 6 items passed, 867 s
+   PASS  power        4 of 4 items passed, 910 s
+   PASS  grid         7 of 7 items passed, 1121 s
+   PASS  ir           2 of 2 items passed, 1327 s
+   PASS  macros       7 of 7 items passed, 1334 s
+   PASS  bench        15 of 15 items passed, 1338 s
+   PASS  rtl          7 of 7 items passed, 1347 s
+   --- second run (-j 2)
+   PASS  lvs          7 of 7 items passed, 788 s
+   ERROR routing      5 of 6 items passed, 1831 s
+           error rules: openroad exited with -9 (out of memory on tile 21-2)
+   PASS  coverage     3 of 3 items passed, 1844 s
+   PASS  electrical   13 of 13 items passed, 1921 s
+   PASS  parasitics   3 of 3 items passed, 1927 s
+   FAIL  slack        38 of 39 items passed, 1927 s
+           fail setup/func/SS: -0.002931 ns (at least 0), u_write_register_a.data[72]$_DFF_P_/QN to u_bank_4/wa_data[72]; 1 of 37257 endpoints miss, by 0.002931 ns in all
+   PASS  corners      11 of 11 items passed, 1928 s
+   PASS  gatesim      22 of 22 items passed, 2002 s
+   --- drc alone (-j 5)
+   PASS  drc          3 of 3 items passed, 3137 s
+   --- third run (-j 2)
+   PASS  bench        15 of 15 items passed, 297 s
+   PASS  routing      6 of 6 items passed, 899 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+
+IR drop, VDD 0.84% (5.89 mV) and VSS 1.16% (8.15 mV) against 2.0%, at
+313.6 mW. Hold is met at every corner in both modes (worst +5.4 ps at FF).
+Setup misses at SS in ``func`` by 2.9 ps on one endpoint: the write data
+from the elbow's write command register into ``u_bank_4``, 20 buffers over
+about 780 um, with the last net's slew at 76 ps at the bank pin. The repair
+stage's own reading met that path, and its worst endpoint was a clock gate's
+enable at -0.7 ps. The next step is to have the repair ask the paths that end
+in a bank for more margin (a setup uncertainty on the banks' clock pins during
+repair); it was not run in this session.
+
+The timing audit ran alone on this layout (``--only
+clocks,sdc,constrained,exceptions``, ``-j 4``) and passed:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 7978 s
+   PASS  constrained  19 of 19 items passed, 7978 s
+           note: timed by set_max_delay alone, with no port budget: rst_core_n, rst_reg_n
+   PASS  exceptions   3 of 3 items passed, 7978 s
+   PASS  sdc          21 of 21 items passed, 7979 s
+
+So every check of the top has been judged on this layout except ``record``
+(no whole run with ``--record``) and ``lock``, which the runs in a scratch
+checkout could not compare and CI runs on every landing. ``mutants`` was not
+repeated: the RTL is that of ``4f2ad74``, whose function
+run caught 27 of 30 (20 of 20 in control logic).

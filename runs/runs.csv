@@ -25,3 +25,8 @@ ofb_top_closure_c,2026-12-23,ofb_top,global route failed,,,,3425 nets over 2611 
 ofb_top_closure_d,2026-12-23,ofb_top,route,-0.0082,-0.0082,-0.0025,,,,,4f2ad74 without the repair stage
 ofb_top_closure_d,2026-12-23,ofb_top,eco,0.0042,0.0,0.0071,,,,,4f2ad74
 ofb_top_grid_trial,2026-12-23,ofb_top,final,,,,,,,,uncommitted trial grid (M7 5.4 um; M8 and M9 2.0 um): IR 2.97% VDD and 3.17% VSS; slack passes (runs/ofb_top_signoff.rst)
+ofb_top_layout_e,2026-12-23,ofb_top,route,-0.3038,-359.763,0.0094,,,,,be10171 before the repair stage (flow report)
+ofb_top_layout_e,2026-12-23,ofb_top,eco,0.0024,0.0,0.0051,,,,122312,be10171 with 8b79e46 (flow report; SLVT 31.1%)
+ofb_top_signoff_e,2026-12-23,ofb_top,sign-off,-0.0029,-0.0029,0.0054,,0,,57634,be10171: IR 0.84% VDD and 1.16% VSS; DRC and LVS pass; setup misses on one endpoint (runs/ofb_top_signoff.rst)
+ofb_top_audit_4f2ad74,2026-12-23,ofb_top,sign-off,,,,,,,,4f2ad74: clocks sdc constrained exceptions pass in 7324 s (runs/ofb_top_signoff.rst)
+ofb_bank_signoff_616fd3a,2026-12-23,ofb_bank,sign-off,0.0770,0.0,0.0159,,0,11566.0,14701,616fd3a: SIGNOFF PASS (same bank as 528ddc3)
