@@ -159,13 +159,16 @@ placement put them.
    * - write channel *k*
      - the half of the channel along the pins of ``u_bank_k``
      - registers of ``u_write_channel_k``
+   * - write data, A
+     - x 4.32 to 14.688, y 177.12 to 264.6
+     - the data registers of port A's write command (``u_write_register_a``)
    * - elbow
      - x 274.344 to 356.4, y 177.12 to 352.08
      - the elbow block, its logic included, and of both arrival stages the
        lookup registers and the skid buffer's fields, flags, read select and
        occupancy
 
-Only the registers of the arrival column are steered there. The skid buffer is
+Of the arrival stages, only the registers are steered into the column. The skid buffer is
 split by what its registers feed. Its data feeds the write command, so it stays
 at the west edge. Its fields feed the lookup registers, and the context
 table's decision advances its read select in the same cycle, so fields, flags,
@@ -173,6 +176,19 @@ read select and occupancy stand at the elbow. A split at the buffer's edge made
 paths that crossed the die twice in one cycle, from the decision to the read
 select at the west edge and back through the fields to the lookup registers
 (-102.3 ps at sign-off). Logic that is not steered follows its registers.
+
+Each data bit of a write command drives all eight banks, and a net's length
+hardly changes where its driver stands inside the span of its sinks, so global
+placement left each of port A's bits by its skid buffer entry. A bit at the
+column's north end reached ``u_bank_4`` over about 580 um and missed setup at
+sign-off by 2.9 ps (layout of be10171). In the south half of the column each
+bit is at most 88 um from the central channel and still reaches the north row
+along the north channel. A first attempt put the data registers of both ports at
+the west end of the central channel: setup then passed, but 512 nets climbed
+to the north row through the 4.7 um channel between ``u_bank_5`` and
+``u_bank_6`` with no repeater between the channels, and 11 pins broke the slew limit of
+320 ps (up to 458 ps at SS). Port B's bits already stand on the way from their
+column to both rows and stay free.
 
 Pins
 ----

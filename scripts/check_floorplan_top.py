@@ -19,6 +19,7 @@ SOUTH_PREFIXES = ("res_", "reg_", "clk_", "rst_", "scan_", "test_mode")
 ELBOW_MODULES = ("u_control", "u_return", "u_drain_output")
 ARRIVAL_PATTERN = r"u_control[./]u_arrival_[ab][./]"
 PORT_PATTERN = r"u_control[./]u_arrival_[ab][./](port_|g_entry|in_|response_)"
+WRITE_DATA_PATTERN = r"u_write_register_a[./]data"
 EDGE_TOLERANCE = 2.0
 BANK_LAYERS = ("M1", "M2", "M3", "M4", "M5")
 
@@ -257,6 +258,13 @@ class Checker:
         inside_column = sum(1 for name in arrival if inside(centre(name), column))
         self.report(arrival and inside_column >= 0.8 * len(arrival),
                     "arrival port registers at the west end (%d of %d registers)" % (inside_column, len(arrival)))
+        port_a_south = (column[0], self.bank_boxes[5][1] - EDGE_TOLERANCE, column[2],
+                        (self.bank_boxes[5][1] + self.layout.die[3]) / 2 + EDGE_TOLERANCE)
+        write_data = [name for name in placed if re.match(WRITE_DATA_PATTERN, name)]
+        inside_south = sum(1 for name in write_data if inside(centre(name), port_a_south))
+        self.report(write_data and inside_south >= 0.8 * len(write_data),
+                    "port A's write command data registers in the south half of its column (%d of %d registers)"
+                    % (inside_south, len(write_data)))
         for index in range(8):
             prefix = "u_write_channel_%d" % index
             xs = sorted(centre(name)[0] for name in placed if name.startswith((prefix + ".", prefix + "/")))
@@ -385,7 +393,8 @@ class Checker:
 
     def passes(self, net, bank, chain):
         seen = set()
-        for _ in range(10):
+        # A buffer chain of any length still connects; the seen set ends a loop.
+        while True:
             members = self.layout.nets.get(net, [])
             if (bank, "scan_in[%d]" % chain) in members:
                 return True
@@ -394,7 +403,6 @@ class Checker:
                 return False
             seen.add(buffers[0])
             net = self.layout.net_of.get((buffers[0], "Y"))
-        return False
 
 
 def main():

@@ -75,6 +75,22 @@ foreach entry [dict get $plan banks] {
   incr index
 }
 
+# Put port A's write command data registers in the south half of its column
+# Each data bit drives all eight banks, and a net's length hardly changes where its driver
+# stands inside the span of its sinks, so global placement left each bit by its skid buffer
+# entry. A bit at the column's north end then reached u_bank_4 over about 580 um and missed
+# setup at sign-off by 2.9 ps (layout of be10171). In the column's south half each bit is at
+# most 88 um from the central channel and still reaches the north row by the north channel.
+# Port B's bits already stand on the way from their column to both rows.
+lassign [dict get $plan column_a] x0 y0 x1 y1
+set registers {}
+foreach cell [$block getInsts] {
+  if {[string match {u_write_register_a.data*} [$cell getName]]} {
+    lappend registers $cell
+  }
+}
+fence write_data_a [list [list [expr {$x0 + $strip}] $y0 $x1 [expr {($y0 + $y1) / 2}]]] $registers
+
 # Put the elbow block between the north row and the notch
 lassign [dict get $plan elbow] x0 y0 x1 y1
 fence elbow [list [list $x0 $y0 [expr {$x1 - $strip}] $y1]] [dict get $members elbow]
