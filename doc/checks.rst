@@ -187,6 +187,9 @@ On the final netlists of commit ``be10171`` (built with the repair stage of
 has 122,312 cells, 38,056 of them SLVT (31.1%), and the whole 294,864 with
 39,960 SLVT (13.6%). Before the swaps that top stood at 36.2%.
 
+On the final netlists of commit ``d28a479`` the top has 113,832 cells, 32,763
+of them SLVT (28.8%), and the whole 286,384 with 34,667 SLVT (12.1%).
+
 Both targets take under a second. ``make slvt-bad`` fails the bad netlist at
 36.4%, as it must.
 
@@ -420,6 +423,49 @@ On this layout 20 of the 24 counted budget groups are over in ``func``: write
 625.6 ps of 450 (both ``u_bank_5``); in ``shift`` the scan groups use up to
 4,515.3 ps of 4,000. All 16 interface paths have positive flat slack, least
 +2.4 ps (``u_bank_4`` request, 19 stages, 976 um).
+
+On the layout of ``d28a479`` (port A's write data registers in the south half
+of its column; ``runs/ofb_top_closure.rst``, layout F) the runs gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS
+     - failing endpoints
+     - hold WNS
+   * - SS, ``func``
+     - +10.5 ps
+     - 0
+     - +17.2 ps
+   * - SS, ``shift``
+     - +367.3 ps
+     - 0
+     - +17.2 ps
+   * - FF, ``func``
+     - +232.6 ps
+     - 4 (hold)
+     - -5.8 ps
+   * - FF, ``shift``
+     - +615.9 ps
+     - 4 (hold)
+     - -5.8 ps
+
+The runs took 739 to 822 s. At FF the check fails: hold misses by 5.8, 4.5,
+3.6 and 1.7 ps on the paths from the inputs ``res_queue[13]``, ``[0]``,
+``[9]`` and ``[15]`` to ``u_control.u_context_table.clear_queue``, one
+buffer each, whose minimum input delay is 0 ps against the clock of the
+register that the port budgets reference. The top's own sign-off of this
+layout reads its worst hold at +3.6 ps on another path, so these at least as
+well, and the repair stage's report read ``clear_queue[13]`` at +0.04 ps: the
+repair held them at its 3 ps margin by its own reading and no further. The
+miss stands in ``signoff/pending`` (``flat_timing``). On this layout 18 of the
+24 counted budget groups are over in ``func``: write 647.1 ps of 550
+(``u_bank_7``), elbow inputs 547.7 ps of 400 and elbow outputs 621.6 ps of 450
+(both ``u_bank_5``); in ``shift`` the scan groups use up to 4,464.4 ps of
+4,000. All 16 interface paths have positive flat slack at SS, least +35.8 ps
+(``u_bank_5`` return, 13 stages, 754 um) and, of the requests, +45.6 ps
+(``u_bank_7``, 15 stages, 599 um).
 
 Bank port budgets
 ~~~~~~~~~~~~~~~~~

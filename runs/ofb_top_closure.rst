@@ -144,3 +144,59 @@ and the SLVT share is 31.1% (38,056 cells), 13.6% over both levels. The
 flow's report reads the final top at +2.4 ps of setup and +20.2 ps of hold at
 SS, +5.1 ps of hold at FF. Sign-off: ``runs/ofb_top_signoff.rst``; flat
 timing: ``doc/checks.rst``.
+
+Layout F: port A's write data in its column
+-------------------------------------------
+
+On layout E sign-off read one endpoint 2.9 ps short: ``u_write_register_a.data[72]``
+into ``u_bank_4/wa_data[72]``, launched 314 ps after the bank's clock pin (the
+bank's own insertion delay, which the views carry) and carried by 20
+``BUFx12f`` over about 580 um: the flop stood at (18.5, 343.2) um, at the north
+end of port A's column, by its skid buffer entry. The repair stage had ended
+with ``RSZ-0062`` on it. A try with 10 ps more setup uncertainty on the banks'
+clock pins during the repair left it at +2.6 ps in the flow's report (+2.4
+before), so the path was at what buffering can do, and the fix had to be its
+length (``doc/plan_floorplan.rst``, regions).
+
+Both tries were rebuilt from the floorplan at 8 threads (about 11 minutes to
+the final GDS) and judged by sign-off's ``slack`` and ``electrical`` checks
+alone, each with its own ``--out``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - data registers of the write commands
+     - setup SS ``func``
+     - hold
+     - electrical
+   * - both ports at the central channel's west end
+     - +6.1 ps
+     - +4.2 ps
+     - 11 pins over the 320 ps slew limit (up to 458 ps), on nets that
+       climb between ``u_bank_5`` and ``u_bank_6`` to the north row
+   * - port A in the south half of its column (commit ``d28a479``)
+     - +18.4 ps
+     - +3.6 ps
+     - pass
+
+For the second, the repair stage read the routed top at -33.7 ps (layout E:
+-135.8 ps) and kept its first round:
+
+.. code-block:: text
+
+   [INFO RCX-0910] Routed: setup slack -33.743, total -69.024, hold slack -21.533, pins at or over limits 75.
+   [INFO RCX-0911] Round 1 kept: setup slack 10.621, total 0.000, hold slack 3.304, pins at or over limits 38.
+   threshold recovery: 5397 SLVT cells to LVT, worst setup slack 10.7 ps before, 10.7 ps after
+
+The flow's report reads the final top at +10.4 ps of setup and +10.9 ps of
+hold at SS and +0.04 ps of hold at FF (``clear_queue[13]``); sign-off reads
+hold at FF at +3.6 ps, on a path into a scan input between skid buffer entries
+(``u_control.u_arrival_b.g_entry[4].entry_fields[32]`` to its neighbour's
+``SI``), and ``clear_queue`` above it. The top's SLVT share is 28.8% (32,763 of
+113,832 cells), 12.1% over both levels (``make slvt`` on this layout).
+
+Flat timing across both levels on this layout (``make flat-timing``'s four
+runs) meets setup everywhere (+10.5 ps at SS) and hold at SS (+17.2 ps), and
+misses hold at FF by 5.8 ps on four input paths into ``clear_queue``
+(``doc/checks.rst``).

@@ -319,3 +319,59 @@ So every check of the top has been judged on this layout except ``record``
 checkout could not compare and CI runs on every landing. ``mutants`` was not
 repeated: the RTL is that of ``4f2ad74``, whose function
 run caught 27 of 30 (20 of 20 in control logic).
+
+Layout of commit ``d28a479``: SIGNOFF OPEN
+------------------------------------------
+
+Commit ``d28a479`` steers port A's write data registers into the south half
+of its column (``runs/ofb_top_closure.rst``, layout F). The top was rebuilt
+from its floorplan at 8 threads; the bank is that of the sign-off above. One
+whole run, ``signoff run signoff/ofb_top.toml --record -j 4``, alone on the
+machine, took 9,336 s:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   OPEN  size         1 of 2 items passed, 33 s
+           fail cells: 57634 cells (at most 51000), buffers and ties aside; 34000 planned
+   PASS  placement    4 of 4 items passed, 56 s
+   PASS  structure    7 of 7 items passed, 63 s
+   PASS  design       14 of 14 items passed, 94 s
+   PASS  crossings    5 of 5 items passed, 252 s
+   PASS  equiv        6 of 6 items passed, 506 s
+   PASS  grid         7 of 7 items passed, 881 s
+   PASS  coverage     3 of 3 items passed, 954 s
+   PASS  rtl          7 of 7 items passed, 1105 s
+   PASS  macros       7 of 7 items passed, 1166 s
+   PASS  lvs          7 of 7 items passed, 1200 s
+   PASS  electrical   13 of 13 items passed, 1554 s
+   PASS  parasitics   3 of 3 items passed, 1556 s
+   PASS  slack        39 of 39 items passed, 1559 s
+   PASS  corners      11 of 11 items passed, 1561 s
+   PASS  power        4 of 4 items passed, 1988 s
+   PASS  bench        15 of 15 items passed, 2005 s
+   PASS  ir           2 of 2 items passed, 2484 s
+   PASS  routing      6 of 6 items passed, 3606 s
+   PASS  gatesim      22 of 22 items passed, 3905 s
+   PASS  mutants      2 of 2 items passed, 8227 s
+   PASS  exceptions   3 of 3 items passed, 8356 s
+   PASS  clocks       16 of 16 items passed, 8357 s
+   PASS  constrained  19 of 19 items passed, 8357 s
+   PASS  sdc          21 of 21 items passed, 8358 s
+   PASS  drc          3 of 3 items passed, 9336 s
+           note: the deck ran on 396 of the die's 1980 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ofb_top (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +18.4 ps at SS in ``func`` (``admit_one`` in the context table), hold
++3.6 ps at FF in ``func`` (a path into a skid buffer entry's scan input), over
+75,308 timed endpoints. IR drop VDD 0.91% (6.39 mV) and VSS 1.16% (8.15 mV)
+against 2.0%, at 315.1 mW. Mutants: 27 of 30 caught (90%), 20 of 20 in
+control logic. DRC: no marker outside the 16 rules that stock blocks break too
+on the 396 windows drawn. The only open item is the top's size, pending with
+its reason. The run's 18 figures are in ``runs/signoff.csv``; ``record``
+compares against them from the next run on. Flat timing of this layout,
+which the command does not judge, misses hold at FF by 5.8 ps on four input
+paths (``doc/checks.rst``).

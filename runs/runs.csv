@@ -30,3 +30,7 @@ ofb_top_layout_e,2026-12-23,ofb_top,eco,0.0024,0.0,0.0051,,,,122312,be10171 with
 ofb_top_signoff_e,2026-12-23,ofb_top,sign-off,-0.0029,-0.0029,0.0054,,0,,57634,be10171: IR 0.84% VDD and 1.16% VSS; DRC and LVS pass; setup misses on one endpoint (runs/ofb_top_signoff.rst)
 ofb_top_audit_4f2ad74,2026-12-23,ofb_top,sign-off,,,,,,,,4f2ad74: clocks sdc constrained exceptions pass in 7324 s (runs/ofb_top_signoff.rst)
 ofb_bank_signoff_616fd3a,2026-12-23,ofb_bank,sign-off,0.0770,0.0,0.0159,,0,11566.0,14701,616fd3a: SIGNOFF PASS (same bank as 528ddc3)
+ofb_top_layout_f1,2026-12-23,ofb_top,sign-off,0.0061,,0.0042,,,,,both ports' write data at the central channel's west end (not committed): slack passes; electrical fails on 11 slew pins (runs/ofb_top_closure.rst)
+ofb_top_layout_f,2026-12-23,ofb_top,eco,0.0104,0.0,0.0000,,,,113832,d28a479 (flow report; hold +0.04 ps at FF; SLVT 28.8%)
+ofb_top_signoff_d28a479,2026-12-23,ofb_top,sign-off,0.0184,0.0,0.0036,,0,188503,57634,d28a479: SIGNOFF OPEN (size only); IR 0.91% VDD 1.16% VSS; whole run with --record (runs/ofb_top_signoff.rst)
+ofb_top_flat_d28a479,2026-12-23,ofb_top,flat,0.0105,0.0,-0.0058,,,,,d28a479: flat timing; hold misses at FF on 4 input paths; 18 of 24 func budget groups over (doc/checks.rst)
