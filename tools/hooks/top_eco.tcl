@@ -10,6 +10,21 @@ read_sdc $::env(TOP_FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_signoff_aim -off
 
+# Repair hold into the core clock's input ports against a 10 ps earlier arrival
+# Flat timing takes the ports' mean clock arrival over the banks' registers as well, which
+# moved it 9.4 ps earlier at FF than this top-level reading (res_queue into the context table's
+# clear_queue: -5.8 ps flat, +3.6 ps at sign-off, layout of d28a479). Only this session sees
+# the earlier arrival, and the written constraints keep their minimum delay of 0.
+set input_hold_margin 10
+set core_inputs [get_ports {arr_a_valid arr_a_fault arr_a_data* arr_a_queue* arr_a_offset* arr_a_bytes* arr_a_end
+                             arr_b_valid arr_b_fault arr_b_data* arr_b_queue* arr_b_offset* arr_b_bytes* arr_b_end
+                             drn_ready res_valid res_queue*}]
+for {set bit 0} {$bit < 47} {incr bit} {
+  lappend core_inputs [get_ports "scan_in\[$bit\]"]
+}
+set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$input_hold_margin}] $core_inputs
+puts "input hold margin: [llength $core_inputs] core clock inputs at -$input_hold_margin ps"
+
 # Free the rows of fillers, repair and route in rounds, then fill again
 # The setup margin covers flat timing, which read the drain port's input path 7 ps slower than
 # this reading (-2.7 ps against +4.2 ps, layout of 4f2ad74).
