@@ -62,16 +62,36 @@ COMMA := ,
 
 # Full sign-off: both levels to GDS, the command at each level, then the project's checks
 # Every run is made even when an earlier one fails, and the target fails at the end if any did.
-# A top run holds about 25 GB, and a flat timing session about 7 GB, so they run one at a time.
-SIGNOFF_JOBS ?= 3
+# The bank's flow runs beside the top's synthesis, the bank's sign-off beside the top's flow, and
+# the project's checks beside the top's sign-off. A top run holds about 30 GB and a flat timing
+# session about 7 GB, so nothing else runs beside those two. SIGNOFF_FLAGS takes --release and
+# --record. Each step's log goes to build/signoff/logs.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
+SIGNOFF_PROJECT_CHECKS = xcheck slvt scan-bank scan-top flat-timing $(SIGNOFF_CHECKS)
+signoff_step = { $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 || { echo "signoff: $(1) failed, log in $(SIGNOFF_LOGS)/$(1).log"; false; }; }
+signoff_level = $(SIGNOFF) run $(ROOT)/signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1)
 .PHONY: signoff
-signoff: bank-final bank-abstract top-final
-	@failed=""; \
-	$(SIGNOFF) run $(ROOT)/signoff/ofb_bank.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ofb_bank || failed="$$failed ofb_bank"; \
-	$(SIGNOFF) run $(ROOT)/signoff/ofb_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ofb_top || failed="$$failed ofb_top"; \
-	for check in xcheck slvt scan-bank scan-top flat-timing $(SIGNOFF_CHECKS); do \
-	  $(MAKE) -f $(ROOT)/Makefile $$check || failed="$$failed $$check"; \
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; start=$$(date +%s); \
+	echo "signoff: bank flow beside the top's synthesis, $$(date -u +%H:%M)"; \
+	$(call signoff_step,top-synth,$(MAKE) -f $(ROOT)/Makefile top-synth) & synth=$$!; \
+	$(call signoff_step,bank-flow,$(MAKE) -f $(ROOT)/Makefile bank-final bank-abstract) || failed="$$failed bank-flow"; \
+	wait $$synth || failed="$$failed top-synth"; \
+	echo "signoff: bank sign-off beside the top's flow, $$(date -u +%H:%M)"; \
+	$(call signoff_step,ofb_bank,$(call signoff_level,ofb_bank)) & bank=$$!; \
+	$(call signoff_step,top-flow,$(MAKE) -f $(ROOT)/Makefile top-final) || failed="$$failed top-flow"; \
+	wait $$bank || failed="$$failed ofb_bank"; \
+	echo "signoff: top sign-off beside the project's checks, $$(date -u +%H:%M)"; \
+	$(call signoff_step,ofb_top,$(call signoff_level,ofb_top)) & top=$$!; \
+	for check in $(SIGNOFF_PROJECT_CHECKS); do \
+	  $(call signoff_step,$$check,$(MAKE) -f $(ROOT)/Makefile $$check) || failed="$$failed $$check"; \
 	done; \
+	wait $$top || failed="$$failed ofb_top"; \
+	for level in ofb_bank ofb_top; do tail -n 1 $(SIGNOFF_LOGS)/$$level.log; done; \
+	for check in $(SIGNOFF_PROJECT_CHECKS); do tail -n 1 $(SIGNOFF_LOGS)/$$check.log | sed "s/^/$$check: /"; done; \
+	echo "signoff: took $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every run passed"
 

@@ -46,34 +46,54 @@ if {$ofb_mode ne "abstract"} {
 }
 set_load 10 [all_outputs]
 
-# Port budgets against the mean clock arrival at the port registers
+# Port budgets
+# Each is the top's share of the cycle at a port group, counted from the mean clock arrival at
+# the bank's registers, and holds in all eight copies. The maximum comes from the worst copy in
+# flat timing plus about 20 ps, and the minimum from the earliest copy at FF less about 10 ps,
+# as derived in the bank budget document. Flat timing reads these lines back.
+set budget_write_max 670
+set budget_write_min 10
+set budget_elbow_in_max 570
+set budget_elbow_in_min 25
+set budget_reset_max 350
+set budget_reset_min 25
+set budget_elbow_out_max 640
+set budget_scan_in_max 400
+set budget_scan_out_max 450
+set budget_scan_shift_max 4520
 set core_clock [at_mean_arrival clk_core]
 
 # Write commands, from the write command registers at the elbow
 set write_inputs [get_ports {wa_valid wa_row* wa_data* wa_link* wa_inject
                              wb_valid wb_row* wb_data* wb_link* wb_inject}]
-set_input_delay {*}$core_clock -max 550 $write_inputs
-set_input_delay {*}$core_clock -min 0 $write_inputs
+set_input_delay {*}$core_clock -max $budget_write_max $write_inputs
+set_input_delay {*}$core_clock -min $budget_write_min $write_inputs
 
-# Read, free, allocation take, injection and reset, from registers at the elbow
-set elbow_inputs [get_ports {rd_valid rd_row* fr_valid fr_row* al_take* ij_column_0* ij_column_1* ij_double
-                             rst_core_n}]
-set_input_delay {*}$core_clock -max 400 $elbow_inputs
-set_input_delay {*}$core_clock -min 0 $elbow_inputs
+# Read, free, allocation take and injection, from registers at the elbow
+set elbow_inputs [get_ports {rd_valid rd_row* fr_valid fr_row* al_take* ij_column_0* ij_column_1* ij_double}]
+set_input_delay {*}$core_clock -max $budget_elbow_in_max $elbow_inputs
+set_input_delay {*}$core_clock -min $budget_elbow_in_min $elbow_inputs
+
+# Core reset, from the distributed reset register at the elbow
+# It drives the synchronous resets inside the bank without a port register.
+set_input_delay {*}$core_clock -max $budget_reset_max [get_ports rst_core_n]
+set_input_delay {*}$core_clock -min $budget_reset_min [get_ports rst_core_n]
 
 # Returns, credits, allocation and status, to registers at the elbow and the top
 set elbow_outputs [get_ports {rt_* cr_retire al_valid* al_row_0* al_row_1* al_free* st_*}]
-set_output_delay {*}$core_clock -max 450 $elbow_outputs
+set_output_delay {*}$core_clock -max $budget_elbow_out_max $elbow_outputs
 set_output_delay {*}$core_clock -min 0 $elbow_outputs
 
-# Scan ports, 4 ns each way in shift
-# In the other modes the chains carry no data, and the elbow budgets keep their paths timed.
+# Scan ports
+# In shift the top's scan ports take 4 ns outside the die, and the top's links to the bank add
+# up to 465 ps. In the other modes the chains carry no data, and the elbow budgets keep their
+# paths timed.
 if {$ofb_mode eq "shift"} {
-  set scan_input_budget 4000
-  set scan_output_budget 4000
+  set scan_input_budget $budget_scan_shift_max
+  set scan_output_budget $budget_scan_shift_max
 } else {
-  set scan_input_budget 400
-  set scan_output_budget 450
+  set scan_input_budget $budget_scan_in_max
+  set scan_output_budget $budget_scan_out_max
 }
 set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]

@@ -34,7 +34,10 @@ if {$ofb_mode eq "func"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without a driver, which would count in every arc of the view.
+if {$ofb_mode ne "abstract"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port budgets against the mean clock arrival at the port registers

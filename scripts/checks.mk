@@ -65,6 +65,31 @@ slvt-bad:
 	  echo "slvt-bad: the check did not fail the bad netlist"; exit 1; \
 	fi
 
+# Cells added between synthesis and the final netlist, by class: $(call growth_run,LEVEL,SYNTH,FINAL,DEF,LEFS)
+.PHONY: cell-growth cell-growth-bad
+GROWTH_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+GROWTH_CELL_LEFS = $(foreach vt,R L SL,$(GROWTH_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GROWTH_BANK_LEFS = $(GROWTH_CELL_LEFS) $(GROWTH_LEF_DIR)/fakeram_256x128.lef $(GROWTH_LEF_DIR)/fakeram7_256x32.lef
+GROWTH_TOP_LEFS = $(GROWTH_CELL_LEFS) $(CHECKS_BANK)/abstract/ofb_bank.lef
+growth_run = python3 $(CHECKS_SCRIPTS)/cell_growth.py --level $(1) --synth $(2) --final $(3) --def $(4) --lef $(5)
+
+cell-growth:
+	@$(call growth_run,ofb_bank,$(CHECKS_BANK)/synth.v,$(CHECKS_BANK)/final.v,$(CHECKS_BANK)/final.def,$(GROWTH_BANK_LEFS))
+	@$(call growth_run,ofb_top,$(CHECKS_TOP)/synth.v,$(CHECKS_TOP)/final.v,$(CHECKS_TOP)/final.def,$(GROWTH_TOP_LEFS))
+
+# Read a bank netlist cut off inside an instance, and see the breakdown fail
+GROWTH_BAD = $(CHECKS_CASES)/cell_growth_bad.v
+cell-growth-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call growth_run,ofb_bank,$(CHECKS_BANK)/synth.v,$(GROWTH_BAD),$(CHECKS_BANK)/final.def,$(GROWTH_BANK_LEFS)) \
+	  > $(CHECKS_BUILD)/cell_growth_bad.txt; \
+	status=$$?; cat $(CHECKS_BUILD)/cell_growth_bad.txt; \
+	if [ $$status -ne 0 ] && tail -n 1 $(CHECKS_BUILD)/cell_growth_bad.txt | grep -q 'FAIL, .*cell_growth_bad.v:[0-9]*: cannot parse'; then \
+	  echo "cell-growth-bad: the breakdown failed the cut netlist, as it must"; \
+	else \
+	  echo "cell-growth-bad: the breakdown did not fail the cut netlist"; exit 1; \
+	fi
+
 # Scan shift through every chain: $(call scan_run,WORK,NETLISTS,TOP,CHAINS)
 SCAN_MODELS = $(wildcard $(CHECKS_ROOT)/sim/*.sv)
 SCAN_BANK_NETLIST ?= $(CHECKS_BANK)/final.v
@@ -111,6 +136,8 @@ FLAT_UNANNOTATED_MAX ?= 0
 FLAT_TOP_ODB ?= $(CHECKS_TOP)/final.odb
 FLAT_ODB_SHELL ?= $(ODB_SHELL)
 FLAT_BUDGET_CAP ?=
+FLAT_BUDGET_FLOOR ?= 0
+FLAT_BANK_SDC ?= $(CHECKS_ROOT)/constraints/ofb_bank.sdc
 FLAT_INTERFACE_SLACK_MIN ?= 0
 flat_corner_name = $(if $(filter slow,$(1)),SS,FF)
 flat_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -136,6 +163,7 @@ flat_run = mkdir -p $(3) && rm -f $(3)/port_budgets.txt $(3)/interface_paths.* &
   FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORTS=$(3) FLAT_SDC=$(4) FLAT_LIBS='$(call flat_libs,$(call flat_corner_name,$(1)))' \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
   FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) FLAT_BUDGET_CAP=$(FLAT_BUDGET_CAP) \
+  FLAT_BUDGET_FLOOR=$(FLAT_BUDGET_FLOOR) FLAT_BANK_SDC=$(FLAT_BANK_SDC) \
   $(FLAT_STA) -no_init -no_splash -exit $(CHECKS_SCRIPTS)/flat_timing.tcl > $(3)/sta.log 2>&1; \
   status=$$?; \
   if [ -f $(3)/port_budgets.txt ]; then cat $(3)/port_budgets.txt; fi; \
@@ -165,15 +193,18 @@ flat-timing-bad: $(FLAT_SEQ)
 	  echo "flat-timing-bad: the check passed a 300 ps clock"; exit 1; fi
 	@echo "flat-timing-bad: the check fails on a 300 ps clock"
 
-# Cap every bank port budget at 5 ps, and see the budget check fail
+# Cap every bank port maximum at 5 ps and raise every input minimum to 900 ps, and see the
+# budget check fail on both sides
 # Only the budget check's own verdict counts, since the flat timing itself may fail as well.
 flat-budgets-bad: FLAT_BUDGET_CAP = 5
+flat-budgets-bad: FLAT_BUDGET_FLOOR = 900
 flat-budgets-bad: $(FLAT_SEQ)
-	@( $(call flat_run,slow,func,$(FLAT)/budgets-bad,$(FLAT_SDC)) ) || true
-	@if grep -q '^FLAT BUDGETS FAIL' $(FLAT)/budgets-bad/sta.log; then \
-	  echo "flat-budgets-bad: the budget check fails on 5 ps budgets"; \
+	@( $(call flat_run,fast,func,$(FLAT)/budgets-bad,$(FLAT_SDC)) ) || true
+	@if grep -q '^FLAT BUDGETS FAIL fast func: [1-9][0-9]* groups over their maximum, [1-9][0-9]* under their minimum' \
+	  $(FLAT)/budgets-bad/sta.log; then \
+	  echo "flat-budgets-bad: the budget check fails on 5 ps maximums and 900 ps minimums"; \
 	else \
-	  echo "flat-budgets-bad: the budget check did not fail on 5 ps budgets"; exit 1; \
+	  echo "flat-budgets-bad: the budget check did not fail on both sides"; exit 1; \
 	fi
 
 # Ask every interface path of the SS func run for 2 ns of slack, and see the interface check fail

@@ -11,30 +11,53 @@ proc bank_of {name} {
   return ""
 }
 
+# Read the bank's port budgets from its constraints
+set budgets {}
+set sdc [open $::env(FLAT_BANK_SDC)]
+foreach line [split [read $sdc] "\n"] {
+  if {[regexp {^set budget_(\w+) (\d+)\s*$} $line - name value]} {
+    dict set budgets $name $value
+  }
+}
+close $sdc
+foreach name {write_max write_min elbow_in_max elbow_in_min reset_max reset_min elbow_out_max
+              scan_in_max scan_out_max scan_shift_max} {
+  if {![dict exists $budgets $name]} {
+    fail "no budget_$name in $::env(FLAT_BANK_SDC)"
+  }
+}
+puts "budgets: [dict size $budgets] values read from $::env(FLAT_BANK_SDC)"
+
 # Port groups of the bank constraints, with their budgets in this mode
-# Scan groups count only in shift, where the chains carry data.
+# Scan groups count only in shift, where the chains carry data. An output group has no minimum.
 if {$mode eq "shift"} {
-  set scan_budgets {4000 4000}
+  set scan_budgets [list [dict get $budgets scan_shift_max] [dict get $budgets scan_shift_max]]
 } else {
-  set scan_budgets {400 450}
+  set scan_budgets [list [dict get $budgets scan_in_max] [dict get $budgets scan_out_max]]
 }
 set port_groups [list \
-  write in 550 1 {wa_valid wa_row* wa_data* wa_link* wa_inject wb_valid wb_row* wb_data* wb_link* wb_inject} \
-  elbow_in in 400 1 {rd_valid rd_row* fr_valid fr_row* al_take* ij_column_0* ij_column_1* ij_double rst_core_n} \
-  elbow_out out 450 1 {rt_* cr_retire al_valid* al_row_0* al_row_1* al_free* st_*} \
-  scan_in in [lindex $scan_budgets 0] [expr {$mode eq "shift"}] {scan_en scan_in*} \
-  scan_out out [lindex $scan_budgets 1] [expr {$mode eq "shift"}] {scan_out*}]
+  write in [dict get $budgets write_max] [dict get $budgets write_min] 1 \
+    {wa_valid wa_row* wa_data* wa_link* wa_inject wb_valid wb_row* wb_data* wb_link* wb_inject} \
+  elbow_in in [dict get $budgets elbow_in_max] [dict get $budgets elbow_in_min] 1 \
+    {rd_valid rd_row* fr_valid fr_row* al_take* ij_column_0* ij_column_1* ij_double} \
+  reset in [dict get $budgets reset_max] [dict get $budgets reset_min] 1 {rst_core_n} \
+  elbow_out out [dict get $budgets elbow_out_max] 0 1 {rt_* cr_retire al_valid* al_row_0* al_row_1* al_free* st_*} \
+  scan_in in [lindex $scan_budgets 0] 0 [expr {$mode eq "shift"}] {scan_en scan_in*} \
+  scan_out out [lindex $scan_budgets 1] 0 [expr {$mode eq "shift"}] {scan_out*}]
 set interface_groups {
   request in {wa_* wb_* rd_* fr_*}
   return out {rt_* al_valid* al_row_* al_free* st_* cr_*}
 }
 
-# Cap every budget for the check's own failure test
+# Cap every maximum and raise every input minimum for the check's own failure test
 if {[info exists ::env(FLAT_BUDGET_CAP)] && $::env(FLAT_BUDGET_CAP) ne ""} {
-  puts "budgets: capped at $::env(FLAT_BUDGET_CAP) ps"
+  puts "budgets: maximum capped at $::env(FLAT_BUDGET_CAP) ps, input minimum raised to $::env(FLAT_BUDGET_FLOOR) ps"
   set capped {}
-  foreach {group direction budget counted patterns} $port_groups {
-    lappend capped $group $direction [expr {min($budget, $::env(FLAT_BUDGET_CAP))}] $counted $patterns
+  foreach {group direction budget minimum counted patterns} $port_groups {
+    if {$direction eq "in"} {
+      set minimum [expr {max($minimum, $::env(FLAT_BUDGET_FLOOR))}]
+    }
+    lappend capped $group $direction [expr {min($budget, $::env(FLAT_BUDGET_CAP))}] $minimum $counted $patterns
   }
   set port_groups $capped
 }
@@ -107,7 +130,7 @@ foreach pin [get_pins [lindex $banks 0]/*] {
     continue
   }
   set found ""
-  foreach {group direction budget counted patterns} $port_groups {
+  foreach {group direction budget minimum counted patterns} $port_groups {
     if {[port_matches $port $patterns]} {
       set found $group
       break
@@ -138,15 +161,19 @@ proc output_need {driver mean} {
 # Measure every group of every bank copy
 set budget_rows {}
 set over 0
+set under 0
 foreach bank $banks {
   set mean [dict get $mean_clock $bank]
-  foreach {group direction budget counted patterns} $port_groups {
+  foreach {group direction budget minimum counted patterns} $port_groups {
     set used ""
     set worst_port ""
+    set earliest ""
+    set earliest_port ""
     if {$direction eq "in"} {
       foreach port [dict get $bank_ports $group] {
         foreach pin [boundary_pins $bank $port input] {
-          set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+          set vertex [lindex [$pin vertices] 0]
+          set path [sta::vertex_worst_arrival_path $vertex max]
           if {$path eq "NULL"} {
             continue
           }
@@ -154,6 +181,14 @@ foreach bank $banks {
           if {$used eq "" || $need > $used} {
             set used $need
             set worst_port $port
+          }
+          set early_path [sta::vertex_worst_arrival_path $vertex min]
+          if {$early_path ne "NULL"} {
+            set early [expr {[to_ps [$early_path arrival]] - $mean}]
+            if {$earliest eq "" || $early < $earliest} {
+              set earliest $early
+              set earliest_port $port
+            }
           }
         }
       }
@@ -180,37 +215,56 @@ foreach bank $banks {
       }
     }
     if {$used eq ""} {
-      lappend budget_rows [list $bank $group $budget "" "" "no timed path" $counted]
+      lappend budget_rows [list $bank $group $budget "" "" "no timed path" $minimum "" "" "" $counted]
       continue
     }
     set margin [expr {$budget - $used}]
     if {$counted && $margin < 0} {
       incr over
     }
-    lappend budget_rows [list $bank $group $budget $used $margin $worst_port $counted]
+    set early_margin ""
+    if {$minimum > 0} {
+      if {$earliest eq ""} {
+        fail "no early arrival at $bank group $group"
+      }
+      set early_margin [expr {$earliest - $minimum}]
+      if {$counted && $early_margin < 0} {
+        incr under
+      }
+    }
+    lappend budget_rows [list $bank $group $budget $used $margin $worst_port $minimum $earliest $early_margin $earliest_port $counted]
   }
 }
 
 # Write and print the budget table
-set lines [list [format "%-9s %-10s %7s %8s %8s  %-22s %s" bank group budget used margin "worst port" counted]]
-foreach row $budget_rows {
-  lassign $row bank group budget used margin worst_port counted
-  set counted_text [expr {$counted ? "yes" : "no, $mode"}]
-  if {$used eq ""} {
-    lappend lines [format "%-9s %-10s %7d %8s %8s  %-22s %s" $bank $group $budget - - $worst_port $counted_text]
-  } else {
-    lappend lines [format "%-9s %-10s %7d %8.1f %8.1f  %-22s %s" $bank $group $budget $used $margin $worst_port $counted_text]
+proc figure {value} {
+  if {$value eq ""} {
+    return -
   }
+  return [format %.1f $value]
+}
+set lines [list [format "%-9s %-10s %6s %8s %8s  %-15s %5s %8s %8s  %-15s %s" bank group max used margin "latest port" \
+  min earliest margin "earliest port" counted]]
+foreach row $budget_rows {
+  lassign $row bank group budget used margin worst_port minimum earliest early_margin earliest_port counted
+  set counted_text [expr {$counted ? "yes" : "no, $mode"}]
+  if {$minimum == 0} {
+    set minimum -
+    set earliest ""
+    set earliest_port ""
+  }
+  lappend lines [format "%-9s %-10s %6d %8s %8s  %-15s %5s %8s %8s  %-15s %s" $bank $group $budget [figure $used] \
+    [figure $margin] $worst_port $minimum [figure $earliest] [figure $early_margin] $earliest_port $counted_text]
 }
 set out [open $report_dir/port_budgets.txt w]
 puts $out "Bank port budgets in flat timing, $corner $mode (ps)"
-puts $out "Inputs: latest arrival at the first cell inputs inside the copy, less the mean clock arrival at the copy's flops."
+puts $out "Inputs: latest and earliest arrival at the first cell inputs inside the copy, less the mean clock arrival at the copy's flops."
 puts $out "Outputs: top delay from the copy's driver, plus the capture setup or output delay, less the capture clock's lead over that mean."
 puts $out [join $lines "\n"]
 close $out
 puts [join $lines "\n"]
-if {$over > 0} {
-  lappend failures "FLAT BUDGETS FAIL $corner $mode: $over bank port groups over budget"
+if {$over > 0 || $under > 0} {
+  lappend failures "FLAT BUDGETS FAIL $corner $mode: $over groups over their maximum, $under under their minimum"
 } else {
   puts "FLAT BUDGETS PASS $corner $mode"
 }

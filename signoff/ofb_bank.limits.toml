@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the specification's 53% starting utilization, fixed at RTL freeze: 82.104 x 146.880 um
+[[goal]]
+figure = "die_area_um2"
+max = 12060

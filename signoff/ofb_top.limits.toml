@@ -1,7 +1,8 @@
 # Top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 34000
+# Planned size corrected from the first synthesis to 57,000 cells (register count); ceiling at twice that
+cells = 114000
 
 [limits]
 ir_drop_pct = 2.0
@@ -84,3 +85,8 @@ max = 8
 [[goal]]
 figure = "bench_drain_latency_spread"
 max = 0
+
+# Outline fixed at RTL freeze: 543.024 x 354.240 um bounding box of the L, never to grow
+[[goal]]
+figure = "die_area_um2"
+max = 192361
