@@ -5,7 +5,7 @@ The receive overflow buffer (``ofb_top``) parks the flits of receive queues
 whose host page is not present, and returns them in order to the DMA write
 engine once address translation reports the fault resolved. This page
 describes everything that can be seen at its ports and registers. The
-design behind it is described in the plan (``plan.rst``).
+design behind it is described in *Receive overflow buffer: plan*.
 
 Cycles are counted in ``clk_core`` cycles. A transfer on a valid/ready port
 happens in a cycle in which both are high at the rising edge that ends the
@@ -14,11 +14,13 @@ cycle. "Cycle *t* + *n*" is the *n*-th cycle after the transfer cycle *t*.
 Ports
 -----
 
-All ports except the register port and ``clk_reg`` belong to ``clk_core``.
+Every port except the register port, ``clk_reg`` and ``rst_reg_n`` belongs to
+``clk_core``. A row that names an ``arr_a_`` and an ``arr_b_`` port describes
+both arrival ports, which are alike.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 8 62
+   :widths: 24 7 7 62
 
    * - port
      - dir
@@ -35,7 +37,7 @@ All ports except the register port and ``clk_reg`` belong to ``clk_core``.
    * - ``rst_core_n``
      - in
      - 1
-     - core reset, active low, asynchronous assertion and release
+     - core reset, active low, asynchronous (see `Resets`_)
    * - ``rst_reg_n``
      - in
      - 1
@@ -43,96 +45,134 @@ All ports except the register port and ``clk_reg`` belong to ``clk_core``.
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable; also the test enable of every clock gate
+     - scan shift enable, also the test enable of every clock gate
    * - ``test_mode``
      - in
      - 1
-     - holds both reset synchronizers released so that scan controls
-       every flop
-   * - ``scan_in[47:0]``, ``scan_out[47:0]``
-     - in, out
-     - 48
-     - scan chains (see `Scan`_)
-   * - ``arr_a_*``, ``arr_b_*``
-     - 
-     - 
-     - arrival ports A and B, one flit per cycle each (see below)
-   * - ``drn_*``
-     - 
-     - 
-     - drain port to the DMA write engine
-   * - ``res_valid``, ``res_queue[15:0]``
+     - holds both reset synchronizers released, so that scan controls every
+       flop
+   * - ``scan_in[47:0]``
      - in
-     - 17
-     - fault resolve from address translation, one per cycle at most,
-       never stalled
-   * - ``reg_*``
-     - 
-     - 
-     - register port on ``clk_reg``
-
-Arrival port ``arr_x_`` (x is ``a`` or ``b``):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 8 8 62
-
-   * - port
-     - dir
-     - width
-     - function
-   * - ``arr_x_valid``
+     - 48
+     - scan chain inputs (see `Scan`_)
+   * - ``scan_out[47:0]``
+     - out
+     - 48
+     - scan chain outputs; bits 47 to 32 are 0 in the RTL, because those
+       chains are stitched in the layout
+   * - ``arr_a_valid``, ``arr_b_valid``
      - in
      - 1
      - a flit is offered
-   * - ``arr_x_ready``
+   * - ``arr_a_ready``, ``arr_b_ready``
      - out
      - 1
-     - registered; the block takes the flit
-   * - ``arr_x_fault``
+     - registered, the block takes the flit
+   * - ``arr_a_fault``, ``arr_b_fault``
      - in
      - 1
      - the flit's host page is not present
-   * - ``arr_x_data``
+   * - ``arr_a_data``, ``arr_b_data``
      - in
      - 256
-     - flit data; byte *k* is ``data[8k+7:8k]``
-   * - ``arr_x_queue``
+     - flit data, byte *k* is ``data[8k+7:8k]``
+   * - ``arr_a_queue``, ``arr_b_queue``
      - in
      - 16
      - receive queue
-   * - ``arr_x_offset``
+   * - ``arr_a_offset``, ``arr_b_offset``
      - in
      - 25
      - byte position of the flit in the queue's receive stream
-   * - ``arr_x_bytes``
+   * - ``arr_a_bytes``, ``arr_b_bytes``
      - in
      - 6
      - valid bytes, 1 to 32
-   * - ``arr_x_end``
+   * - ``arr_a_end``, ``arr_b_end``
      - in
      - 1
      - last flit of a packet
-   * - ``arr_x_done``
+   * - ``arr_a_done``, ``arr_b_done``
      - out
      - 1
-     - one-cycle response to one earlier transfer, in transfer order
-   * - ``arr_x_hit``
+     - registered, one-cycle response to one earlier transfer, in transfer
+       order
+   * - ``arr_a_hit``, ``arr_b_hit``
      - out
      - 1
-     - with ``done``: the flit was parked
-   * - ``arr_x_refuse``
+     - registered, with ``done``: the flit was parked
+   * - ``arr_a_refuse``, ``arr_b_refuse``
      - out
      - 1
-     - with ``done``: the flit had to be parked and was not
+     - registered, with ``done``: the flit had to be parked and was not
+   * - ``drn_valid``
+     - out
+     - 1
+     - registered, a flit is offered to the DMA write engine
+   * - ``drn_ready``
+     - in
+     - 1
+     - the DMA write engine takes the flit
+   * - ``drn_data``
+     - out
+     - 256
+     - flit data, corrected, 0 in the final flit of a link error
+   * - ``drn_queue``
+     - out
+     - 16
+     - receive queue of the flit
+   * - ``drn_offset``
+     - out
+     - 25
+     - byte position of the flit in the queue's receive stream
+   * - ``drn_bytes``
+     - out
+     - 6
+     - valid bytes, 1 to 32, or 0 in the final flit of a link error
+   * - ``drn_end``
+     - out
+     - 1
+     - last flit of a packet
+   * - ``drn_poison``
+     - out
+     - 1
+     - the data is not usable (see `Data errors`_ and `Link errors`_)
+   * - ``res_valid``
+     - in
+     - 1
+     - fault resolve from address translation, at most one a cycle, never
+       stalled
+   * - ``res_queue``
+     - in
+     - 16
+     - queue whose faults are resolved
+   * - ``reg_req``
+     - in
+     - 1
+     - register request, held until ``reg_ack``
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 16
+     - byte address, bits 1 and 0 ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - registered, high for one ``clk_reg`` cycle when the access is done
+   * - ``reg_rdata``
+     - out
+     - 32
+     - registered, read data in the cycle of ``reg_ack``, 0 for a write
 
-Drain port ``drn_``: ``drn_valid`` (out), ``drn_ready`` (in), ``drn_data[255:0]``,
-``drn_queue[15:0]``, ``drn_offset[24:0]``, ``drn_bytes[5:0]``, ``drn_end`` and
-``drn_poison`` (out). The outputs are registered and held while ``drn_valid``
-is high and ``drn_ready`` low.
-
-Register port: ``reg_req``, ``reg_write``, ``reg_addr[15:0]``,
-``reg_wdata[31:0]`` (in), ``reg_ack``, ``reg_rdata[31:0]`` (out, registered).
+Every ``drn_*`` output is held while ``drn_valid`` is high and ``drn_ready``
+is low.
 
 Port budgets (from the clock's mean arrival at the port registers, minimum
 delay 0): ``arr_*`` 410 ps in and out, ``drn_*`` 370 ps in and out,
@@ -177,22 +217,25 @@ Every flit gets exactly one response (``done`` high for one cycle, with
 ``hit``, ``refuse`` or neither), in transfer order on each port. ``hit`` and
 ``refuse`` are never high together and are low when ``done`` is low. A flit
 transferred in cycle *t* gets its response in cycle *t* + 5 when it does not
-wait. A flit waits in the lookup stage only while the bank of its slot has no
-write credit (see `Waiting`_); its response and those behind it are then
-delayed by the cycles waited. Neither ``hit`` nor ``refuse`` means that the
-receive pipeline delivers the flit itself; ``refuse`` tells it to negatively
-acknowledge the packet.
+wait. A flit waits in the lookup stage only for a write credit, a free row or
+the other port's waiting flit (see `Waiting`_), and its response and those
+behind it are then delayed by the cycles waited. Neither ``hit`` nor
+``refuse`` means that the receive pipeline delivers the flit itself, and
+``refuse`` tells it to negatively acknowledge the packet.
 
 A parked flit's queue and offset are its context's. The context's next park
 offset starts at the opening flit's offset and advances by ``bytes`` with
 each parked flit.
 
 **Both ports on one queue.** Flits of both ports that name one queue in the
-same lookup cycle are handled as if port A's flit came first: A's update is
-seen by B's lookup. When neither has a context and both carry ``fault``, A
-opens the context and B's flit is looked up against it. A flit is always
-looked up against every earlier flit's update, on both ports, so flits of one
-queue are never parked out of order and never open two contexts.
+same lookup cycle are handled as if port A's flit came first, and B's lookup
+sees A's update. When the queue has no context and A's flit carries
+``fault``, A opens the context and B's flit is parked behind it if its offset
+is A's offset plus A's ``bytes``; otherwise B's flit is an offset error. When
+A's flit has no ``fault`` and B's has, A's flit is delivered directly and B's
+opens the context. A flit is always looked up against every earlier flit's
+update, on both ports, so flits of one queue are never parked out of order
+and never open two contexts.
 
 **Admission.** A park that opens a packet (the first parked flit of a packet,
 that is, a park into a context whose packet is not open) takes a reservation
@@ -201,18 +244,45 @@ owned by a context nor reserved are at least ``max_packet_flits`` + 8 + 32
 (32 slots are held back for rows in transit to the allocator) and, when it
 opens a context, a context is free. The reservation is used up by the packet's
 slot allocations and the rest is released when the packet's ``end`` flit
-parks; the released slots count for admission two cycles later. A parked flit never fails for lack of slots in mid-packet. A packet
-that would need more than its reservation is refused from that flit on (set
-``max_packet_flits`` to at least the fabric's longest packet). After any
-refusal of a flit without ``end``, every further flit of that queue on that
-port is refused up to and including the next flit with ``end``. Each port
-remembers two such queues.
+parks. The released slots count for admission two cycles later. A parked
+flit never fails for lack of slots in mid-packet. A packet that would need
+more than its reservation is refused from that flit on (set
+``max_packet_flits`` to at least the fabric's longest packet). A write to
+CONTROL applies to every packet whose first flit is transferred after the
+write's ``reg_ack``. Packets already open keep the reservation they took.
 
-When both ports' flits need one shared resource in the same cycle (the credits
-of one bank, or the admission room), port B's flit is taken only if the
-resource serves both flits; otherwise it waits (credits) or is refused
-(admission). A context that closes can be opened again once its unused slots
-are freed, about 8 cycles later.
+**Refused packets.** After any refusal of a flit without ``end``, every
+further flit of that queue on that port is refused up to and including the
+next flit with ``end``. Each port remembers two such queues. A third refusal
+of a flit without ``end`` on the same port replaces the older of the two, and
+the rest of the forgotten packet is then looked up like any other flit. In a
+live context it is refused as an offset error, but with no context it is
+delivered directly, or opens a context in mid-packet when it carries
+``fault``. The receive pipeline must therefore never leave more than two
+refused packets open on one port.
+
+**Shared resources.** When both ports' flits need one shared resource in the
+same cycle, port A's flit is served first and port B's flit is taken only if
+the resource also serves it:
+
+* Contexts. When both flits open a context for different queues, A takes the
+  lowest-numbered free context and B the next one. With one free context, B's
+  flit is refused.
+* Admission room. When both flits open a packet, B's needs room for both
+  reservations, otherwise it is refused.
+* Write credits. B's flit needs two credits in its bank when A's flit parks in
+  the same cycle, otherwise it waits one cycle or more.
+
+For this decision A's flit counts as parking whenever it could park. A flit
+that hits its context at the next park offset counts even when it is then
+refused as part of a packet that port A is refusing.
+
+**Reuse of a closed context.** A closed context is free again once its unused
+tail slots are freed. When the close follows the last acceptance (see
+`Drain`_) and nothing waits, a flit transferred 10 or more cycles after that
+acceptance can open it. Closed contexts are cleaned one at a time, lowest
+number first, so each context closed ahead of it adds 9 cycles. A flit that
+would open a context while none is free is refused.
 
 Waiting
 -------
@@ -223,11 +293,14 @@ A flit whose bank has no credit waits in the lookup stage. The two ports
 move in step: a wait on either port holds both ports' lookup stages, so that
 the flits of one transfer cycle are decided together and port A's later flits
 never pass port B's waiting flit of the same queue. The flits behind wait in
-the arrival stage, and ``arr_x_ready`` falls, registered, early enough that no
-flit already transferred is lost. A flit also waits in the rare case that no
-bank has a free row ready for it while free slots are in transit. While nothing waits,
-``arr_x_ready`` is high except in reset. Parking sustains one flit per port
-per cycle with both ports active, also while the drain port is busy.
+the arrival stage, and the ready outputs fall, registered, early enough that
+no flit already transferred is lost. A flit also waits in the rare case that
+no bank has a free row ready for it while free slots are in transit. Port B's
+flit also waits when its bank has exactly one credit left and port A's flit
+parks in the same cycle (see `Parking`_). While nothing waits,
+``arr_a_ready`` and ``arr_b_ready`` are high except in reset. Parking sustains
+one flit per port per cycle with both ports active, also while the drain port
+is busy.
 
 Resolve
 -------
@@ -250,9 +323,17 @@ among those flits. The block applies it as follows:
 4. A resolve whose queue has no live context is counted in STRAY_RESOLVES and
    has no other effect, unless a flit covered by it is still parking, in which
    case rule 1 applies.
+5. A resolve of a context stopped by a link error has no effect and is not
+   counted.
 
-Resolves of different queues can come in consecutive cycles; none is ever
-lost or delayed by a waiting flit.
+The resolve acts on the lookup stage in cycle *c* + 2. Without waits, a
+faulting flit transferred in cycle *c* − 2 or earlier is looked up before
+that. If its queue has no context, such a flit opens one, which the resolve
+then resolves. A faulting flit transferred in *c* − 1 or *c* is delivered
+directly instead, and the resolve is then counted as stray. A resolve that
+meets its context in the context's closing cycle has no effect and is not
+counted (see `Drain`_). Resolves of different queues can come in consecutive
+cycles, and none is ever lost or delayed by a waiting flit.
 
 Drain
 -----
@@ -261,23 +342,36 @@ A context is drainable while it is resolved, or has a drain limit above its
 count of issued reads. The drain serves drainable contexts one at a time, in
 the order in which they became drainable, and moves on when the current
 context has issued reads up to its drain limit. A context that later gets a
-higher limit joins the back of the order again. Contexts that become drainable
-in the same cycle are served in any order among themselves. Flits of one context leave
-in park order. Each drained flit carries its context's queue, its offset (the
-context's next drain offset, starting at the opening flit's offset and
-advancing by ``bytes``), ``bytes``, ``end`` and ``drn_poison``.
+higher limit joins the back of the order again, also when the limit rises in
+the cycle in which the drain moves on from it. Contexts that become drainable
+in the same cycle are served in any order among themselves. Flits of one
+context leave in park order. Each drained flit carries its context's queue,
+its offset (the context's next drain offset, starting at the opening flit's
+offset and advancing by ``bytes``), ``bytes``, ``end`` and ``drn_poison``.
 
 The drain issues at most one read a cycle. For a resolve in cycle *c* of a
 context whose parked flits have all been written, with the drain idle and its
 output empty, the first read issues in cycle *c* + 4 and its flit is valid at
 the drain port in cycle *c* + 10. The drain latency, from the read's issue to
-``drn_valid``, is 6 cycles for every bank. A single context drains at one flit
-a cycle while ``drn_ready`` is high.
+``drn_valid``, is 6 cycles for every bank, and a read of a flit whose write
+is still in the bank's write buffer takes the same time. A single context
+drains at one flit a cycle while ``drn_ready`` is high.
+
+At most 8 flits are read ahead of the drain port. While ``drn_ready`` is low
+the drain fills these 8 places and then pauses, and resolves and parking go
+on as usual. A resolve that comes while the places are taken is applied at
+once, and its context's flits follow in order once ``drn_ready`` rises, so
+the *c* + 10 timing above holds only with the output empty.
 
 A flit counts as drained when the drain port accepts it. A context closes when
 it is resolved, has no open packet and every parked flit has been accepted at
-the drain port, and no flit of its queue is in the lookup stage. The next
-flit of its queue then misses. Its unused slots are freed.
+the drain port, and no flit of its queue is in the lookup stage. The next flit
+of its queue then misses, and the context's unused slots are freed. When the
+last acceptance is what completes these conditions and nothing waits, a flit
+of the queue transferred in or before the cycle of that acceptance is parked
+behind the others, and one transferred a cycle later or after misses. A
+resolve of the queue sent in or before that cycle meets the live context, and
+one sent a cycle later or after is stray.
 
 Data errors
 -----------
@@ -285,7 +379,9 @@ Data errors
 Each 64-bit word of a flit is protected by a (72,64) Hsiao code. A single bit
 error in a word is corrected and counted in CORRECTED (one count a word). A
 double error in any word of a flit is counted once in UNCORRECTABLE and the
-flit leaves with ``drn_poison`` set; its data is then undefined.
+flit leaves with ``drn_poison`` set, and its data is then undefined. Both
+counters count at the read, so a flit that is read and then dropped after a
+link error (see below) is counted too.
 
 Link errors
 -----------
@@ -295,11 +391,21 @@ number. When a read finds a parity error or a sequence number other than the
 expected one, the drain of that context stops: no flit of it at or after the
 damaged entry leaves, and one final flit is sent for the queue with
 ``drn_poison`` and ``drn_end`` set, ``drn_bytes`` 0, data 0 and the offset the
-next flit would have had. LINK_ERRORS counts the event, and STATUS shows the
-lowest-numbered stopped context, which ERROR_CLEAR releases. Until the final flit is accepted and software writes 1
-to ERROR_CLEAR bit 0, the context stays live and every flit of its queue is
-refused. The context then closes. The slots of the flits that were dropped
-stay lost until the core is reset.
+next flit would have had. LINK_ERRORS counts the event. Until the final flit
+is accepted and you write 1 to ERROR_CLEAR bit 0, the context stays live,
+every flit of its queue is refused and a resolve of it has no effect. The two
+can come in either order, and the context closes once both have happened.
+
+STATUS shows the lowest-numbered context that is stopped and not yet
+released, and a write to ERROR_CLEAR releases the context that STATUS shows
+when the write is performed. A context that stops between your STATUS read
+and the write is released instead if its number is lower, so read STATUS
+again after the write. A write with no context shown has no effect. Other
+contexts, parking and draining are never affected.
+
+The slots of the dropped flits that were not read before the stop stay lost
+until the core is reset. Up to 8 dropped flits can already have been read,
+and their slots return.
 
 Offset errors
 -------------
@@ -317,12 +423,12 @@ Register port
 
 A request is presented by holding ``reg_req`` high, with ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` stable, until ``reg_ack`` is high for one
-``clk_reg`` cycle; ``reg_rdata`` is valid in that cycle. ``reg_req`` high in
-the cycle after ``reg_ack`` is a new request. Every register lives in the core
-domain, so an access completes in about 8 ``clk_reg`` cycles plus 4
-``clk_core`` cycles. Addresses are byte addresses of 32-bit registers;
-``reg_addr[1:0]`` is ignored. An address not listed reads 0 and ignores
-writes, and is acknowledged.
+``clk_reg`` cycle. ``reg_rdata`` is valid in that cycle and is 0 for a write.
+``reg_req`` high in the cycle after ``reg_ack`` is a new request. Every
+register lives in the core domain, so an access completes in about 8
+``clk_reg`` cycles plus 4 ``clk_core`` cycles. Addresses are byte addresses of
+32-bit registers, and ``reg_addr[1:0]`` is ignored. An address not listed reads 0
+and ignores writes, and is acknowledged.
 
 .. list-table::
    :header-rows: 1
@@ -342,13 +448,14 @@ writes, and is acknowledged.
      - STATUS
      - RO
      - 0x0800_0000
-     - [0] a context is stopped by a link error; [7:4] that context;
-       [27:16] slots neither owned nor reserved (2048 after reset)
+     - [0] a context is stopped by a link error and not yet released;
+       [7:4] the lowest-numbered such context; [27:16] slots neither owned
+       nor reserved (2048 after reset)
    * - 0x0008
      - ERROR_CLEAR
      - WO
      - 
-     - write 1 to bit 0 to release a context stopped by a link error; reads 0
+     - write 1 to bit 0 to release the context that STATUS shows; reads 0
    * - 0x000C
      - CONTEXTS
      - RO
@@ -373,7 +480,7 @@ writes, and is acknowledged.
      - STRAY_RESOLVES
      - RO
      - 0
-     - resolves that matched no context
+     - resolves that met no live context
    * - 0x0020
      - OFFSET_ERRORS
      - RO
@@ -383,12 +490,12 @@ writes, and is acknowledged.
      - CORRECTED
      - RO
      - 0
-     - 64-bit words corrected
+     - 64-bit words corrected, counted at the read
    * - 0x0028
      - UNCORRECTABLE
      - RO
      - 0
-     - flits sent with ``drn_poison`` for a double error
+     - flits read with a double error, counted at the read
    * - 0x002C
      - LINK_ERRORS
      - RO
@@ -410,7 +517,10 @@ bit 30 is set; bit 31 then clears. Columns 0 to 255 are the data columns
 check bit *c*/4 of word *c* mod 4), and 288 to 319 the bits of the link entry
 (288 + *b* is bit *b*: next slot [10:0], byte count [16:11], end [17], sequence
 number [29:18], parity [30]). Two adjacent data columns belong to different
-words, so flipping both gives two corrected words.
+words, so flipping both gives two corrected words. Write INJECT only while
+bit 31 is clear or no flit parks. A write that is performed in the cycle in
+which a flit takes an armed injection stays as written, arm bit included, and
+that flit is stored with the newly written columns.
 
 Resets
 ------
@@ -422,20 +532,32 @@ third ``clk_core`` edge after ``rst_core_n`` falls, and after it rises the
 fifth edge is the first normal one.
 
 While the core reset is in effect, ``arr_a_ready``, ``arr_b_ready``,
-``arr_x_done`` and ``drn_valid`` are 0, resolves are ignored, and ``reg_ack``
-stays low. Everything parked is lost, with its contexts and counters. A flit
-transferred before the reset took effect and not yet answered gets no
-response; the receive pipeline treats it as refused. A register request waits
-and is served once the core reset has ended, on the reset register state. The
-core side takes no request in the first 16 ``clk_core`` cycles after the
-release. An access that the core had completed just before its reset took
-effect can still be acknowledged, with its data, in the first three
-``clk_reg`` cycles of the reset; an access whose acknowledge was lost is
+``arr_a_done``, ``arr_b_done`` and ``drn_valid`` are 0, resolves are ignored,
+and ``reg_ack`` stays low. Everything parked is lost, with its contexts and
+counters. A flit transferred up to and including the third edge and not yet
+answered gets no response, and the receive pipeline treats it as refused. A
+register request waits and is served after the core reset, on the reset
+register state. An access that the core had completed just before its reset
+took effect can still be acknowledged, with its data, in the first three
+``clk_reg`` cycles of the reset. An access whose acknowledge was lost is
 performed again after the release.
 
-While ``rst_reg_n`` alone is asserted, ``reg_ack`` is 0 and parking and
-draining go on. An access whose request had reached the core domain is
-completed there (a write takes effect) but is not acknowledged. After the
+After the core reset the block starts from the reset state, which has no
+context, 2,048 free slots and the reset register values:
+
+* A resolve present at the fifth edge, the first normal one, is applied (with
+  no context, it is counted as stray). Resolves at earlier edges are ignored.
+* ``arr_a_ready`` and ``arr_b_ready`` rise after the fifth edge, so the first
+  flit can be transferred at the sixth edge. It is answered 5 cycles later
+  like any other flit.
+* The core side takes no register request in the 16 cycles after the fifth
+  edge, so a request presented during or right after the reset is served
+  after them.
+
+While ``rst_reg_n`` alone is asserted, ``reg_ack`` is 0 from the first
+``clk_reg`` edge after ``rst_reg_n`` falls, and parking and draining go on. An
+access whose request had reached the core domain is completed there (a write
+takes effect) but is not acknowledged. After the
 release the front end starts the next request only once the core side has
 returned to idle, so both sides of the handshake restart cleanly. The first
 request presented in the first ``clk_reg`` cycle after the release is served.
@@ -449,33 +571,108 @@ banks' chains, four a bank (bank *k*, chain *j* is bit 4\ *k* + *j*);
 and bit 47 its ``clk_reg`` chain. No chain mixes clock domains. In shift mode
 both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
 
-Ordering rules at a glance
---------------------------
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests meet on one queue, context,
+slot, bank or register, and says where the order is free. Cycle numbers
+assume that nothing waits, and the sections above give the rules in full.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 38 62
 
    * - case
      - outcome
-   * - both ports name one queue in one cycle
-     - A first, B sees A's update; one context at most
-   * - back-to-back flits of a new queue, one or both ports
-     - the first opens, the next hit; in order
-   * - resolve and park of the queue in one cycle
-     - the park counts in the limit unless it carries ``fault`` and was
-       transferred after the resolve
-   * - resolve while a faulting flit waits for a credit
-     - the flit parks as not faulting and is drained
-   * - park of a queue in its context's closing cycle
-     - the context stays open and the flit is drained after the others
+   * - both arrival ports name one queue in one transfer cycle
+     - A's flit is decided first and B's is looked up against A's update. The
+       queue never gets two contexts and its flits park in order.
+   * - back-to-back flits of a new queue, on one port or both
+     - the first opens the context and the next ones hit it, in order.
+   * - both ports hit one context in one cycle
+     - A parks at the next park offset, and B parks behind A when its offset
+       follows A's flit, or else is refused as an offset error. When A's flit
+       ends a packet, B's can open the next packet in the same context.
+   * - both ports open a context in one cycle, one context free
+     - A's flit opens it and B's flit is refused with the rest of its packet.
+       With two free, A takes the lower number.
+   * - both ports open a packet in one cycle, room for one reservation
+     - A's flit is admitted and B's is refused with the rest of its packet.
+   * - both ports write one bank that has one credit left
+     - A's flit parks and B's waits, holding both ports, until a credit
+       returns.
+   * - A's flit refused as the rest of a refused packet, while it hits its
+       context at the next park offset
+     - B's flit is still judged as if A's parked, for admission and credits.
+   * - third refused packet on one port
+     - the older remembered queue is forgotten. A later flit of that packet is
+       an offset error in a live context, and with no context it is delivered
+       directly or, with ``fault``, opens a context in mid-packet.
+   * - resolve in cycle *c* and a park of its queue
+     - flits transferred in *c* or earlier park without their fault and count
+       in the drain limit. A faulting flit transferred in *c* + 1 or later
+       leaves the context waiting for the next resolve.
+   * - resolve in the cycle of a packet's ``end`` flit
+     - the ``end`` flit counts in the drain limit, and the context drains and
+       closes after it is accepted. An ``end`` flit transferred a cycle later
+       with ``fault`` waits for the next resolve.
+   * - resolve that meets its context in the closing cycle
+     - no effect and not counted. A resolve sent in or before the cycle of the
+       last acceptance meets the live context, and one sent later is stray.
+   * - resolve of a queue with no context
+     - counted in STRAY_RESOLVES. Covered flits still to be looked up are
+       delivered directly. A faulting flit transferred in *c* − 2 or earlier
+       opens a context first, and the resolve resolves it.
+   * - resolve of a context stopped by a link error
+     - no effect and not counted.
+   * - resolve while a covered faulting flit waits for a credit
+     - the flit parks as not faulting and is drained.
+   * - flit of a queue in its context's closing cycle
+     - the context stays live and the flit parks and drains after the others.
+       A flit transferred in or before the cycle of the last acceptance parks,
+       and one transferred later misses.
+   * - park that raises the drain limit in the cycle in which the drain moves
+       on from its context
+     - the context joins the back of the drain order.
+   * - drain read of a flit whose write is still buffered in the bank
+     - the buffered flit is returned at the same latency.
+   * - resolve while ``drn_ready`` is low
+     - applied at once. The drain reads up to 8 flits ahead and pauses, the
+       ``drn_*`` outputs hold, and parking goes on.
+   * - contexts that become drainable in the same cycle
+     - the order among them is free.
+   * - write to CONTROL while packets are open or contexts drain
+     - packets whose first flit is transferred after ``reg_ack`` use the new
+       value. Open packets keep their reservation and the drain is not
+       affected.
+   * - write to ERROR_CLEAR while the stopped context's final flit waits at
+       the drain port
+     - the context is released and closes once the final flit is accepted.
+       Either order gives the same result.
+   * - write to ERROR_CLEAR during traffic
+     - releases only the context that STATUS shows when the write is
+       performed. Other contexts, parking and draining are not affected, and
+       with no context shown the write has no effect.
+   * - write to INJECT in the cycle in which a flit takes an armed injection
+     - the write stays, arm bit included, and the flit is stored with the new
+       columns.
+   * - new context while closed contexts are being cleaned
+     - a flit transferred 10 or more cycles after the last acceptance can open
+       the context, plus 9 cycles for each context closed ahead of it. With
+       none free, the flit is refused.
    * - two writes to one bank in one cycle
-     - both are taken (one write input a port)
-   * - read of a slot whose write is still buffered
-     - returns the buffered flit at the same latency
-   * - refusal in mid-packet
-     - only for an offset error or a too-long packet; the rest is refused
-   * - register access during a core reset
-     - waits, served after the release
-   * - first access after either reset
-     - served normally
+     - both are taken, one write input for each port.
+   * - core reset alone in mid-traffic
+     - parked flits, contexts and counters are lost. Unanswered flits get no
+       response, resolves are ignored, and register requests wait.
+   * - register reset alone in mid-traffic
+     - ``reg_ack`` stays 0 and parking and draining go on. An access that
+       reached the core is performed but not acknowledged.
+   * - first access after the core reset
+     - a resolve at the fifth edge is applied, the first flit transfers at the
+       sixth edge and is answered normally, and a register request is served
+       after the core side's 16-cycle wait.
+   * - first access after the register reset
+     - a request presented in the first ``clk_reg`` cycle after the release is
+       served.

@@ -326,6 +326,7 @@ Runs
        (parity bit, next slot, byte count, end, sequence number and three at
        random), each stopping its context until ERROR_CLEAR. CORRECTED,
        UNCORRECTABLE and LINK_ERRORS are read after every group.
+     -
    * - ``injection_sweep``
      - A context whose next flit goes into bank 5 takes 144 flits with
        INJECT armed, columns *c* + 1 and *c* for every even *c* up to 286,
@@ -338,6 +339,123 @@ Runs
        Every flit is checked at the drain port (corrected data, or poison),
        and CORRECTED, UNCORRECTABLE and INJECT after each bank.
      -
+
+Coverage of requests that meet
+------------------------------
+
+The table follows the cases of *Requests that meet* in *Interface of the
+receive overflow buffer* and names the runs that drive each case. The runs
+were found by reading their sequences, and each was confirmed by counting the
+case's events inside the design during all eleven runs in the simulator, at
+commit 143bcdb.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - case
+     - outcome
+     - bench run
+   * - both arrival ports name one queue in one transfer cycle
+     - A first, B looked up against A's update
+     - ``ordering``
+   * - back-to-back flits of a new queue
+     - the first opens, the next ones hit
+     - ``ordering``
+   * - both ports hit one context in one cycle
+     - B parks behind A, or is an offset error
+     - ``ordering``
+   * - both ports open a context, one context free
+     - A opens it, B is refused
+     - no bench run covers it (``refusals`` refuses a seventeenth context on
+       one port only)
+   * - both ports open a packet, room for one reservation
+     - A admitted, B refused
+     - no bench run covers it (``refusals`` meets the exact limit on one port
+       only)
+   * - both ports write one bank with one credit left
+     - A parks, B waits
+     - ``bank_stress``, ``errors_and_waits``
+   * - A's flit refused as the rest of a refused packet while it hits its
+       context at the next park offset
+     - B judged as if A parked
+     - no bench run covers it
+   * - third refused packet on one port
+     - the older remembered queue is forgotten
+     - no bench run covers it (the bench fails such stimulus)
+   * - resolve in cycle *c* and a park of its queue
+     - flits sent in *c* or earlier count in the limit
+     - ``ordering``, also met in ``workload``, ``resets`` and
+       ``bank_stress``
+   * - resolve in the cycle of a packet's ``end`` flit
+     - the ``end`` flit counts, the context closes after it
+     - ``ordering``
+   * - resolve that meets its context in the closing cycle
+     - no effect, not counted
+     - no bench run covers it
+   * - resolve of a queue with no context
+     - counted as stray, covered flits delivered directly
+     - ``ordering``, ``refusals``, ``registers``
+   * - resolve of a context stopped by a link error
+     - no effect, not counted
+     - no bench run covers it
+   * - resolve while a covered faulting flit waits for a credit
+     - the flit parks as not faulting
+     - ``errors_and_waits``
+   * - flit of a queue in its context's closing cycle
+     - parks behind the others, a later one misses
+     - ``ordering``
+   * - park that raises the limit as the drain moves on from its context
+     - the context joins the back of the order
+     - ``latency`` checks the order for a later park. The same-cycle race is
+       met in ``injection_sweep``, ``workload``, ``resets`` and
+       ``bank_stress``, where only the order within each queue is checked.
+   * - drain read of a flit still in the bank's write buffer
+     - the buffered flit, same latency
+     - ``errors_and_waits``, ``ordering``, ``injection_sweep`` (data checked,
+       latency not)
+   * - resolve while ``drn_ready`` is low
+     - applied at once, outputs held
+     - ``ordering``, ``workload``, ``resets``, ``refusals``
+   * - contexts that become drainable in the same cycle
+     - order free
+     - nothing to check
+   * - write to CONTROL while packets are open or contexts drain
+     - new packets use the new value
+     - ``resets``, ``refusals``
+   * - write to ERROR_CLEAR while the final flit waits at the drain port
+     - released, closes once the final flit is accepted
+     - no bench run covers it
+   * - write to ERROR_CLEAR during traffic
+     - releases only the context shown in STATUS
+     - no bench run covers it (``errors_and_waits`` and ``bank_sweep`` write
+       it while idle, ``registers`` with no context shown)
+   * - write to INJECT as a flit takes an armed injection
+     - the write stays, the flit gets the new columns
+     - no bench run covers it
+   * - new context while closed contexts are being cleaned
+     - free for a flit sent 10 cycles after the last acceptance, 9 more for
+       each context ahead
+     - ``refusals``, ``bank_sweep`` (reuse within 100 cycles accepted, the
+       timing is not checked)
+   * - two writes to one bank in one cycle
+     - both taken
+     - ``bank_stress``
+   * - core reset alone in mid-traffic
+     - everything parked lost, requests wait
+     - ``resets``
+   * - register reset alone in mid-traffic
+     - ``reg_ack`` 0, parking and draining go on
+     - ``resets``
+   * - first access after the core reset
+     - resolve at the fifth edge applied, first flit at the sixth edge,
+       register request after 16 cycles
+     - ``resets`` for the flit, answered exactly 5 cycles later, and the
+       register read. No bench run covers the resolve, because the bench
+       sends resolves from the eighth edge on.
+   * - first access after the register reset
+     - served
+     - ``resets``
 
 Figures
 -------
@@ -471,6 +589,20 @@ below.
 
 What is not covered
 -------------------
+
+These cases of *Requests that meet* are driven by no run (see `Coverage of
+requests that meet`_):
+
+* both ports opening a context with one context free
+* both ports opening a packet with room for one reservation
+* port A's flit counted for port B while port A refuses it
+* a third refused packet on one port
+* a resolve in its context's closing cycle
+* a resolve of a context stopped by a link error
+* ERROR_CLEAR written before the final flit is accepted
+* ERROR_CLEAR written during traffic
+* a write to INJECT in the cycle in which an armed injection is taken
+* a resolve at the first normal edge after the core reset
 
 ``WB_DEPTH`` is not varied, because the bench never overrides a parameter;
 the write buffer's own overflow assertion lives in the bank. A packet longer
