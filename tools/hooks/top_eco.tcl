@@ -32,13 +32,13 @@ remove_fillers
 repair_routed_timing -setup_margin 8 -hold_margin 3 -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 # Give spare slack back by threshold voltage alone
-# With the setup margin the top's SLVT share came to 36.2%, over the limit of 35%. Each SLVT
-# cell whose outputs keep 300 ps of setup slack takes its LVT twin, which has the same
-# footprint and pins, so no wire changes. LVT is at most a quarter slower, so a path with that
-# slack (at most 614 ps long) keeps over 150 ps even if each of its cells is swapped. Cells of
-# a clock network stay, since some also time data and a swap there moved the reference clock
-# of the port budgets by 20 ps. The swaps read the repaired layout's extracted parasitics at
-# both corners; the swapped cells' input capacitance may move the worst slack by a little.
+# The repair leaves the top's SLVT share over the limit of 35% (36.2% on 4f2ad74, 37.4% after
+# the budgets of e4d68ee). SLVT cells take their LVT twins, which have the same footprint and
+# pins, so no wire changes, the cells with most setup slack first, until the share is 30%. A
+# cell is swapped only while its outputs keep 150 ps of setup slack, read again before each
+# swap, so a path never loses more than one cell's step below that. Cells of a clock network
+# stay, since some also time data and a swap there moved the reference clock of the port
+# budgets by 20 ps. The swaps read the repaired layout's extracted parasitics at both corners.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route_eco.spef
 foreach corner {slow fast} {
@@ -46,34 +46,68 @@ foreach corner {slow fast} {
 }
 set placed_before [lmap inst [[ord::get_db_block] getInsts] { list [[$inst getMaster] getWidth] [$inst getLocation] }]
 set setup_before [worst_slack -max]
-set swapped 0
-foreach cell [get_cells *] {
-  if {![regexp {^(.*)_ASAP7_75t_SL$} [get_property $cell ref_name] -> base]
-      || [regexp {^(DECAP|FILLER|TAP)|x1p|xp} $base]} {
-    continue
-  }
-  set twin [get_lib_cells -quiet */${base}_ASAP7_75t_L]
-  if {[llength $twin] == 0} {
-    continue
-  }
+set slvt_target 0.30
+set slack_floor 150
+
+proc output_slack {cell} {
   set slack ""
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
     if {[llength [get_property $pin clocks]] > 0} {
-      set slack ""
-      break
+      return ""
     }
     set pin_slack [get_property $pin slack_max]
     if {[string is double -strict $pin_slack] && ($slack eq "" || $pin_slack < $slack)} {
       set slack $pin_slack
     }
   }
-  if {$slack ne "" && $slack < 1e6 && $slack >= 300} {
-    replace_cell $cell [lindex $twin 0]
-    incr swapped
+  if {$slack ne "" && $slack >= 1e6} {
+    return ""
+  }
+  return $slack
+}
+
+# Count the logic cells and rank the SLVT ones that have an LVT twin
+set logic_cells 0
+set slvt_cells 0
+set candidates {}
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base vt] || [regexp {^(DECAP|FILLER|TAP)} $base]} {
+    continue
+  }
+  incr logic_cells
+  if {$vt ne "SL"} {
+    continue
+  }
+  incr slvt_cells
+  if {[regexp {x1p|xp} $base]} {
+    continue
+  }
+  set twin [get_lib_cells -quiet */${base}_ASAP7_75t_L]
+  set slack [output_slack $cell]
+  if {[llength $twin] > 0 && $slack ne "" && $slack >= $slack_floor} {
+    lappend candidates [list $slack $cell [lindex $twin 0]]
   }
 }
+set slvt_limit [expr {int($slvt_target * $logic_cells)}]
+puts "threshold recovery: $slvt_cells SLVT of $logic_cells cells, [llength $candidates] with $slack_floor ps of slack"
+
+# Swap the cells with most slack first
+set swapped 0
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+  if {$slvt_cells - $swapped <= $slvt_limit} {
+    break
+  }
+  lassign $candidate - cell twin
+  set slack [output_slack $cell]
+  if {$slack eq "" || $slack < $slack_floor} {
+    continue
+  }
+  replace_cell $cell $twin
+  incr swapped
+}
 set setup_after [worst_slack -max]
-puts "threshold recovery: $swapped SLVT cells to LVT, worst setup slack [format %.1f $setup_before] ps before, [format %.1f $setup_after] ps after"
+puts "threshold recovery: $swapped SLVT cells to LVT, SLVT share [format %.1f [expr {100.0 * ($slvt_cells - $swapped) / $logic_cells}]]%, worst setup slack [format %.1f $setup_before] ps before, [format %.1f $setup_after] ps after"
 if {[lmap inst [[ord::get_db_block] getInsts] { list [[$inst getMaster] getWidth] [$inst getLocation] }] ne $placed_before} {
   error "threshold recovery moved a cell, changed its width or the cell count"
 }
