@@ -23,19 +23,32 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
-# Port budgets, held in all eight placements
+# Port budgets, held in all eight placements, as the bank's constraints set them
+# Every entry that names a port applies to it, so the first gives no input budget.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
 
-# Write commands come from one register a port at the elbow, up to 450 um away.
+[[timing.port]]
+name = ["rd_*", "fr_*", "al_take*", "ij_*"]
+input_ns = [0.025, 0.570]
+
+[[timing.port]]
+name = ["rt_*", "cr_retire", "al_valid*", "al_row_*", "al_free*", "st_*"]
+output_ns = [0.0, 0.640]
+
+# Write commands come from one register a port at the elbow.
 [[timing.port]]
 name = ["wa_*", "wb_*"]
-input_ns = [0.0, 0.550]
+input_ns = [0.010, 0.670]
+
+# The core reset drives synchronous resets inside without a port register.
+[[timing.port]]
+name = ["rst_core_n"]
+input_ns = [0.025, 0.350]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
@@ -43,14 +56,19 @@ modes = ["func"]
 input_ns = [0.0, 0.400]
 
 [[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
 name = ["scan_en", "scan_in*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 4.520]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 4.520]
 
 # Scan is stitched in the layout
 [[inserted]]
