@@ -95,6 +95,19 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every run passed"
 
+# Figures of the record, written in a run of their own
+# A release run compares its figures with runs/signoff.csv and cannot write it, so the checks
+# that give the changed figures run first with --record: the bench, size, placement and
+# routing areas, power and slack. The timing audit's exception counts stay from the last whole
+# run, since the exceptions did not change.
+SIGNOFF_RECORD_CHECKS = bench$(COMMA)size$(COMMA)placement$(COMMA)routing$(COMMA)power$(COMMA)slack
+.PHONY: signoff-record
+signoff-record: bank-final bank-abstract top-final
+	$(SIGNOFF) run $(ROOT)/signoff/ofb_bank.toml -j $(SIGNOFF_JOBS) --record --only $(SIGNOFF_RECORD_CHECKS) \
+	  --out $(SIGNOFF_OUT)/ofb_bank-record
+	$(SIGNOFF) run $(ROOT)/signoff/ofb_top.toml -j $(SIGNOFF_JOBS) --record --only $(SIGNOFF_RECORD_CHECKS) \
+	  --out $(SIGNOFF_OUT)/ofb_top-record
+
 # Hand-off views of both levels
 HANDOFF = $(ROOT)/build/handoff
 HANDOFF_BANK = $(BANK_BUILD)/final.gds $(BANK_BUILD)/final.v $(BANK_BUILD)/final.def $(BANK_RESULTS)/6_final.spef \
