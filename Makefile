@@ -108,18 +108,5 @@ signoff-record: bank-final bank-abstract top-final
 	$(SIGNOFF) run $(ROOT)/signoff/ofb_top.toml -j $(SIGNOFF_JOBS) --record --only $(SIGNOFF_RECORD_CHECKS) \
 	  --out $(SIGNOFF_OUT)/ofb_top-record
 
-# Hand-off views of both levels
-HANDOFF = $(ROOT)/build/handoff
-HANDOFF_BANK = $(BANK_BUILD)/final.gds $(BANK_BUILD)/final.v $(BANK_BUILD)/final.def $(BANK_RESULTS)/6_final.spef \
-  $(BANK_ABSTRACT)/ofb_bank.lef $(wildcard $(BANK_ABSTRACT)/ofb_bank_*.lib) \
-  $(ROOT)/constraints/ofb_bank.sdc $(ROOT)/constraints/ofb_bank.func.sdc $(ROOT)/constraints/ofb_bank.shift.sdc
-HANDOFF_TOP = $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.def $(TOP_RESULTS)/6_final.spef \
-  $(ROOT)/constraints/ofb_top.sdc $(ROOT)/constraints/ofb_top.func.sdc $(ROOT)/constraints/ofb_top.shift.sdc
-
-.PHONY: handoff
-handoff: $(HANDOFF_BANK) $(HANDOFF_TOP)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/ofb_bank $(HANDOFF)/ofb_top
-	cp $(HANDOFF_BANK) $(HANDOFF)/ofb_bank/
-	cp $(HANDOFF_TOP) $(HANDOFF)/ofb_top/
-	@echo "handoff: views of both levels in $(HANDOFF)"
+# Hand-off views of both levels, made from the release layouts in build/ and read back
+include $(ROOT)/flow/handoff.mk

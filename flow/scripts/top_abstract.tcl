@@ -1,0 +1,26 @@
+# Top abstract of one corner
+
+# Load the final layout with only this corner's libraries
+# With both corners loaded, the fast view would get the slow clock-to-output.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(TOP_ODB)
+set corner [lindex $::env(CORNERS) 0]
+
+# Read the constraints without drivers, against the built tree
+set ::clock_tree_built 1
+set ::ofb_mode abstract
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# Time on the extracted wires of the final layout
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(TOP_SPEF)
+report_checks -path_delay min_max -format end -group_path_count 3
+
+# Write the view, and the LEF once
+write_timing_model -corner $corner $::env(TOP_VIEW)
+if {[info exists ::env(TOP_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(TOP_LEF)
+}

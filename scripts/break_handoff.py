@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+# Broken hand-off copy and its verdict
+
+import argparse
+import os
+import re
+import shutil
+import sys
+import tomllib
+
+
+def matching_brace(text, start):
+    """Index just past the brace that closes the one at start."""
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise ValueError("unbalanced braces")
+
+
+def move_pin(text, defect):
+    pin = re.escape(defect["pin"])
+    block = re.search(r"^  PIN %s\n.*?^  END %s\n" % (pin, pin), text, re.M | re.S)
+    if not block:
+        raise ValueError(f"no pin {defect['pin']}")
+    x, y = defect["to"]
+
+    def moved(match):
+        x0, y0, x1, y1 = (float(value) for value in match.group(2).split())
+        return f"{match.group(1)}{x:.3f} {y:.3f} {x + x1 - x0:.3f} {y + y1 - y0:.3f} ;"
+
+    changed, count = re.subn(r"^(\s*RECT\s+)([-\d. ]+?)\s*;", moved, block.group(0), flags=re.M)
+    if not count:
+        raise ValueError(f"pin {defect['pin']} has no shapes")
+    return text[:block.start()] + changed + text[block.end():]
+
+
+def resize(text, defect):
+    width, height = defect["size"]
+    changed, count = re.subn(r"^(\s*SIZE\s+)\S+ BY \S+ ;", rf"\g<1>{width} BY {height} ;", text, count=1, flags=re.M)
+    if not count:
+        raise ValueError("no SIZE")
+    return changed
+
+
+def drop_arcs(text, defect):
+    pin = re.escape(defect["pin"])
+    found = re.search(r'\bpin\s*\(\s*"?%s"?\s*\)\s*\{' % pin, text)
+    if not found:
+        raise ValueError(f"no pin {defect['pin']}")
+    start = found.end() - 1
+    end = matching_brace(text, start)
+    body = text[start:end]
+    kept = []
+    position = 0
+    dropped = 0
+    for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+        if timing.start() < position:
+            continue
+        kept.append(body[position:timing.start()])
+        position = matching_brace(body, timing.end() - 1)
+        dropped += 1
+    kept.append(body[position:])
+    if not dropped:
+        raise ValueError(f"pin {defect['pin']} has no arcs")
+    return text[:start] + "".join(kept) + text[end:]
+
+
+def drop_net(text, defect):
+    net = defect["net"]
+    mapped = re.search(r"^(\*\d+) %s$" % re.escape(net), text, re.M)
+    name = mapped.group(1) if mapped else net
+    block = re.search(r"^\*D_NET %s .*?^\*END\n" % re.escape(name), text, re.M | re.S)
+    if not block:
+        raise ValueError(f"no net {net}")
+    return text[:block.start()] + text[block.end():]
+
+
+def drop_lines(text, defect):
+    pattern = re.compile(defect["match"])
+    lines = text.splitlines(keepends=True)
+    kept = [line for line in lines if not pattern.search(line.rstrip("\n"))]
+    if len(kept) == len(lines):
+        raise ValueError(f"no line matches {defect['match']}")
+    return "".join(kept)
+
+
+TEXT_DEFECTS = {"move_pin": move_pin, "resize": resize, "drop_arcs": drop_arcs, "drop_net": drop_net,
+                "drop_lines": drop_lines}
+
+
+def empty_cell(source, target, defect):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(source)
+    cell = layout.cell(defect["cell"])
+    if cell is None:
+        raise ValueError(f"no cell {defect['cell']}")
+    cell.clear_shapes()
+    cell.clear_insts()
+    layout.write(target)
+
+
+def make_copy(handoff, defects, out):
+    shutil.rmtree(out, ignore_errors=True)
+    for level in sorted(os.listdir(handoff)):
+        folder = os.path.join(handoff, level)
+        if not level.startswith("ofb_") or not os.path.isdir(folder):
+            continue
+        os.makedirs(os.path.join(out, level))
+        for name in sorted(os.listdir(folder)):
+            os.symlink(os.path.join(folder, name), os.path.join(out, level, name))
+    for defect in defects:
+        source = os.path.join(handoff, defect["view"])
+        target = os.path.join(out, defect["view"])
+        os.remove(target)
+        if defect["kind"] == "empty_cell":
+            empty_cell(source, target, defect)
+        else:
+            with open(source) as handle:
+                text = handle.read()
+            with open(target, "w") as handle:
+                handle.write(TEXT_DEFECTS[defect["kind"]](text, defect))
+        print(f"handoff-bad: {defect['view']}: {defect['what']}")
+
+
+def verdict(defects, report, status):
+    with open(report) as handle:
+        lines = handle.read().splitlines()
+    caught = 0
+    for defect in defects:
+        if any(line.startswith(f"handoff: FAIL {defect['fails']}:") for line in lines):
+            print(f"handoff-bad: the check failed '{defect['fails']}' on {defect['what']}, as it must")
+            caught += 1
+        else:
+            print(f"handoff-bad: the check did not fail '{defect['fails']}' on {defect['what']}")
+    finished = any(re.match(r"handoff: \d+ passed, \d+ failed$", line) for line in lines)
+    if not finished:
+        print("handoff-bad: the check did not finish")
+    if status == 0:
+        print("handoff-bad: the check exited 0 on the broken copy")
+    good = caught == len(defects) and finished and status != 0
+    print(f"handoff-bad: {'PASS' if good else 'FAIL'}, the check failed {caught} of {len(defects)} broken views")
+    return 0 if good else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Break a copy of the hand-off views, or judge the check on it.")
+    parser.add_argument("--cases", required=True, help="TOML file of defects")
+    parser.add_argument("--handoff", help="folder of the good views")
+    parser.add_argument("--out", help="folder for the broken copy")
+    parser.add_argument("--verdict", help="output of the check on the broken copy")
+    parser.add_argument("--status", type=int, help="exit status of the check on the broken copy")
+    arguments = parser.parse_args()
+
+    with open(arguments.cases, "rb") as handle:
+        defects = tomllib.load(handle)["defect"]
+    if arguments.verdict:
+        return verdict(defects, arguments.verdict, arguments.status)
+    make_copy(arguments.handoff, defects, arguments.out)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,906 @@
+#!/usr/bin/env python3
+# Hand-off view check
+
+import argparse
+import concurrent.futures
+import gzip
+import os
+import re
+import subprocess
+import sys
+import time
+from collections import defaultdict
+
+# Share the floorplan checks' readers and the top's pin edge rules
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import Lefs, read_config, unescape  # noqa: E402
+from check_floorplan_top import SOUTH_PREFIXES, Checker  # noqa: E402
+from netlist import Flat, read_verilog  # noqa: E402
+
+LEVELS = ("ofb_bank", "ofb_top")
+CORNERS = ("slow", "fast")
+MODES = ("func", "shift")
+BANK_OUTLINE = (82.104, 146.880)
+BANK_COPIES = 8
+TOP_PIN_GROUPS = ("arr_a_", "arr_b_", "drn_") + SOUTH_PREFIXES
+POWER_USES = ("POWER", "GROUND")
+OUTLINE_TOLERANCE = 0.0005
+SESSION_TIMEOUT = 1800
+TCL_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_handoff.tcl")
+
+
+def view_files(level):
+    return {
+        "gds": f"{level}.gds",
+        "lef": f"{level}.lef",
+        "slow": f"{level}_slow.lib",
+        "fast": f"{level}_fast.lib",
+        "netlist": f"{level}.v",
+        "spef": f"{level}.spef",
+        "func": f"{level}.func.sdc",
+        "shift": f"{level}.shift.sdc",
+    }
+
+
+class Results:
+    def __init__(self):
+        self.passed = []
+        self.failed = []
+
+    def item(self, name, problems, summary):
+        if problems:
+            self.failed.append(name)
+            print(f"handoff: FAIL {name}: {summary}")
+            for problem in problems[:10]:
+                print(f"  {problem}")
+            if len(problems) > 10:
+                print(f"  and {len(problems) - 10} more")
+        else:
+            self.passed.append(name)
+            print(f"handoff: PASS {name}: {summary}")
+        sys.stdout.flush()
+
+
+# Tool sessions
+
+class Session:
+    """One read-back session of sta or openroad, run in the background."""
+
+    def __init__(self, name, command, work, settings):
+        self.name = name
+        self.command = command
+        self.work = work
+        self.settings = settings
+
+    def run(self):
+        os.makedirs(self.work, exist_ok=True)
+        stem = os.path.join(self.work, self.name.replace(" ", "_"))
+        records_path = stem + ".records"
+        log_path = stem + ".log"
+        if os.path.exists(records_path):
+            os.remove(records_path)
+        environment = dict(os.environ)
+        environment.update(self.settings)
+        environment["CHECK_RECORDS"] = records_path
+        start = time.time()
+        try:
+            with open(log_path, "w") as log:
+                status = subprocess.run(self.command + [TCL_SCRIPT], env=environment, stdout=log,
+                                        stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT).returncode
+        except subprocess.TimeoutExpired:
+            status = "time-out"
+        except OSError as error:
+            status = f"could not start ({error})"
+        seconds = time.time() - start
+        records = []
+        if os.path.exists(records_path):
+            with open(records_path) as handle:
+                records = [line.split() for line in handle.read().splitlines() if line.strip()]
+        print(f"  session {self.name}: exit {status}, {len(records)} records, {seconds:.0f} s")
+        sys.stdout.flush()
+        return SessionResult(self.name, status, records, log_path)
+
+
+class SessionResult:
+    def __init__(self, name, status, records, log_path):
+        self.name = name
+        self.status = status
+        self.records = records
+        self.log_path = log_path
+
+    def problems(self):
+        """Why the session cannot be trusted, if it can't."""
+        found = []
+        if self.status != 0:
+            found.append(f"{self.name}: tool exit {self.status}, log {self.log_path}")
+        if not self.records or self.records[-1] != ["end"]:
+            found.append(f"{self.name}: session did not finish its records, log {self.log_path}")
+        for words in self.of("message"):
+            found.append(f"{self.name}: {' '.join(words)}")
+        return found
+
+    def of(self, kind):
+        return [words[1:] for words in self.records if words[0] == kind]
+
+
+# LEF
+
+class Macro:
+    def __init__(self, name):
+        self.name = name
+        self.size = None
+        self.macro_class = None
+        self.pins = {}
+        self.obstructions = defaultdict(list)
+
+
+class Pin:
+    def __init__(self, name):
+        self.name = name
+        self.direction = None
+        self.use = "SIGNAL"
+        self.shapes = []
+
+    def box(self):
+        rects = [rect for _, rect in self.shapes]
+        return (min(r[0] for r in rects), min(r[1] for r in rects), max(r[2] for r in rects), max(r[3] for r in rects))
+
+
+def read_lef_macros(path):
+    macros = {}
+    macro = pin = None
+    in_obstruction = False
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            key = words[0]
+            if key == "MACRO":
+                macro = macros.setdefault(words[1], Macro(words[1]))
+            elif macro is None:
+                continue
+            elif key == "PIN":
+                pin = macro.pins.setdefault(words[1], Pin(words[1]))
+            elif key == "OBS":
+                in_obstruction = True
+            elif key == "END" and len(words) == 1:
+                in_obstruction = False
+            elif key == "END" and pin is not None and words[1] == pin.name:
+                pin = None
+            elif key == "END" and words[1] == macro.name:
+                macro = None
+            elif key == "SIZE" and pin is None:
+                macro.size = (float(words[1]), float(words[3]))
+            elif key == "CLASS" and pin is None:
+                macro.macro_class = words[1]
+            elif key == "DIRECTION" and pin is not None:
+                pin.direction = words[1]
+            elif key == "USE" and pin is not None:
+                pin.use = words[1]
+            elif key == "LAYER":
+                layer = words[1]
+            elif key == "RECT":
+                rect = tuple(float(value) for value in words[-4:])
+                if in_obstruction:
+                    macro.obstructions[layer].append(rect)
+                elif pin is not None:
+                    pin.shapes.append((layer, rect))
+    return macros
+
+
+def routing_layers(tech_lef):
+    layers = []
+    layer = None
+    with open(tech_lef) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if words[:1] == ["LAYER"] and len(words) == 2:
+                layer = words[1]
+            elif words[:2] == ["TYPE", "ROUTING"] and layer and layer not in layers:
+                layers.append(layer)
+            elif words[:1] == ["END"] and len(words) == 2 and words[1] == layer:
+                layer = None
+    return layers
+
+
+def covers(outer, inner, slack=0.001):
+    return (outer[0] <= inner[0] + slack and outer[1] <= inner[1] + slack
+            and outer[2] >= inner[2] - slack and outer[3] >= inner[3] - slack)
+
+
+class LefFace:
+    """A LEF macro as the top floorplan check's pin rules read a layout."""
+
+    def __init__(self, macro):
+        width, height = macro.size
+        self.die = (0.0, 0.0, width, height)
+        self.pins = {name: (pin.shapes[0][0], pin.box()) if pin.shapes else (None, None)
+                     for name, pin in macro.pins.items() if pin.use not in POWER_USES}
+
+
+# Liberty
+
+TOKEN = re.compile(r'\s*(?:/\*.*?\*/|("(?:[^"\\]|\\.)*")|([{}();:,])|([^\s{}();:,"]+))', re.S)
+
+
+class Group:
+    def __init__(self, kind, arguments):
+        self.kind = kind
+        self.arguments = arguments
+        self.attributes = {}
+        self.groups = []
+
+    def name(self):
+        return self.arguments[0] if self.arguments else ""
+
+    def each(self, kind):
+        for group in self.groups:
+            if group.kind == kind:
+                yield group
+
+
+def read_liberty(path):
+    """Groups, simple attributes and the values of complex attributes of a Liberty file."""
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    tokens = []
+    for match in TOKEN.finditer(text):
+        quoted, mark, word = match.groups()
+        if quoted is not None:
+            tokens.append(("word", quoted[1:-1]))
+        elif mark is not None:
+            tokens.append(("mark", mark))
+        elif word is not None:
+            tokens.append(("word", word))
+    root = Group("root", [])
+    stack = [root]
+    position = 0
+    while position < len(tokens):
+        kind, value = tokens[position]
+        if kind == "mark" and value == "}":
+            stack.pop()
+            position += 1
+            continue
+        if kind == "mark" and value == ";":
+            position += 1
+            continue
+        name = value
+        following = tokens[position + 1][1] if position + 1 < len(tokens) else None
+        if following == ":":
+            stack[-1].attributes[name] = tokens[position + 2][1]
+            position += 3
+        elif following == "(":
+            end = position + 2
+            arguments = []
+            while tokens[end] != ("mark", ")"):
+                if tokens[end][0] == "word":
+                    arguments.append(tokens[end][1])
+                end += 1
+            end += 1
+            if end < len(tokens) and tokens[end] == ("mark", "{"):
+                group = Group(name, arguments)
+                stack[-1].groups.append(group)
+                stack.append(group)
+                end += 1
+            else:
+                stack[-1].attributes.setdefault(name, arguments)
+            position = end
+        else:
+            raise ValueError(f"{path}: unexpected '{name}' near token {position}")
+    if len(stack) != 1:
+        raise ValueError(f"{path}: {len(stack) - 1} groups left open")
+    return root
+
+
+def liberty_pins(cell):
+    for group in cell.groups:
+        if group.kind == "pin":
+            yield group
+        elif group.kind == "bus":
+            yield from group.each("pin")
+
+
+def clock_to_output(cell):
+    """Largest clock-to-output delay of each output at the tables' first slew and load."""
+    delays = {}
+    for pin in liberty_pins(cell):
+        if pin.attributes.get("direction") != "output":
+            continue
+        values = []
+        for timing in pin.each("timing"):
+            if timing.attributes.get("timing_type") not in ("rising_edge", "falling_edge"):
+                continue
+            for table in timing.groups:
+                if table.kind in ("cell_rise", "cell_fall"):
+                    numbers = table.attributes.get("values", [])
+                    if numbers:
+                        values.append(float(numbers[0].split(",")[0]))
+        if values:
+            delays[pin.name()] = max(values)
+    return delays
+
+
+def library_setting(path, name):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        for line in handle:
+            match = re.match(r"\s*%s\s*:\s*([-\d.]+)" % name, line)
+            if match:
+                return float(match.group(1))
+    return None
+
+
+# SPEF
+
+def spef_nets(path):
+    design = None
+    names = {}
+    nets = set()
+    in_map = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*D_NET"):
+                words = line.split()
+                nets.add(unescape(names.get(words[1], words[1])))
+                in_map = False
+            elif in_map and line.startswith("*"):
+                words = line.split()
+                if len(words) == 2:
+                    names[words[0]] = words[1]
+                elif words and not words[0][1:].isdigit():
+                    in_map = False
+            elif line.startswith("*NAME_MAP"):
+                in_map = True
+            elif line.startswith("*DESIGN ") and design is None:
+                design = line.split()[1].strip('"')
+    return design, nets
+
+
+def plain(name):
+    return unescape(name).strip()
+
+
+# The check
+
+class HandoffCheck:
+    def __init__(self, arguments):
+        self.arguments = arguments
+        self.results = Results()
+        self.config = read_config(arguments.config)
+        frozen = self.config.get("TOP_FROZEN_OUTLINE", "").split()
+        self.top_outline = (float(frozen[0]), float(frozen[1])) if len(frozen) >= 2 else None
+        self.outlines = {"ofb_bank": BANK_OUTLINE, "ofb_top": self.top_outline}
+        self.libraries = {"slow": arguments.slow_libs.split(), "fast": arguments.fast_libs.split()}
+        self.sessions = {}
+        self.macros = {}
+        self.liberty_ports = {}
+
+    def view(self, level, kind):
+        return os.path.join(self.arguments.handoff, level, view_files(level)[kind])
+
+    def corner_libraries(self, level, corner):
+        libraries = list(self.libraries[corner])
+        if level == "ofb_top":
+            libraries.append(self.view("ofb_bank", corner))
+        return libraries
+
+    def start_sessions(self, pool):
+        sta = self.arguments.sta.split()
+        openroad = self.arguments.openroad.split()
+        work = self.arguments.work
+        plan = [Session("lef", openroad, work, {
+            "CHECK_KIND": "lef", "CHECK_TECH_LEF": self.arguments.tech_lef,
+            "CHECK_LEFS": " ".join(self.view(level, "lef") for level in LEVELS),
+            "CHECK_MASTERS": " ".join(LEVELS)})]
+        for level in LEVELS:
+            for corner in CORNERS:
+                plan.append(Session(f"liberty {level} {corner}", sta, work, {
+                    "CHECK_KIND": "liberty", "CHECK_DESIGN": level, "CHECK_LIBERTY": self.view(level, corner)}))
+            plan.append(Session(f"netlist {level}", sta, work, {
+                "CHECK_KIND": "netlist", "CHECK_DESIGN": level, "CHECK_NETLIST": self.view(level, "netlist"),
+                "CHECK_LIBS": " ".join(self.corner_libraries(level, "slow")), "CHECK_SPEF": self.view(level, "spef")}))
+            for mode in MODES:
+                for corner in CORNERS:
+                    plan.append(Session(f"sdc {level} {mode} {corner}", sta, work, {
+                        "CHECK_KIND": "sdc", "CHECK_DESIGN": level, "CHECK_NETLIST": self.view(level, "netlist"),
+                        "CHECK_LIBS": " ".join(self.corner_libraries(level, corner)),
+                        "CHECK_SDC": self.view(level, mode)}))
+        print(f"handoff: starting {len(plan)} read-back sessions, {self.arguments.jobs} at a time")
+        sys.stdout.flush()
+        for session in plan:
+            self.sessions[session.name] = pool.submit(session.run)
+
+    def session(self, name):
+        return self.sessions[name].result()
+
+    def guarded(self, name, method, *arguments):
+        """Run one item; a crash or a missing file fails it, never passes it."""
+        try:
+            method(name, *arguments)
+        except Exception as error:  # noqa: BLE001
+            self.results.item(name, [f"{type(error).__name__}: {error}"], "the check could not run")
+
+    def run(self):
+        with concurrent.futures.ThreadPoolExecutor(max_workers=self.arguments.jobs) as pool:
+            for level in LEVELS:
+                self.guarded(f"files {level}", self.check_files, level)
+            missing = [name for name in self.results.failed if name.startswith("files")]
+            if missing:
+                print("handoff: views are missing, so no view is read")
+            else:
+                self.start_sessions(pool)
+                for level in LEVELS:
+                    self.guarded(f"gds {level}", self.check_gds, level)
+                for level in LEVELS:
+                    self.guarded(f"lef {level}", self.check_lef, level)
+                for level in LEVELS:
+                    for corner in CORNERS:
+                        self.guarded(f"liberty {level} {corner}", self.check_liberty, level, corner)
+                    self.guarded(f"liberty {level} corners", self.check_corners, level)
+                for level in LEVELS:
+                    self.guarded(f"netlist {level}", self.check_netlist, level)
+                    self.guarded(f"spef {level}", self.check_spef, level)
+                for level in LEVELS:
+                    for mode in MODES:
+                        self.guarded(f"sdc {level} {mode}", self.check_sdc, level, mode)
+        passed, failed = len(self.results.passed), len(self.results.failed)
+        print(f"handoff: {passed} passed, {failed} failed")
+        if failed:
+            print("handoff: FAIL " + ", ".join(self.results.failed))
+        else:
+            print("handoff: PASS every view of both levels")
+        return 1 if failed else 0
+
+    # Files
+
+    def check_files(self, name, level):
+        print(f"checking the views of {level} in {os.path.join(self.arguments.handoff, level)}")
+        problems = []
+        sizes = []
+        for kind, file_name in view_files(level).items():
+            path = self.view(level, kind)
+            if not os.path.isfile(path):
+                problems.append(f"{file_name} is missing")
+            elif os.path.getsize(path) == 0:
+                problems.append(f"{file_name} is empty")
+            else:
+                sizes.append(os.path.getsize(path))
+        self.results.item(name, problems, f"{len(sizes)} of {len(view_files(level))} views, "
+                          f"{sum(sizes) / 1e6:.1f} MB")
+
+    # GDS
+
+    def check_gds(self, name, level):
+        import klayout.db as db
+
+        print(f"reading {self.view(level, 'gds')}")
+        layout = db.Layout()
+        layout.read(self.view(level, "gds"))
+        problems = []
+        tops = sorted(cell.name for cell in layout.top_cells())
+        if tops != [level]:
+            problems.append(f"top cells {tops}, expected [{level}]")
+        top = layout.cell(level)
+        if top is None:
+            self.results.item(name, problems or [f"no cell {level}"], "top cell missing")
+            return
+        box = top.dbbox()
+        width, height = self.outlines[level]
+        size = (box.width(), box.height())
+        if abs(size[0] - width) > OUTLINE_TOLERANCE or abs(size[1] - height) > OUTLINE_TOLERANCE:
+            problems.append(f"bounding box {size[0]:.3f} x {size[1]:.3f} um, outline {width:.3f} x {height:.3f}")
+        own = sum(top.shapes(index).size() for index in layout.layer_indexes())
+        summary = f"top cell {level}, {size[0]:.3f} x {size[1]:.3f} um, {own} shapes of its own"
+        if own == 0:
+            problems.append(f"{level} has no shapes of its own")
+        if level == "ofb_top":
+            summary += ", " + self.check_bank_cell(layout, top, problems)
+        self.results.item(name, problems, summary)
+
+    def check_bank_cell(self, layout, top, problems):
+        """Compare the bank cell inside the top's GDS with the bank's own GDS."""
+        import klayout.db as db
+
+        bank = layout.cell("ofb_bank")
+        if bank is None:
+            problems.append("no cell ofb_bank in the top's GDS")
+            return "bank cell missing"
+        copies = sum(1 for instance in top.each_inst() if instance.cell.name == "ofb_bank")
+        if copies != BANK_COPIES:
+            problems.append(f"{copies} placements of ofb_bank in ofb_top, expected {BANK_COPIES}")
+        print(f"reading {self.view('ofb_bank', 'gds')} to compare the bank cell")
+        reference = db.Layout()
+        reference.read(self.view("ofb_bank", "gds"))
+        original = reference.cell("ofb_bank")
+        if original is None:
+            problems.append("the bank's GDS has no cell ofb_bank")
+            return "bank GDS unreadable"
+        if layout.dbu != reference.dbu:
+            problems.append(f"database units differ: {layout.dbu} and {reference.dbu}")
+
+        def regions(source, cell):
+            found = {}
+            for index in source.layer_indexes():
+                region = db.Region(cell.shapes(index))
+                if not region.is_empty():
+                    info = source.get_info(index)
+                    found[(info.layer, info.datatype)] = region.merged()
+            return found
+
+        def differences(first, second, label):
+            wrong = []
+            for key in sorted(set(first) | set(second)):
+                empty = db.Region()
+                if not (first.get(key, empty) ^ second.get(key, empty)).is_empty():
+                    wrong.append(f"{label} differs on layer {key[0]}/{key[1]}")
+            return wrong
+
+        mismatched = differences(regions(layout, bank), regions(reference, original), "ofb_bank's own geometry")
+        children = {layout.cell(index).name for index in bank.called_cells()}
+        expected = {reference.cell(index).name for index in original.called_cells()}
+        if children != expected:
+            mismatched.append(f"child cells differ: {len(children - expected)} extra, {len(expected - children)} missing")
+        for child in sorted(children & expected):
+            mismatched.extend(differences(regions(layout, layout.cell(child)),
+                                          regions(reference, reference.cell(child)), child))
+        problems.extend(mismatched)
+        shapes = sum(bank.shapes(index).size() for index in layout.layer_indexes())
+        duplicated = sum(1 for child in children & expected
+                         if sum(layout.cell(child).shapes(i).size() for i in layout.layer_indexes())
+                         > sum(reference.cell(child).shapes(i).size() for i in reference.layer_indexes()))
+        if duplicated:
+            print(f"  note: {duplicated} of {len(children)} cells under ofb_bank hold more shapes than in the bank's "
+                  "GDS, with the same merged geometry (shapes written twice)")
+        return (f"ofb_bank placed {copies} times with {shapes} shapes of its own and {len(children)} child cells, "
+                f"geometry equal to the bank's GDS" if not mismatched else "bank cell differs from the bank's GDS")
+
+    # LEF
+
+    def check_lef(self, name, level):
+        print(f"reading {self.view(level, 'lef')}")
+        macros = read_lef_macros(self.view(level, "lef"))
+        problems = []
+        macro = macros.get(level)
+        if macro is None or macro.size is None:
+            self.results.item(name, [f"no macro {level} with a size"], "macro missing")
+            return
+        if set(macros) != {level}:
+            problems.append(f"macros {sorted(macros)}, expected only {level}")
+        self.macros[level] = macro
+        width, height = self.outlines[level]
+        if abs(macro.size[0] - width) > OUTLINE_TOLERANCE or abs(macro.size[1] - height) > OUTLINE_TOLERANCE:
+            problems.append(f"size {macro.size[0]:.3f} x {macro.size[1]:.3f} um, outline {width:.3f} x {height:.3f}")
+        if macro.macro_class != "BLOCK":
+            problems.append(f"class {macro.macro_class}, expected BLOCK")
+        signals = {pin_name: pin for pin_name, pin in macro.pins.items() if pin.use not in POWER_USES}
+        power = sorted(pin_name for pin_name, pin in macro.pins.items() if pin.use in POWER_USES)
+        if not power:
+            problems.append("no supply pins")
+        box = (0.0, 0.0) + macro.size
+        outside = sorted(pin_name for pin_name, pin in macro.pins.items()
+                         if any(not covers(box, rect) for _, rect in pin.shapes))
+        if outside:
+            problems.append(f"{len(outside)} pins reach outside the macro: {' '.join(outside[:5])}")
+        shapeless = sorted(pin_name for pin_name, pin in signals.items() if not pin.shapes)
+        if shapeless:
+            problems.append(f"{len(shapeless)} pins without shapes: {' '.join(shapeless[:5])}")
+
+        # The database's reading of the same file
+        session = self.session("lef")
+        problems.extend(session.problems())
+        read = {words[0]: words[1:] for words in session.of("master")}
+        if level not in read:
+            problems.append(f"the database found no master {level}")
+        else:
+            read_width, read_height, read_pins = float(read[level][0]), float(read[level][1]), int(read[level][2])
+            if abs(read_width - macro.size[0]) > OUTLINE_TOLERANCE or abs(read_height - macro.size[1]) > OUTLINE_TOLERANCE:
+                problems.append(f"the database reads {read_width} x {read_height} um")
+            if read_pins != len(macro.pins):
+                problems.append(f"the database reads {read_pins} pins, the file has {len(macro.pins)}")
+
+        if level == "ofb_bank":
+            off = sorted(pin_name for pin_name, pin in signals.items()
+                         if pin.shapes and any(rect[3] < macro.size[1] - 0.01 for _, rect in pin.shapes))
+            if off:
+                problems.append(f"{len(off)} pins off the north edge: {' '.join(off[:5])}")
+            summary = f"{macro.size[0]:.3f} x {macro.size[1]:.3f} um, {len(signals)} signal pins"
+            if not off and not outside:
+                summary += " on the north edge"
+        else:
+            summary = self.check_top_pins(macro, signals, problems)
+        summary += f", supply pins {' '.join(power)}"
+        if not session.problems() and level in read:
+            summary += ", read back by the database"
+        self.results.item(name, problems, summary)
+
+    def check_top_pins(self, macro, signals, problems):
+        width, height = macro.size
+        notch = (2 * width / 3, height / 2, width, height)
+        print("checking the notch")
+        inside = sorted(pin_name for pin_name, pin in signals.items()
+                        for _, rect in pin.shapes
+                        if min(rect[2], notch[2]) - max(rect[0], notch[0]) > 0.01
+                        and min(rect[3], notch[3]) - max(rect[1], notch[1]) > 0.01)
+        if inside:
+            problems.append(f"pins inside the notch: {' '.join(sorted(set(inside))[:5])}")
+        layers = routing_layers(self.arguments.tech_lef)
+        open_layers = [layer for layer in layers
+                       if not any(covers(rect, notch) for rect in macro.obstructions.get(layer, []))]
+        if open_layers:
+            problems.append(f"notch not obstructed on {' '.join(open_layers)}")
+        print(f"  notch from x {notch[0]:.3f}, y {notch[1]:.3f}: {len(set(inside))} pins inside, "
+              f"obstructed on {len(layers) - len(open_layers)} of {len(layers)} routing layers")
+
+        # The floorplan check's pin edge rules, on the abstract's pins
+        checker = Checker(LefFace(macro), self.config)
+        checker.notch = notch
+        checker.bank_boxes = {}
+        checker.pins()
+        if checker.failures:
+            problems.append(f"{checker.failures} pin edge rules failed")
+        unruled = sorted(pin_name for pin_name in signals if not pin_name.startswith(TOP_PIN_GROUPS))
+        if unruled:
+            problems.append(f"{len(unruled)} pins under no edge rule: {' '.join(unruled[:5])}")
+        if inside or open_layers or checker.failures or unruled:
+            return f"{width:.3f} x {height:.3f} um, {len(signals)} signal pins"
+        return (f"{width:.3f} x {height:.3f} um L with the notch obstructed, {len(signals)} signal pins "
+                f"on their edges")
+
+    # Liberty
+
+    def check_liberty(self, name, level, corner):
+        session = self.session(f"liberty {level} {corner}")
+        problems = session.problems()
+        cells = session.of("cells")
+        if cells != [["1"]]:
+            problems.append(f"{cells[0][0] if cells else 'no'} cells named {level}, expected 1")
+        ports = {words[0]: (words[1], words[2] == "1") for words in session.of("port")}
+        self.liberty_ports[(level, corner)] = ports
+        clocks = {port for port, (direction, clock) in ports.items() if clock and direction == "input"}
+        checks = defaultdict(set)
+        launches = defaultdict(set)
+        for source, target, role in session.of("arc"):
+            if source in clocks and role in ("setup", "hold", "recovery", "removal"):
+                checks[target].add(role)
+            elif source in clocks and role == "Reg_Clk_to_Q":
+                launches[target].add(source)
+        asynchronous = self.asynchronous_inputs(level)
+        netlist = self.session(f"netlist {level}")
+        unused = {words[0] for words in netlist.of("port") if words[1:] == ["input", "0"]}
+        if not netlist.of("port"):
+            problems.append("the netlist's ports could not be read, so no input counts as unused")
+        inputs = [port for port, (direction, _) in ports.items() if direction == "input"]
+        outputs = [port for port, (direction, _) in ports.items() if direction == "output"]
+        others = [port for port, (direction, _) in ports.items() if direction not in ("input", "output")]
+        unchecked = []
+        for port in inputs:
+            roles = checks[port]
+            if port in clocks or port in unused and not roles:
+                continue
+            if {"setup", "hold"} <= roles or {"recovery", "removal"} <= roles:
+                continue
+            if port in asynchronous and roles & {"setup", "recovery"}:
+                continue
+            unchecked.append(f"{port} ({' '.join(sorted(roles)) or 'no check'})")
+        if unchecked:
+            problems.append(f"{len(unchecked)} inputs without setup and hold: {', '.join(unchecked[:5])}")
+        unlaunched = sorted(port for port in outputs if not launches[port])
+        if unlaunched:
+            problems.append(f"{len(unlaunched)} outputs without a clock-to-output arc: {' '.join(unlaunched[:5])}")
+        if others:
+            problems.append(f"ports of other directions: {' '.join(others[:5])}")
+        if not inputs or not outputs or not clocks:
+            problems.append(f"{len(inputs)} inputs, {len(outputs)} outputs, {len(clocks)} clocks read")
+
+        # The view's operating point against the kit's library of the same corner
+        reference = self.libraries[corner][0]
+        for setting in ("nom_voltage", "nom_temperature"):
+            mine = library_setting(self.view(level, corner), setting)
+            kit = library_setting(reference, setting)
+            if mine is None or kit is None or abs(mine - kit) > 1e-6:
+                problems.append(f"{setting} {mine}, the kit's {corner} library has {kit}")
+        self.results.item(name, problems,
+                          f"{len(inputs)} inputs ({len(clocks)} clocks: {' '.join(sorted(clocks))}; "
+                          f"{len(asynchronous & set(inputs))} asynchronous, {len(unused & set(inputs))} unconnected "
+                          f"in the netlist), {len(outputs)} outputs" + ("" if problems else ", every connected port timed"))
+
+    def asynchronous_inputs(self, level):
+        """Inputs whose hold check the level's own constraints drop."""
+        with open(self.view(level, "func")) as handle:
+            text = handle.read().replace("\\\n", " ")
+        found = set()
+        for line in text.splitlines():
+            if line.startswith("set_false_path") and "-hold" in line and "-from" in line and "-to" not in line:
+                found.update(re.findall(r"get_ports \{([^}]*)\}", line))
+        return found
+
+    def check_corners(self, name, level):
+        print(f"comparing the clock-to-output delays of {level} at both corners")
+        delays = {corner: clock_to_output(self.liberty_cell(level, corner)) for corner in CORNERS}
+        problems = []
+        outputs = sorted(set(delays["slow"]) | set(delays["fast"]))
+        if not outputs:
+            problems.append("no clock-to-output delay found")
+        slower = [port for port in outputs
+                  if port not in delays["slow"] or port not in delays["fast"] or delays["fast"][port] >= delays["slow"][port]]
+        if slower:
+            port = slower[0]
+            problems.append(f"{len(slower)} outputs not faster at the fast corner, first {port}: "
+                            f"{delays['fast'].get(port)} against {delays['slow'].get(port)}")
+        worst = {corner: max(delays[corner].values(), default=0.0) for corner in CORNERS}
+        self.results.item(name, problems, f"{len(outputs)} outputs faster at FF than at SS, largest "
+                          f"clock-to-output at the least slew and load {worst['slow']:.1f} and {worst['fast']:.1f}")
+
+    def liberty_cell(self, level, corner):
+        root = read_liberty(self.view(level, corner))
+        cells = [cell for library in root.each("library") for cell in library.each("cell") if cell.name() == level]
+        if len(cells) != 1:
+            raise ValueError(f"{view_files(level)[corner]}: {len(cells)} cells named {level}")
+        return cells[0]
+
+    # Netlist
+
+    def check_netlist(self, name, level):
+        session = self.session(f"netlist {level}")
+        problems = [problem for problem in session.problems() if " spef " not in problem]
+        ports = {words[0]: words[1] for words in session.of("port")}
+        if not ports:
+            problems.append("no ports read")
+        lef_ports = {}
+        if level in self.macros:
+            lef_ports = {pin_name: pin.direction.lower() for pin_name, pin in self.macros[level].pins.items()
+                         if pin.use not in POWER_USES}
+        else:
+            problems.append("the LEF could not be read, so its pins are not compared")
+        comparisons = [("LEF", lef_ports)]
+        for corner in CORNERS:
+            liberty = self.liberty_ports.get((level, corner))
+            if liberty is None:
+                problems.append(f"the {corner} Liberty could not be read, so its ports are not compared")
+                continue
+            comparisons.append((f"{corner} Liberty", {port: direction for port, (direction, _) in liberty.items()}))
+        for label, other in comparisons:
+            if not other:
+                continue
+            extra = sorted(set(other) - set(ports))
+            missing = sorted(set(ports) - set(other))
+            turned = sorted(port for port in set(ports) & set(other) if ports[port] != other[port])
+            if extra or missing or turned:
+                problems.append(f"{label}: {len(missing)} ports missing ({' '.join(missing[:3])}), {len(extra)} extra "
+                                f"({' '.join(extra[:3])}), {len(turned)} of other direction ({' '.join(turned[:3])})")
+        self.results.item(name, problems, f"linked with {len(ports)} ports"
+                          + ("" if problems else ", the same as the LEF and both Liberty views"))
+
+    # SPEF
+
+    def check_spef(self, name, level):
+        print(f"reading {self.view(level, 'netlist')} and {self.view(level, 'spef')}")
+        lefs = Lefs(self.arguments.lef + [self.view("ofb_bank", "lef")])
+        directions = defaultdict(dict)
+        for master, pins in lefs.directions.items():
+            for pin_name, direction in pins.items():
+                directions[master][re.sub(r"\[\d+\]$", "", pin_name)] = direction
+        modules = read_verilog([self.view(level, "netlist")])
+        flat = Flat(modules, level)
+        drivers = defaultdict(int)
+        loads = defaultdict(int)
+        members = defaultdict(set)
+        unknown = set()
+
+        def connect(bit, direction):
+            if bit.startswith("1'b"):
+                return
+            root = flat.net(bit)
+            members[root].add(plain(bit))
+            if direction == "OUTPUT":
+                drivers[root] += 1
+            elif direction == "INPUT":
+                loads[root] += 1
+            else:
+                drivers[root] += 1
+                loads[root] += 1
+
+        for port in flat.top.ports:
+            direction = flat.top.directions.get(port, "")
+            for bit in flat.top.port_bits(port):
+                connect(bit, {"input": "OUTPUT", "output": "INPUT"}.get(direction, "INOUT"))
+        for _, cell, pins in flat.cells:
+            for pin_name, bits in pins.items():
+                direction = directions.get(cell, {}).get(pin_name)
+                if direction is None:
+                    unknown.add(f"{cell}/{pin_name}")
+                    continue
+                for bit in bits:
+                    connect(bit, direction)
+        for root in list(members):
+            members[root].add(plain(root))
+        wired = [root for root in members if drivers[root] and loads[root]]
+        design, nets = spef_nets(self.view(level, "spef"))
+        absent = sorted(sorted(members[root])[0] for root in wired if not members[root] & nets)
+        problems = []
+        if design != level:
+            problems.append(f"SPEF design {design}, expected {level}")
+        if unknown:
+            problems.append(f"{len(unknown)} cell pins of unknown direction: {' '.join(sorted(unknown)[:5])}")
+        if absent:
+            problems.append(f"{len(absent)} nets with a driver and a load are not in the SPEF: {' '.join(absent[:5])}")
+        if not wired:
+            problems.append("no net with a driver and a load found in the netlist")
+
+        # The timer's reading of the same file
+        session = self.session(f"netlist {level}")
+        problems.extend(problem for problem in session.problems() if " netlist " not in problem)
+        loaded = session.of("unannotated")
+        if loaded:
+            problems.append(f"the timer finds {len(loaded)} loaded drivers without parasitics: "
+                            f"{' '.join(words[0] for words in loaded[:5])}")
+        partial = session.of("partially_unannotated")
+        if partial != [["0"]]:
+            problems.append(f"the timer finds {partial[0][0] if partial else 'an unknown number of'} partly "
+                            "annotated drivers")
+        listed = session.of("unannotated_listed")
+        self.results.item(name, problems,
+                          f"{len(wired) - len(absent)} of {len(wired)} nets with a driver and a load in the SPEF "
+                          f"({len(nets)} nets in the file); the timer lists "
+                          f"{listed[0][0] if listed else 'an unknown number of'} drivers without parasitics, "
+                          f"{len(loaded)} of them loaded")
+
+    # SDC
+
+    def check_sdc(self, name, level, mode):
+        path = self.view(level, mode)
+        with open(path) as handle:
+            text = handle.read()
+        commands = text.replace("\\\n", " ").splitlines()
+        problems = []
+        for word in ("source", "at_mean_arrival", "mean_clock_arrival"):
+            if any(re.search(r"(^|[\s\[;])%s\b" % word, line) for line in commands if not line.lstrip().startswith("#")):
+                problems.append(f"the file calls {word}")
+        delays = [line for line in commands if line.startswith(("set_input_delay", "set_output_delay"))]
+        referenced = [line for line in delays if "-reference_pin" in line]
+        if not referenced:
+            problems.append("no port delay names a reference pin")
+        held = "1" if mode == "shift" else "0"
+        if not re.search(r"^set_case_analysis %s \[get_ports \{scan_en\}\]" % held, text, re.M):
+            problems.append(f"scan_en is not held at {held}")
+        summary = [f"{len(delays)} port delays, {len(referenced)} against a reference pin"]
+        for corner in CORNERS:
+            session = self.session(f"sdc {level} {mode} {corner}")
+            problems.extend(session.problems())
+            unconstrained = session.of("unconstrained")
+            clocks = session.of("clocks")
+            if unconstrained != [["0"]]:
+                endpoints = " ".join(words[0] for words in session.of("endpoint")[:5])
+                problems.append(f"{corner}: {unconstrained[0][0] if unconstrained else 'unknown'} unconstrained "
+                                f"endpoints {endpoints}")
+            if not clocks or clocks[0][0] == "0":
+                problems.append(f"{corner}: no clock read")
+            summary.append(f"{corner}: {clocks[0][0] if clocks else '?'} clocks, "
+                           f"{unconstrained[0][0] if unconstrained else '?'} unconstrained endpoints")
+        self.results.item(name, problems, "; ".join(summary))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Read the hand-off views of both levels back and check them.")
+    parser.add_argument("--handoff", required=True, help="folder with ofb_bank/ and ofb_top/")
+    parser.add_argument("--work", required=True, help="folder for the sessions' records and logs")
+    parser.add_argument("--config", required=True, help="flow settings of the top, with its frozen outline")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF")
+    parser.add_argument("--lef", action="append", default=[], help="cell and SRAM LEFs, for pin directions")
+    parser.add_argument("--slow-libs", required=True, help="cell and SRAM Liberty files at SS, kit's first")
+    parser.add_argument("--fast-libs", required=True, help="cell and SRAM Liberty files at FF, kit's first")
+    parser.add_argument("--sta", default="sta -no_init -no_splash -exit", help="timer command")
+    parser.add_argument("--openroad", default="openroad -no_init -no_splash -exit", help="database command")
+    parser.add_argument("--jobs", type=int, default=4, help="sessions at a time")
+    arguments = parser.parse_args()
+
+    start = time.time()
+    status = HandoffCheck(arguments).run()
+    print(f"handoff: checked in {time.time() - start:.0f} s")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
