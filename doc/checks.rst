@@ -471,10 +471,13 @@ Bank port budgets
 ~~~~~~~~~~~~~~~~~
 
 The bank's constraints give each group of its ports a budget outside the
-bank, counted from the mean clock arrival at the bank's flops. The flat timing
-session measures how much of each budget the top takes in each of the eight
-copies, and writes the table to ``port_budgets.txt`` in the report folder
-(``build/checks/flat/slow-func/`` and the like).
+bank, counted from the mean clock arrival at the bank's flops: a maximum for
+every group and, for the inputs, a minimum. The session reads them from the
+``set budget_*`` lines of ``constraints/ofb_bank.sdc`` and fails if one is
+missing. It measures how much of each budget the top takes in each of the
+eight copies, and writes the table to ``port_budgets.txt`` in the report
+folder (``build/checks/flat/slow-func/`` and the like). The values and their
+derivation are in *Bank port budgets*.
 
 .. list-table::
    :header-rows: 1
@@ -482,24 +485,27 @@ copies, and writes the table to ``port_budgets.txt`` in the report folder
 
    * - group
      - ports
-     - budget
+     - maximum, minimum
    * - write
      - ``wa_*``, ``wb_*``
-     - 550 ps
+     - 670 ps, 10 ps
    * - elbow_in
      - ``rd_valid``, ``rd_row``, ``fr_valid``, ``fr_row``, ``al_take``,
-       ``ij_column_0``, ``ij_column_1``, ``ij_double``, ``rst_core_n``
-     - 400 ps
+       ``ij_column_0``, ``ij_column_1``, ``ij_double``
+     - 570 ps, 25 ps
+   * - reset
+     - ``rst_core_n``
+     - 350 ps, 25 ps
    * - elbow_out
      - ``rt_*``, ``cr_retire``, ``al_valid``, ``al_row_0``, ``al_row_1``,
        ``al_free``, ``st_*``
-     - 450 ps
+     - 640 ps
    * - scan_in
      - ``scan_en``, ``scan_in``
-     - 400 ps, 4 ns in ``shift``
+     - 400 ps, 4,520 ps in ``shift``
    * - scan_out
      - ``scan_out``
-     - 450 ps, 4 ns in ``shift``
+     - 450 ps, 4,520 ps in ``shift``
 
 The reference is the mean over the copy's own flops (``u_bank_N/...``) of
 each clock pin's rising-edge arrival, midway between early and late. For an input, the
@@ -516,11 +522,15 @@ along their worst path.
 
 The scan groups count only in ``shift``, where the chains carry data. In
 ``func`` they are listed as not counted. A group with no timed path, such as
-``scan_en`` under case analysis, is listed without figures. The check fails
-with a ``FLAT BUDGETS FAIL`` line when a counted group exceeds its budget.
-``make flat-budgets-bad`` caps every budget at 5 ps (``FLAT_BUDGET_CAP``) and
-succeeds only when the check fails. Hold budgets (the inputs' minimum delay
-of 0) are not checked here.
+``scan_en`` under case analysis, is listed without figures. For an input
+group with a minimum, the earliest arrival at the same pins, less the copy's
+mean, must not fall below it. The check fails with a ``FLAT BUDGETS FAIL``
+line that counts the groups over their maximum and under their minimum.
+``make flat-budgets-bad`` caps every maximum at 5 ps (``FLAT_BUDGET_CAP``) and
+raises every input minimum to 900 ps (``FLAT_BUDGET_FLOOR``) in an FF
+session, and succeeds only when both counts are above zero. Run on the layout
+of ``d28a479``, the capped check reported 32 groups over their maximum and 24
+under their minimum.
 
 Interface paths
 ~~~~~~~~~~~~~~~

@@ -290,6 +290,58 @@ alone. Synthesis left the top 196.5 ps short of the 914 ps period with ideal
 clocks, and repair after placement began with 4,222 failing ends. These classes
 come from the design's long paths across the die.
 
+Release layout
+--------------
+
+Both levels were rebuilt at commit ``d261c50`` with the bank budgets of
+``e4d68ee`` (input minimums of 10 and 25 ps in place of 0), the top's hold
+margin on its core clock inputs and its SLVT recovery. ``make cell-growth`` on
+that layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - class
+     - bank before
+     - bank, ``d261c50``
+     - top, ``d261c50``
+   * - hold buffers, input ports
+     - 1,845
+     - 1,217
+     - 3,913
+   * - hold buffers, scan links
+     - 1,799
+     - 1,920
+     - 12,581
+   * - hold buffers, SRAM pins
+     - 906
+     - 821
+     -
+   * - hold buffers, other paths
+     - 40
+     - 31
+     - 5,293
+   * - rebuffers
+     - 1,172
+     - 1,141
+     - 14,972
+   * - slew, load and fanout buffers
+     - 4
+     - 4
+     - 18,905
+   * - final cells (synthesized)
+     - 21,569 (14,701)
+     - 20,900 (14,684)
+     - 117,054 (57,865)
+
+The input minimums took 628 hold buffers off each bank copy, 5,024 over the
+eight. The bank keeps 1,217 on its inputs because its hold repair still works
+to a 20 ps margin and the port registers are clocked up to 29 ps after the
+mean at FF. The top grew by 3,222 cells: slew buffers (+3,128), rebuffers
+(+1,634) and rebuilt logic (+2,448) rose, and hold buffers on scan links fell
+(-2,035). Where in the top the added buffers sit was not traced.
+
 What was not checked
 --------------------
 
