@@ -23,7 +23,9 @@ help:
 	@echo "make scan-bank   scan shift through every chain of the bank;  make scan-top  the same at the top"
 	@echo "make bank-final  bank partition to GDS;  make top-final  top to GDS"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off and the project's checks"
-	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make signoff-record  the record's figures in a run of their own, before make signoff SIGNOFF_FLAGS=--release"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff, read back"
+	@echo "make handoff-bad the read-back check failing on six broken views"
 
 # Ordering models
 .PHONY: model
@@ -63,7 +65,8 @@ COMMA := ,
 # Full sign-off: both levels to GDS, the command at each level, then the project's checks
 # Every run is made even when an earlier one fails, and the target fails at the end if any did.
 # The bank's flow runs beside the top's synthesis, the bank's sign-off beside the top's flow, and
-# the project's checks beside the top's sign-off. A top run holds about 30 GB and a flat timing
+# the project's checks beside the top's sign-off, each check's cases all run even when one
+# fails. A top run holds about 30 GB and a flat timing
 # session about 7 GB, so nothing else runs beside those two. SIGNOFF_FLAGS takes --release and
 # --record. Each step's log goes to build/signoff/logs.
 SIGNOFF_JOBS ?= 4
@@ -86,7 +89,7 @@ signoff:
 	echo "signoff: top sign-off beside the project's checks, $$(date -u +%H:%M)"; \
 	$(call signoff_step,ofb_top,$(call signoff_level,ofb_top)) & top=$$!; \
 	for check in $(SIGNOFF_PROJECT_CHECKS); do \
-	  $(call signoff_step,$$check,$(MAKE) -f $(ROOT)/Makefile $$check) || failed="$$failed $$check"; \
+	  $(call signoff_step,$$check,$(MAKE) -k -f $(ROOT)/Makefile $$check) || failed="$$failed $$check"; \
 	done; \
 	wait $$top || failed="$$failed ofb_top"; \
 	for level in ofb_bank ofb_top; do tail -n 1 $(SIGNOFF_LOGS)/$$level.log; done; \

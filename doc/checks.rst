@@ -610,9 +610,10 @@ over their budgets, by up to 135.3 ps (``u_bank_7``, ``write``, 685.3 ps of
 550 at ``wa_valid``). The elbow inputs use up to 527.6 ps of 400 and the elbow
 outputs up to 568.9 ps of 450, both at ``u_bank_5``. The bank's own sign-off
 leaves 77.0 ps of slack on its write inputs and more than 160 ps on the others,
-so a split that holds in all eight copies needs the bank's write inputs
-registered ahead of their logic, which is a change of the bank's RTL. Every
-interface path has positive slack:
+and that conclusion was wrong: the bank already registers every write input
+at its port, and the time behind its write pins was hold buffers that the
+minimum delay of 0 asked for (*Bank port budgets*, What the bank does at its
+ports). Every interface path has positive slack:
 
 ========  ==========  ======  ==========  ==========  ======  ==========
           request                         return
