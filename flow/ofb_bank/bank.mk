@@ -21,11 +21,12 @@ bank_report = $(BANK_FLOW) run RUN_SCRIPT=$(BANK_SCRIPTS)/bank_report.tcl BANK_S
   BANK_REPORT=$(BANK_BUILD)/$(2)_timing.txt RUN_LOG_NAME_STEM=$(2)_report
 
 # Stamp a stage's inputs by content: its files, and the values of the flow variables it reads
+# Paths are written from the checkout's root, so that a checkout elsewhere rebuilds nothing.
 # A stage is redone when the stamp changes, and the stamp is rewritten only when the content differs.
 define bank_stamp
 $(BANK_BUILD)/$(1).inputs: $(2) bank-always
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) | sed 's| $(BANK_ROOT)/| |'; $(if $(3),$(BANK_FLOW) $(addprefix print-,$(3));) } > $$@.new
+	@{ sha256sum $(2); $(if $(3),$(BANK_FLOW) $(addprefix print-,$(3));) } | sed 's|$(BANK_ROOT)/||g' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "bank $(1): inputs changed"; fi
 endef
 
@@ -116,6 +117,9 @@ $(BANK_BUILD)/final.odb: $(BANK_BUILD)/final.inputs
 BANK_ABSTRACT = $(BANK_BUILD)/abstract
 BANK_ABSTRACT_INPUTS = $(BANK_BUILD)/final.odb $(BANK_SDC) $(BANK_SCRIPTS)/bank_abstract.tcl
 $(eval $(call bank_stamp,abstract,$(BANK_ABSTRACT_INPUTS)))
+
+# The timing views come with the LEF
+$(addprefix $(BANK_ABSTRACT)/ofb_bank_,slow.lib fast.lib typical.lib): $(BANK_ABSTRACT)/ofb_bank.lef ;
 
 $(BANK_ABSTRACT)/ofb_bank.lef: $(BANK_BUILD)/abstract.inputs
 	mkdir -p $(BANK_ABSTRACT)

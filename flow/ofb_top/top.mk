@@ -10,7 +10,8 @@ include $(TOP_ROOT)/tools/tools.mk
 
 # Bank views, from the bank's abstract step
 TOP_BANK_VIEWS ?= $(TOP_ROOT)/build/ofb_bank/abstract
-TOP_BANK_FILES = $(TOP_BANK_VIEWS)/ofb_bank.lef $(wildcard $(TOP_BANK_VIEWS)/ofb_bank_*.lib)
+# Listed by name, since a wildcard read before the bank is built would leave the views out of the stamp.
+TOP_BANK_FILES = $(TOP_BANK_VIEWS)/ofb_bank.lef $(addprefix $(TOP_BANK_VIEWS)/ofb_bank_,slow.lib fast.lib typical.lib)
 
 # Flow steps of the platform's make flow
 # DFFHQx4 has no scan twin, and the platform overwrites a DONT_USE_CELLS that the configuration sets.
@@ -77,16 +78,22 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	$(call top_def,3_place,place)
 	$(call top_report,3_place,place)
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/place.sdc
 	cp $(TOP_RESULTS)/3_place.odb $@
 
 # Clock tree
+# Each stage from here on starts from the saved database of the one before, since a floorplan
+# that is redone with the same result empties the flow's folder but leaves placement as it is.
 TOP_CTS_INPUTS = $(TOP_BUILD)/place.odb $(TOP_SCRIPTS)/top_clock.tcl $(TOP_SCRIPTS)/top_cts.tcl
 $(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS)))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
+	cp $(TOP_BUILD)/place.odb $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_BUILD)/place.sdc $(TOP_RESULTS)/3_place.sdc
 	$(TOP_FLOW) do-cts
 	$(call top_def,4_cts,cts)
 	$(call top_report,4_cts,cts)
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_BUILD)/cts.sdc
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
 # Routing
@@ -94,6 +101,8 @@ TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.odb
 $(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS)))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
+	cp $(TOP_BUILD)/cts.odb $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_BUILD)/cts.sdc $(TOP_RESULTS)/4_cts.sdc
 	$(TOP_FLOW) do-route
 	$(call top_def,5_route,route)
 	$(call top_report,5_route,route)
