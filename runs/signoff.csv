@@ -4,33 +4,33 @@ ofb_bank,bench_drain_latency_max,6
 ofb_bank,bench_drain_latency_spread,0
 ofb_bank,bench_drain_rate,1
 ofb_bank,bench_park_rate,2
-ofb_bank,cell_area_um2,3174.33
+ofb_bank,cell_area_um2,3144.59
 ofb_bank,core_area_um2,11566
 ofb_bank,die_area_um2,12059.4
 ofb_bank,excepted_endpoints,0
 ofb_bank,exceptions,2
-ofb_bank,hold_slack_ns,0.015916
+ofb_bank,hold_slack_ns,0.017661
 ofb_bank,period_ns,0.914
-ofb_bank,power_mw,33.5534
-ofb_bank,setup_slack_ns,0.076991
-ofb_bank,synth_cells,14701
+ofb_bank,power_mw,33.4881
+ofb_bank,setup_slack_ns,0.034686
+ofb_bank,synth_cells,14684
 ofb_bank,timed_endpoints,15436
-ofb_bank,wire_length_um,180410
+ofb_bank,wire_length_um,178052
 ofb_top,bench_cycles,4540
 ofb_top,bench_drain_latency_max,6
 ofb_top,bench_drain_latency_spread,0
 ofb_top,bench_drain_rate,1
 ofb_top,bench_park_rate,2
-ofb_top,cell_area_um2,16724.9
+ofb_top,cell_area_um2,17865.1
 ofb_top,core_area_um2,188503
 ofb_top,die_area_um2,192361
 ofb_top,excepted_endpoints,296
 ofb_top,exceptions,10
-ofb_top,hold_slack_ns,0.003577
+ofb_top,hold_slack_ns,0.003168
 ofb_top,max_delays_ns,0.914
 ofb_top,period_ns,0.914
-ofb_top,power_mw,315.124
-ofb_top,setup_slack_ns,0.018431
+ofb_top,power_mw,47.9968
+ofb_top,setup_slack_ns,0.036613
 ofb_top,synth_cells,57865
 ofb_top,timed_endpoints,75308
-ofb_top,wire_length_um,2.02718e+06
+ofb_top,wire_length_um,2.09064e+06
