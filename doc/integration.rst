@@ -1,0 +1,576 @@
+Integration notes
+=================
+
+The receive overflow buffer (``ofb_top``) parks the flits of receive queues
+whose host page is not present and returns them in order to the DMA write
+engine once address translation reports the fault resolved. It holds 2,048
+slots of one 256-bit flit (64 KB) in eight copies of the bank partition
+(``ofb_bank``) and keeps 16 parking contexts. It runs at 1.09375 GHz (914 ps)
+in the ASAP7 kit, parks one flit per arrival port per cycle and drains one
+flit per cycle, 280 Gb/s each against a 200 Gb/s line. The behaviour at
+its ports and registers is specified in *Interface of the receive overflow
+buffer*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - result
+     - figure
+     - run
+   * - park and drain rate
+     - 2.000 and 1.000 flits a cycle
+     - bench ``workload`` in the top's sign-off, commit ``d28a479``
+   * - drain latency, every bank
+     - 6 cycles, spread 0 (limit 8)
+     - bench ``latency`` in the top's sign-off, commit ``d28a479``
+   * - bank sign-off
+     - ``SIGNOFF PASS``, setup +77.0 ps, hold +15.9 ps
+     - ``runs/ofb_bank_signoff.rst``, commits ``528ddc3`` and ``616fd3a``
+   * - top sign-off
+     - ``SIGNOFF OPEN``, size only; setup +18.4 ps, hold +3.6 ps
+     - ``runs/ofb_top_signoff.rst``, commit ``d28a479``
+   * - cells, synthesized and final
+     - top 57,634 (buffers and ties aside) and 113,832; bank 14,701 and
+       21,569
+     - top sign-off and ``make slvt``, commit ``d28a479``; bank of
+       ``616fd3a``
+   * - SLVT share
+     - top 28.8%, bank 1.1%, whole 12.1%
+     - ``make slvt``, final netlists of ``d28a479``
+   * - power, banks included
+     - 315.1 mW (bank 33.6 mW, of which 28.4 mW in its SRAMs)
+     - top sign-off ``d28a479``, bank sign-off ``528ddc3``
+
+The design is not signed off as a whole. The open items are listed under
+`Known limits`_.
+
+Outline and placement
+---------------------
+
+The top is an L. Its bounding box is 543.024 x 354.240 um, and the notch in
+its northeast corner, a third of the width and half the height, belongs to
+the host-interface block. The notch runs from (362.016, 177.12) to
+(543.024, 354.24) um and is blocked for placement and on every layer, M1 to
+M9 and the pad layer (routed top of ``d28a479``). The outline was fixed at
+the RTL freeze (commit ``6210d0d``) and will not grow. It stands in the top's
+flow settings as ``TOP_FROZEN_OUTLINE``, and the top's limits hold its area
+of 192,361 um\ :sup:`2` as a goal.
+
+The bank is a rectangle of 82.104 x 146.880 um (12,059 um\ :sup:`2`), also
+fixed at the freeze. One abstract is placed eight times, and it may be
+mirrored about the vertical axis (MY). The layout of ``d28a479`` places all
+eight in R0, pins up:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - instances
+     - origins (um)
+     - row
+   * - ``u_bank_0`` to ``u_bank_4``
+     - (14.688, 2.16), (101.52, 2.16), (187.92, 2.16), (274.32, 2.16),
+       (360.72, 2.16)
+     - south, pins on the central channel
+   * - ``u_bank_5`` to ``u_bank_7``
+     - (14.688, 177.12), (101.52, 177.12), (187.92, 177.12)
+     - north, pins on the north channel
+
+The arrival port registers fill a 12.528 um column along the west edge. The
+elbow block (contexts, allocator, drain sequencer, return merge and drain
+output) stands between ``u_bank_7`` and the notch, next to the drain port. A
+logic channel of 28.08 um runs between the rows from the west edge to the east
+edge, and another along the top of the north row. The derivation is in *Top
+floorplan*.
+
+Pins
+----
+
+Every pin of the top is fixed after the floorplan step. The positions below
+are those of the routed top of ``d28a479``. The layers follow from
+``flow/scripts/top_pins.tcl``: edge pins use M4 and M6 on the west edge and M5
+and M7 on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - ports
+     - edge and position
+     - layers
+   * - ``arr_a_*``
+     - west edge, north half (y 177.12 to 352.08 um), north of port B
+     - M4, M6
+   * - ``arr_b_*``
+     - west edge, south half (y 2.16 to 177.12 um)
+     - M4, M6
+   * - ``drn_data``
+     - west inner edge of the notch (x 361.67 um, y 182.8 to 351.4 um)
+     - M4
+   * - other ``drn_*``
+     - south inner edge of the notch (y 176.77 um, x 368.0 to 418.0 um)
+     - M5
+   * - ``clk_core``
+     - south edge, x 272.172 um, in the plain channel between ``u_bank_2``
+       and ``u_bank_3``
+     - M5
+   * - ``res_*``, ``reg_*``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``,
+       ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - south edge, a window of x 263.9 to 280.5 um around ``clk_core``
+     - M5, M7
+   * - ``VDD``, ``VSS``
+     - the M9 mesh, fed at the bump points below
+     - M9
+
+The bank's signal pins all stand on its north edge on M5, grouped from west to
+east in the order of the top's channel (``flow/scripts/bank_pins.tcl``):
+write command A, write command B, injection, read, clock, reset and scan,
+allocation and free, credits and status, link return and data return. A
+mirrored copy has the same groups in the opposite order.
+
+Power
+-----
+
+The block has one supply, VDD and VSS. The top's grid is built by
+``flow/scripts/top_pdn.tcl``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 30 40
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails
+   * - M5
+     - 0.12
+     - 5.4
+     - channels, elbow and column
+   * - M6
+     - 0.288
+     - 5.4, bands at 0.768 on the bank midlines
+     - down to the banks' M5 straps
+   * - M7
+     - 0.544
+     - 5.4
+     - over every bank strap pair
+   * - M8
+     - 1.6
+     - 5.832
+     - mesh, a pair on each bank midline
+   * - M9
+     - 1.6
+     - 5.4
+     - mesh, fed from the bumps
+
+M8 and M9 carry power only, and the top routes its signals on M2 to M7. Over
+the banks it keeps off M1 to M4 and uses M5 only for the banks' straps and
+pins, so crossbar wires cross the banks on M6 and M7. The bank uses M1 to M5
+only: M1 and M2 rails, signals on M2 to M5, and M5 straps of 0.12 um at a
+5.4 um pitch, which are its supply pins.
+
+The grid is fed at the points in ``signoff/ofb_top.bumps.toml``, which
+``flow/scripts/top_bumps.tcl`` writes from the floorplan. The bumps stand in
+rows along the two bank midlines and at a quarter of the distance between
+them (43.74 um), each rail at a pitch of 43.2 um along a row with the rails
+alternating, under 16 um pads. That gives 80 VDD bumps with 720 feed points
+and 80 VSS bumps with 480 feed points on M9 (*Top floorplan*, Power grid). Your
+bumps must feed the M9 mesh at these points, or the IR drop below no longer
+applies.
+
+The specification allows a static IR drop of 2.5% per rail, and it is shared
+out between the levels because their drops add. The limits files give the
+bank 0.5% and the top 2.0%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 34 30
+
+   * - level
+     - limit
+     - measured
+     - run
+   * - bank
+     - 0.5%
+     - 0.41% (2.85 mV)
+     - bank sign-off, commit ``528ddc3``
+   * - top
+     - 2.0%
+     - VDD 0.91% (6.39 mV), VSS 1.16% (8.15 mV)
+     - top sign-off, commit ``d28a479``
+
+Sign-off takes each bank's current (33.6 mW) at the middle of its M5 straps
+and counts the SRAM macros as their Liberty states, so the bank's figure and
+the bank share of the top's figure are estimates.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - clock
+     - functional
+     - notes
+   * - ``clk_core``
+     - 914 ps (1.09375 GHz)
+     - every port but the register port, ``clk_reg`` and ``rst_reg_n``
+   * - ``clk_reg``
+     - 4.0 ns (250 MHz)
+     - register port, asynchronous to ``clk_core``
+
+In scan shift both clocks run at 10 ns (100 MHz). The uncertainty is 30 ps
+for setup and 8 ps for hold in every mode. ``clk_core`` is balanced inside the
+block, the eight bank clock pins against the top's own registers, with each
+bank's insertion delay taken from its timing view. The register port's
+handshake crosses between the domains through two-flop synchronizers, and the
+crossings are bounded by a 914 ps maximum delay in each direction with no hold
+check.
+
+``rst_core_n`` and ``rst_reg_n`` are active low, assert asynchronously and
+are released through a reset synchronizer in their own domain. They have no
+port budget and are timed by a 914 ps maximum delay alone. The core reset
+takes effect at the third ``clk_core`` edge after the pin falls, and after
+the release the fifth edge is the first normal one.
+
+A reset of one domain alone does this at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``rst_core_n`` alone
+     - ``arr_a_ready``, ``arr_b_ready``, ``arr_a_done``, ``arr_b_done`` and
+       ``drn_valid`` are 0, resolves are ignored and ``reg_ack`` stays low.
+       Everything parked is lost, with its contexts and counters. A flit
+       transferred up to and including the third edge and not yet answered
+       gets no response and must be treated as refused. A register request
+       waits and is served once 16 cycles have passed after the fifth edge.
+       An access that the core completed just before its reset can still be
+       acknowledged in the first three ``clk_reg`` cycles of the reset. The
+       ready outputs rise after the fifth edge, so the first flit can be
+       transferred at the sixth.
+   * - ``rst_reg_n`` alone
+     - ``reg_ack`` is 0 from the first ``clk_reg`` edge after the pin falls,
+       and parking and draining go on. An access that had reached the core is
+       performed there but not acknowledged. A request presented in the first
+       ``clk_reg`` cycle after the release is served.
+
+No port accepts a transfer while the logic behind it is in reset. The full
+rules are in *Interface of the receive overflow buffer*, Resets.
+
+Scan and test mode
+------------------
+
+Scan flops are mux-D. They are swapped in after the floorplan and stitched by
+location after global placement, so ``scan_out[47:32]`` is 0 in the RTL and
+you must use the final netlists for any scan work. No chain mixes clock
+domains. In shift, hold ``scan_en`` and ``test_mode`` at 1. ``scan_en`` is
+also the test enable of every clock gate, and ``test_mode`` holds both reset
+synchronizers released so that scan controls every flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 16 34
+
+   * - ports
+     - chains
+     - clock
+     - flops a chain
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - 4 in each bank; bank *k*, chain *j* is bit 4\ *k* + *j*
+     - ``clk_core``
+     - 876 to 879
+   * - ``scan_in[46:32]``, ``scan_out[46:32]``
+     - 15 of the top
+     - ``clk_core``
+     - 1,057 to 1,058
+   * - ``scan_in[47]``, ``scan_out[47]``
+     - 1 of the top
+     - ``clk_reg``
+     - 78
+
+``make scan-top`` shifted all 48 chains of the top, 44,044 flops, on the
+final netlists of ``d28a479``, which gave the chain lengths above, and ``make
+scan-bank`` the bank's 4 chains of 3,513 flops on the bank's final netlist of
+``be10171``. The four flops
+of the two reset synchronizers have asynchronous resets and no scan twin, and
+are the only flops off the chains.
+
+Timing views and corners
+------------------------
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, in the
+modes ``func`` and ``shift``, with extracted parasitics and a 5% OCV derate
+on every cell and net. The SRAM macros have timing views at one typical
+corner only, which the constraints derate by 10%, so every figure that rests
+on them is an estimate. The bank's timing views are written without clock
+uncertainty and without an input driver, and you add your own when you time
+the top against them.
+
+``make handoff`` builds these views from the release layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - view
+     - ``ofb_bank``
+     - ``ofb_top``
+   * - layout
+     - GDS
+     - GDS, banks included
+   * - abstract
+     - LEF
+     - LEF
+   * - timing
+     - Liberty at SS and FF
+     - Liberty at SS and FF
+   * - netlist
+     - Verilog
+     - Verilog
+   * - parasitics
+     - SPEF
+     - SPEF
+   * - constraints
+     - SDC for ``func`` and ``shift``
+     - SDC for ``func`` and ``shift``
+
+Port budgets of the top
+-----------------------
+
+The budgets below stand in ``constraints/ofb_top.sdc`` and are the part of the
+cycle that is given to the logic outside the block. A maximum input delay is
+the latest arrival at the pin, and a maximum output delay is what the
+neighbour needs from the pin to its capturing register, setup included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 14 14 22
+
+   * - ports
+     - edge, neighbour
+     - input
+     - output
+     - clock
+   * - ``arr_a_*``, ``arr_b_*``
+     - west, receive pipeline
+     - 410 ps
+     - 410 ps
+     - ``clk_core``
+   * - ``drn_*``
+     - notch, DMA write engine
+     - 370 ps
+     - 370 ps
+     - ``clk_core``
+   * - ``res_*``
+     - south, address translation
+     - 500 ps
+     -
+     - ``clk_core``
+   * - ``reg_*``
+     - south, management block
+     - 1.6 ns
+     - 1.6 ns
+     - ``clk_reg``
+   * - ``scan_*`` in ``shift``
+     - south, tester
+     - 4 ns
+     - 4 ns
+     - both, bit 47 on ``clk_reg``
+
+Every minimum delay is 0. In ``func`` the scan ports get a nominal 10 ps,
+because the tester holds them, and the functional ports keep their budgets in
+``shift``. Every input was timed with a ``BUFx4_ASAP7_75t_R`` driving it and
+every output with a 10 fF load.
+
+Every budget is counted from the mean arrival of the clock at the block's port
+registers, not from the clock pin. The SDC that ``make handoff`` writes names
+that reference as the clock pin of a register of the block
+(``-reference_pin``). For you this means:
+
+* On an input, your launch register's clock-to-output, your logic and your
+  wire must bring the signal to the pin within the budget after the edge
+  reaches that reference. If your register is clocked later than the
+  reference, the difference comes out of your budget.
+* On an output, you get the budget from the pin to your capturing register.
+  A capture clock earlier than the reference takes the difference from you.
+* The minimum delays of 0 mean that the block fixed hold against inputs that
+  change no earlier than the reference edge, and that its outputs may change
+  from that edge on. A launch clock earlier than the reference, or a capture
+  clock later than it, must be covered by hold delay on your side.
+* Drive every input at least as strongly as a ``BUFx4_ASAP7_75t_R``, and keep
+  each output's load, wire included, within 10 fF or buffer it next to the
+  pin.
+
+Port budgets of the bank
+------------------------
+
+The bank's budgets are written once, for all eight copies, as the ``set
+budget_*`` lines of ``constraints/ofb_bank.sdc`` (commit ``e4d68ee``). Each is
+the top's share of the cycle at a group of the bank's ports, counted from the
+mean clock arrival at the bank's own registers. ``make flat-timing`` reads
+these lines back and checks every group in every copy against its maximum and
+minimum. The derivation is in *Bank port budgets*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 18 18
+
+   * - ports
+     - group
+     - maximum
+     - minimum
+   * - ``wa_*``, ``wb_*``
+     - write
+     - 670 ps
+     - 10 ps
+   * - ``rd_*``, ``fr_*``, ``al_take``, ``ij_*``
+     - elbow inputs
+     - 570 ps
+     - 25 ps
+   * - ``rst_core_n``
+     - core reset
+     - 350 ps
+     - 25 ps
+   * - ``rt_*``, ``cr_retire``, ``al_valid``, ``al_row_*``, ``al_free``,
+       ``st_*``
+     - elbow outputs
+     - 640 ps
+     - 0
+   * - ``scan_en``, ``scan_in``
+     - scan in
+     - 400 ps, 4,520 ps in ``shift``
+     - 0
+   * - ``scan_out``
+     - scan out
+     - 450 ps, 4,520 ps in ``shift``
+     - 0
+
+Request and return paths
+------------------------
+
+The table gives, for each copy, the worst setup path through its request pins
+(``wa_*``, ``wb_*``, ``rd_*``, ``fr_*``) and through its return pins (``rt_*``,
+``al_valid``, ``al_row_*``, ``al_free``, ``st_*``, ``cr_retire``) in flat
+timing at SS in ``func``. Stages count the cells on the top side between the
+top register and the bank pin. The route is the routed length of those top
+nets, branches included, so it bounds the path's own wire from above. It is
+the release layout, commit ``d261c50`` (``make flat-slow-func``).
+
+========  ==========  ======  ==========  ==========  ======  ==========
+          request                         return
+bank      slack (ps)  stages  route (um)  slack (ps)  stages  route (um)
+========  ==========  ======  ==========  ==========  ======  ==========
+u_bank_0  182.7       13      628.3       186.3       10      467.2
+u_bank_1  284.6       12      636.9       244.3       9       312.1
+u_bank_2  235.8       12      632.3       238.7       9       201.9
+u_bank_3  80.1        15      997.1       240.9       10      194.7
+u_bank_4  37.1        17      938.6       197.2       12      393.2
+u_bank_5  115.3       16      927.9       131.1       15      676.1
+u_bank_6  127.1       16      620.5       227.7       10      468.0
+u_bank_7  34.3        19      767.7       244.4       14      529.5
+========  ==========  ======  ==========  ==========  ======  ==========
+
+Every copy returns a read in the same 6 cycles, and no path to or from a bank
+has a multicycle exception.
+
+Known limits
+------------
+
+* The top's whole sign-off run at ``d28a479`` ended ``SIGNOFF OPEN`` with
+  only its size open (57,634 cells against 51,000). The limit has since been
+  set to 114,000 cells (commit ``e4d68ee``), and no whole run of the top has
+  been made since.
+* Flat timing of ``d28a479`` meets setup (+10.5 ps at SS) but misses hold at
+  FF by 5.8 ps on four paths from ``res_queue[13]``, ``[0]``, ``[9]`` and
+  ``[15]`` into ``u_control.u_context_table.clear_queue``, in both modes
+  (*Project checks*, Flat timing). Commit ``5de71ee`` has the routed repair
+  fix hold into these inputs against a 10 ps earlier arrival, and the top has
+  not been rebuilt with it.
+* The bank's present port budgets were derived from flat timing of
+  ``d28a479``, which was judged against the earlier budgets (550, 400 and
+  450 ps, minimum 0) and had 18 of 24 groups over. The signed-off bank was
+  closed against those earlier budgets, and it meets the present ones only
+  once it is rebuilt (*Bank port budgets*, Budgets). No flat run against the
+  present budgets is recorded yet.
+* The SRAM macros have typical-only timing views, derated by 10%, so setup and
+  hold on SRAM paths, the bank's power and the IR drop are estimates.
+* DRC ran on 396 of the top's 1,980 windows at ``d28a479``. The bank's
+  equivalence check rests on 20,000 random cycles, not a proof, for 295 of
+  11,225 compare points (the read path's return data).
+* Each arrival port remembers two refused packets. If the receive pipeline
+  leaves a third open on one port, the oldest is forgotten and the rest of it
+  is looked up like any other flit, so it can open a context in mid-packet.
+  Never leave more than two refused packets open on one port.
+* Set ``max_packet_flits`` to at least the fabric's longest packet, because a
+  packet that outgrows its reservation is refused from that flit on.
+* After a link error, the slots of dropped flits that were not read stay lost
+  until the core reset.
+* Ten cases of *Interface of the receive overflow buffer*, Requests that meet,
+  are driven by no bench run (*Verification*, What is not covered), among them
+  both ports opening a context with one free and a third refused packet. The
+  bench holds the scan ports at 0 and does not check ``scan_out``. The scan
+  check shifts every chain but does not check capture.
+* When the simulator starts every register from a random value, the top's
+  assertion that at most one bank returns a cycle fires before the first
+  reset. Start the RTL from zeros or ignore it before reset.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels into ``build/handoff`` from
+the release layouts in ``build/``, without rerunning a layout stage, and then
+reads each one back with the open tools. ``make handoff-bad`` breaks six views
+in a copy and shows that the check fails exactly those six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - view
+     - checked
+     - not checked
+   * - GDS
+     - KLayout reads it, the top cell has the level's name and the outline's
+       box, and at the top ``ofb_bank`` is placed eight times with geometry
+       equal to the bank's own GDS, layer by layer
+     - DRC and LVS (sign-off runs them), labels, the L shape (the box is a
+       rectangle)
+   * - LEF
+     - size equal to the outline, pins inside the macro, supplies present; the
+       bank's signal pins on its north edge; the top's pins on the edges of
+       *Pins*, none in the notch, the notch obstructed on every
+       routing layer
+     - pin layers and order, antenna data
+   * - Liberty, SS and FF
+     - every connected input is a clock or has setup and hold (the resets
+       recovery and removal), every output has a clock-to-output arc, the
+       corner's voltage and temperature, outputs faster at FF than at SS
+     - arc values against flat timing, power, transition and capacitance
+       limits
+   * - netlist
+     - links, and its ports equal the LEF's signal pins and the Liberty ports
+     - function (sign-off proves it equal to the RTL)
+   * - SPEF
+     - every net with a driver and a load appears, none partly annotated
+     - the parasitic values
+   * - SDC, ``func`` and ``shift``
+     - standalone (no sourced file), port delays on reference pins, reads
+       against the final netlist at SS and FF with no unconstrained endpoint
+     - the budget values and the slack
+
+Twelve inputs of the top are unconnected in its netlist (``reg_addr[1:0]``
+and some bits of ``reg_wdata``) and have no arcs. The top's views keep the
+clock uncertainty of its constraints, while the bank's leave it to the top.
+The SDC check reads the sequential libraries with the clock gate's output
+condition removed, as flat timing does, because with the kit's stock
+condition the registers behind a clock gate are unclocked in ``shift``.
