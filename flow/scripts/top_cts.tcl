@@ -40,10 +40,6 @@ foreach inst [get_cells -filter "ref_name == ofb_bank" *] {
   puts "top clock: $name pin at [format %.1f $arrival] ps after $added delay buffers"
 }
 
-# Hold the paths into the banks to the bank's input budgets, 10 ps inside them
-source $::env(TOP_SCRIPTS)/top_budgets.tcl
-top_hold_bank_budgets 10
-
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement
