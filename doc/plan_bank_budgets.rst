@@ -69,7 +69,10 @@ must gain about 26 ps. Rebuilt at commit ``d261c50``, the bank meets them with
 34.7 ps of setup slack at SS and 17.7 ps of hold slack at FF. In flat timing
 of that layout the top then takes more than four of the maximums at SS
 (*Bank port budgets against flat timing*), so the split still has to be held
-at the top's side.
+at the top's side. Holding the top's repair to the budgets (commit
+``ba64e6b``, reverted) met the elbow inputs but not the write broadcast to the
+far copies, whose one write register per port at the elbow stays the limit;
+the miss is open after these three attempts.
 
 What the bank does at its ports
 -------------------------------

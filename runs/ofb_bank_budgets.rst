@@ -82,11 +82,53 @@ up to 47.5 ps more on the write broadcast to ``u_bank_7`` than on the layout
 of ``d28a479``. A budget that only the bank is closed against cannot hold at
 the top, whatever its value.
 
-Next step
----------
+Third attempt: the top's repair held to the budgets
+---------------------------------------------------
 
-Time the top's paths into and out of each bank copy against the budgets in
-the top's repair as well as against the views, for example with a maximum
-delay from the launch register to each bank pin equal to the budget less the
-clock's offset at that copy. The miss stays in ``signoff/pending`` as
-``bank_budgets``.
+Commit ``ba64e6b`` (with ``b46db84`` for the routed repair) gave every input
+pin of every copy a maximum delay in the top's repair sessions, at the clock
+tree and on the routed layout: the pin's required time moved to the copy's
+mean register clock plus the group's maximum, less 10 ps. The mean is read in
+the top as the copy's clock pin arrival plus the shortest tree path of the
+bank's slow view without its early derate (216.8 ps); on the layout of
+``e217239`` flat timing put the copies' means 214.1 to 215.2 ps past their
+pins, and the top's reading of ``u_bank_7``'s write inputs (694.7 ps) matched
+flat timing's (694.6 ps). The project's constraints stayed as they were.
+
+Flat timing of that layout at SS in ``func`` (``make flat-slow-func``):
+
+.. code-block:: text
+
+   bank      group         max     used   margin  latest port
+   u_bank_0  write         670    666.4      3.6  wa_link[13]
+   u_bank_0  elbow_in      570    529.0     41.0  ij_column_1[4]
+   u_bank_4  write         670    723.8    -53.8  wa_data[38]
+   u_bank_7  write         670    723.7    -53.7  wb_data[72]
+   corner slow mode func setup_wns_ps -23.8 setup_tns_ps -83.5 hold_wns_ps 9.3
+
+Every elbow input group now holds (worst 529.0 ps of 570), but the write
+broadcast to the two far copies took 29 to 40 ps more than before, and the
+whole design missed setup by 23.8 ps on nine endpoints (``drn_ready`` into the
+drain sequencer's credits, an input path that flat timing already read slower
+than the top). At the clock tree the repair reached -264.5 ps against -191.4
+ps without the held budgets, and on the routed layout it stopped with 105
+endpoints open, all of them bank write pins (``u_bank_4/wa_data[65]`` at
+-52.4 ps in the top's own reading): sizing and buffering on a routed layout
+cannot shorten the wire from the one write register of each port at the
+elbow to ``u_bank_4`` and ``u_bank_7``. The attempt was reverted
+(``ae06e37``, ``1293709``); the release layout is that of ``e217239``.
+
+Result after three attempts
+---------------------------
+
+The best layout is that of the second split (``d261c50``, rebuilt unchanged
+at ``e217239``): 4 of 32 counted groups over their maximum at SS, by up to
+26.0 ps, with every minimum, every FF group and the whole paths met. The
+limit is the write broadcast: each arrival port has one write command
+register at the elbow, which drives all eight copies, and the wire to the far
+copies alone takes most of the top's share. Holding the budget there needs
+the write command registered once more per half of the die or per copy, a
+change to the top's RTL after the freeze, or a split that gives the write
+inputs more of the cycle, which the bank cannot give (it has 214 ps left
+behind a 670 ps budget and needed 258 ps before its inputs were rebuilt).
+The miss stays in ``signoff/pending`` as ``bank_budgets``.
