@@ -352,7 +352,7 @@ is clocked behind its clock gate 118 ps later than the bank's register, so
 flat timing is worse than the top's own analysis with the bank's views.
 
 At commit ``4f2ad74``, whose top closes setup and hold at sign-off
-(``runs/ofb_top_closure.rst``), the runs gave:
+(*Top timing closure*), the runs gave:
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +389,7 @@ same path with the bank's views and about 7 ps more slack, and its worst setup
 slack is +4.2 ps. Each run took 830 to 1,020 s.
 
 On the layout of ``be10171`` (the midline grid, the repair aiming 8 ps past
-zero, and the threshold swaps; ``runs/ofb_top_closure.rst``) the runs gave:
+zero, and the threshold swaps; *Top timing closure*) the runs gave:
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +425,7 @@ On this layout 20 of the 24 counted budget groups are over in ``func``: write
 +2.4 ps (``u_bank_4`` request, 19 stages, 976 um).
 
 On the layout of ``d28a479`` (port A's write data registers in the south half
-of its column; ``runs/ofb_top_closure.rst``, layout F) the runs gave:
+of its column; *Top timing closure*, layout F) the runs gave:
 
 .. list-table::
    :header-rows: 1

@@ -26,10 +26,10 @@ buffer*.
      - bench ``latency`` in the top's sign-off, commit ``d28a479``
    * - bank sign-off
      - ``SIGNOFF PASS``, setup +77.0 ps, hold +15.9 ps
-     - ``runs/ofb_bank_signoff.rst``, commits ``528ddc3`` and ``616fd3a``
+     - *Bank sign-off, whole run*, commits ``528ddc3`` and ``616fd3a``
    * - top sign-off
      - ``SIGNOFF OPEN``, size only; setup +18.4 ps, hold +3.6 ps
-     - ``runs/ofb_top_signoff.rst``, commit ``d28a479``
+     - *Top sign-off, first whole run*, commit ``d28a479``
    * - cells, synthesized and final
      - top 57,634 (buffers and ties aside) and 113,832; bank 14,701 and
        21,569

@@ -245,7 +245,7 @@ since the drops of the two levels add. Macro power is taken as 6 mW for each
 The M8 and M9 straps are 1.6 um wide at a 5.4 um pitch for each rail. M9 is
 thin, and sign-off takes each bank's current at the middle of its M5 straps,
 so at a 10.8 um pitch the drop at the bank midlines was 4.2%; at 5.4 um it is
-1.09% (``runs/ofb_top_signoff.rst``).
+1.09% (*Top sign-off, first whole run*).
 
 Targets
 -------
@@ -278,7 +278,7 @@ Targets
      - first planned at about 20,000 a bank and 17,000 at the top; corrected
        from the first synthesis to 14,700 a bank (``WB_DEPTH`` = 6) and
        57,000 at the top
-     - synthesis, recorded in ``runs/synthesis.rst``
+     - synthesis, recorded in *First synthesis and the planned sizes*
 
 RTL freeze
 ----------
@@ -315,7 +315,7 @@ that crossed the die after the lookup stage's decision.
        checks that no context is live and being cleaned at once.
      - ``u_control.u_drain_sequencer.clean_lane[1]`` to
        ``u_control.u_arrival_b.data_select``, -85.6 ps, 48 endpoints (layout
-       A of ``runs/ofb_top_closure.rst``)
+       A of *Top timing closure*)
      - the cleaning lane leaves the decision paths of both ports
    * - The arrival stage's data selects load the read select every cycle
        instead of when a flit leaves the lookup stage. A write command reads

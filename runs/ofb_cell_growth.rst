@@ -53,7 +53,7 @@ Bank
 ----
 
 The bank's layout was built in the session of commit ``528ddc3`` and signed
-off again at commit ``616fd3a`` (``runs/ofb_bank_signoff.rst``). Every file that
+off again at commit ``616fd3a`` (*Bank sign-off, whole run*). Every file that
 the bank's stage stamps list is as committed at ``616fd3a``, and at ``528ddc3``
 only the make include of the tools differs, in lines for the top alone. The
 figures below are from ``make cell-growth`` on that layout.
@@ -169,7 +169,7 @@ each of the 634 input and 322 output bits.
 Top
 ---
 
-The top is the layout of commit ``d28a479`` (``runs/ofb_top_signoff.rst``),
+The top is the layout of commit ``d28a479`` (*Top sign-off, first whole run*),
 after its timing repair on the routed layout. Every file that its stage stamps
 list is as committed at ``d28a479``. The figures below are from ``make
 cell-growth`` on that layout.

@@ -102,7 +102,7 @@ sign-off slack check passes:
 with setup +4.2 ps at SS in ``func`` (``drn_ready`` to
 ``u_control.u_drain_sequencer.credits[2]``), hold +22.9 ps at SS and +7.1 ps
 at FF, and ``shift`` met. The rest of that run is in
-``runs/ofb_top_signoff.rst``, flat timing in ``doc/checks.rst``.
+*Top sign-off, first whole run*, flat timing in *Project checks*.
 
 The repairs bought the timing with cells. The final top netlist has 118,486
 cells, and 34.8% of them are SLVT, just under the 35% limit. The size check,
@@ -122,7 +122,7 @@ a copy of the routed top with the grid rebuilt, judged by the drop at the
 bank instances with the banks at 33.55 mW each, compared M6 bands on the
 midlines, M7 at 5.4 um, M8 aligned to the midlines and bump rows along them;
 each helped, the bumps most, and the rail with a bump near a bank's middle
-gained most. Layout E takes all four (``doc/plan_floorplan.rst``).
+gained most. Layout E takes all four (*Top floorplan*).
 
 Layout E was rebuilt from the floorplan at 8 threads. The repair stage
 asked for 8 ps of setup margin, since flat timing had read the drain port's
@@ -142,8 +142,8 @@ budgets reference by 20 ps and lowered the worst slack from -0.7 ps to
 
 and the SLVT share is 31.1% (38,056 cells), 13.6% over both levels. The
 flow's report reads the final top at +2.4 ps of setup and +20.2 ps of hold at
-SS, +5.1 ps of hold at FF. Sign-off: ``runs/ofb_top_signoff.rst``; flat
-timing: ``doc/checks.rst``.
+SS, +5.1 ps of hold at FF. Sign-off: *Top sign-off, first whole run*; flat
+timing: *Project checks*.
 
 Layout F: port A's write data in its column
 -------------------------------------------
@@ -156,7 +156,7 @@ end of port A's column, by its skid buffer entry. The repair stage had ended
 with ``RSZ-0062`` on it. A try with 10 ps more setup uncertainty on the banks'
 clock pins during the repair left it at +2.6 ps in the flow's report (+2.4
 before), so the path was at what buffering can do, and the fix had to be its
-length (``doc/plan_floorplan.rst``, regions).
+length (*Top floorplan*, regions).
 
 Both tries were rebuilt from the floorplan at 8 threads (about 11 minutes to
 the final GDS) and judged by sign-off's ``slack`` and ``electrical`` checks
@@ -199,4 +199,4 @@ hold at FF at +3.6 ps, on a path into a scan input between skid buffer entries
 Flat timing across both levels on this layout (``make flat-timing``'s four
 runs) meets setup everywhere (+10.5 ps at SS) and hold at SS (+17.2 ps), and
 misses hold at FF by 5.8 ps on four input paths into ``clear_queue``
-(``doc/checks.rst``).
+(*Project checks*).

@@ -1,7 +1,7 @@
 Scan port budgets and bank clock balance
 ========================================
 
-The first route of the top (``runs/ofb_top_route.rst``) ended with a setup
+The first route of the top (*First route of the top*) ended with a setup
 WNS of -286.7 ps at SS, set by scan paths. The top's constraints gave the scan
 ports a 400 ps outside delay in func, the same figure that the bank keeps for
 the outside of its own scan ports, so a link from a south-edge port into a

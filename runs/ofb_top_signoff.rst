@@ -3,7 +3,7 @@ Top sign-off, first whole run
 
 The top's whole sign-off run (``signoff run signoff/ofb_top.toml -j 3
 --record``) was started at commit ``528ddc3`` on the top routed at commit
-``3341373`` (``runs/ofb_top_scan_clock.rst``). Two earlier starts were ended
+``3341373`` (*Scan port budgets and bank clock balance*). Two earlier starts were ended
 by the machine running out of memory while flat timing ran beside them; the
 run needs about 25 GB, and ``make signoff`` now runs one level at a time.
 
@@ -53,7 +53,7 @@ Timing
 Setup fails only at SS in ``func``: -181.9 ps, 1,601 endpoints, TNS
 -87.5 ns. The worst paths run from the elbow's write command registers into
 the far banks and from the far banks' return data into the elbow, as flat
-timing shows too (``doc/checks.rst``). Each port has one write command
+timing shows too (*Project checks*). Each port has one write command
 register at the elbow, which drives all eight banks, so the path into bank 4
 crosses about 790 um of buffered wire. Hold is met at every corner in both
 modes, least +12.3 ps at SS and +2.0 ps at FF. ``shift`` meets setup with
@@ -126,7 +126,7 @@ and the timing audit were not in hand when this record was written.
 Layout of commit ``4f2ad74``
 ----------------------------
 
-The top of ``4f2ad74`` (``runs/ofb_top_closure.rst``) had a run of every check
+The top of ``4f2ad74`` (*Top timing closure*) had a run of every check
 but ``drc`` (``--only``, ``-j 3``, ``--record``) and a run of ``drc`` alone
 (``-j 5``, its own ``--out``), side by side, so that the DRC windows did not
 wait for the rest. Verdicts as printed, in the order they ended:
@@ -246,9 +246,9 @@ Layout of commit ``be10171``
 ----------------------------
 
 Commit ``be10171`` gathers the top's grid and bumps at the bank midlines
-(``doc/plan_floorplan.rst``), and commit ``8b79e46`` has the repair stage aim
+(*Top floorplan*), and commit ``8b79e46`` has the repair stage aim
 8 ps past zero setup and swap SLVT cells with 300 ps of slack to LVT
-(``runs/ofb_top_closure.rst``). The top was rebuilt from its floorplan; the
+(*Top timing closure*). The top was rebuilt from its floorplan; the
 bank was rebuilt too, and its GDS, LEF and Liberty views came out equal to
 those that signed off.
 
@@ -324,7 +324,7 @@ Layout of commit ``d28a479``: SIGNOFF OPEN
 ------------------------------------------
 
 Commit ``d28a479`` steers port A's write data registers into the south half
-of its column (``runs/ofb_top_closure.rst``, layout F). The top was rebuilt
+of its column (*Top timing closure*, layout F). The top was rebuilt
 from its floorplan at 8 threads; the bank is that of the sign-off above. One
 whole run, ``signoff run signoff/ofb_top.toml --record -j 4``, alone on the
 machine, took 9,336 s:
@@ -374,4 +374,4 @@ on the 396 windows drawn. The only open item is the top's size, pending with
 its reason. The run's 18 figures are in ``runs/signoff.csv``; ``record``
 compares against them from the next run on. Flat timing of this layout,
 which the command does not judge, misses hold at FF by 5.8 ps on four input
-paths (``doc/checks.rst``).
+paths (*Project checks*).

@@ -19,18 +19,18 @@ ofb_top_grid,2026-12-23,ofb_top,route,-0.1428,-25.7768,0.0064,,,,,39f19fe
 ofb_top_grid,2026-12-23,ofb_top,place,0.0182,0.0,0.0225,,,,,ad3701f
 ofb_top_grid,2026-12-23,ofb_top,cts,-0.0051,-0.0373,0.0142,,,,,ad3701f
 ofb_top_grid,2026-12-23,ofb_top,route,-0.1354,-35.4746,0.0131,,0,,,ad3701f
-ofb_top_closure_a,2026-12-23,ofb_top,final,-0.1023,-6.012,0.0003,,,,,uncommitted layout A (runs/ofb_top_closure.rst)
-ofb_top_closure_b,2026-12-23,ofb_top,final,-0.0626,-2.971,-0.0060,,,,,uncommitted layout B (runs/ofb_top_closure.rst)
-ofb_top_closure_c,2026-12-23,ofb_top,global route failed,,,,3425 nets over 2611 tracks,,,,uncommitted layout C (runs/ofb_top_closure.rst)
+ofb_top_closure_a,2026-12-23,ofb_top,final,-0.1023,-6.012,0.0003,,,,,uncommitted layout A (record Top timing closure)
+ofb_top_closure_b,2026-12-23,ofb_top,final,-0.0626,-2.971,-0.0060,,,,,uncommitted layout B (record Top timing closure)
+ofb_top_closure_c,2026-12-23,ofb_top,global route failed,,,,3425 nets over 2611 tracks,,,,uncommitted layout C (record Top timing closure)
 ofb_top_closure_d,2026-12-23,ofb_top,route,-0.0082,-0.0082,-0.0025,,,,,4f2ad74 without the repair stage
 ofb_top_closure_d,2026-12-23,ofb_top,eco,0.0042,0.0,0.0071,,,,,4f2ad74
-ofb_top_grid_trial,2026-12-23,ofb_top,final,,,,,,,,uncommitted trial grid (M7 5.4 um; M8 and M9 2.0 um): IR 2.97% VDD and 3.17% VSS; slack passes (runs/ofb_top_signoff.rst)
+ofb_top_grid_trial,2026-12-23,ofb_top,final,,,,,,,,uncommitted trial grid (M7 5.4 um; M8 and M9 2.0 um): IR 2.97% VDD and 3.17% VSS; slack passes (record Top sign-off first whole run)
 ofb_top_layout_e,2026-12-23,ofb_top,route,-0.3038,-359.763,0.0094,,,,,be10171 before the repair stage (flow report)
 ofb_top_layout_e,2026-12-23,ofb_top,eco,0.0024,0.0,0.0051,,,,122312,be10171 with 8b79e46 (flow report; SLVT 31.1%)
-ofb_top_signoff_e,2026-12-23,ofb_top,sign-off,-0.0029,-0.0029,0.0054,,0,,57634,be10171: IR 0.84% VDD and 1.16% VSS; DRC and LVS pass; setup misses on one endpoint (runs/ofb_top_signoff.rst)
-ofb_top_audit_4f2ad74,2026-12-23,ofb_top,sign-off,,,,,,,,4f2ad74: clocks sdc constrained exceptions pass in 7324 s (runs/ofb_top_signoff.rst)
+ofb_top_signoff_e,2026-12-23,ofb_top,sign-off,-0.0029,-0.0029,0.0054,,0,,57634,be10171: IR 0.84% VDD and 1.16% VSS; DRC and LVS pass; setup misses on one endpoint (record Top sign-off first whole run)
+ofb_top_audit_4f2ad74,2026-12-23,ofb_top,sign-off,,,,,,,,4f2ad74: clocks sdc constrained exceptions pass in 7324 s (record Top sign-off first whole run)
 ofb_bank_signoff_616fd3a,2026-12-23,ofb_bank,sign-off,0.0770,0.0,0.0159,,0,11566.0,14701,616fd3a: SIGNOFF PASS (same bank as 528ddc3)
-ofb_top_layout_f1,2026-12-23,ofb_top,sign-off,0.0061,,0.0042,,,,,both ports' write data at the central channel's west end (not committed): slack passes; electrical fails on 11 slew pins (runs/ofb_top_closure.rst)
+ofb_top_layout_f1,2026-12-23,ofb_top,sign-off,0.0061,,0.0042,,,,,both ports' write data at the central channel's west end (not committed): slack passes; electrical fails on 11 slew pins (record Top timing closure)
 ofb_top_layout_f,2026-12-23,ofb_top,eco,0.0104,0.0,0.0000,,,,113832,d28a479 (flow report; hold +0.04 ps at FF; SLVT 28.8%)
-ofb_top_signoff_d28a479,2026-12-23,ofb_top,sign-off,0.0184,0.0,0.0036,,0,188503,57634,d28a479: SIGNOFF OPEN (size only); IR 0.91% VDD 1.16% VSS; whole run with --record (runs/ofb_top_signoff.rst)
-ofb_top_flat_d28a479,2026-12-23,ofb_top,flat,0.0105,0.0,-0.0058,,,,,d28a479: flat timing; hold misses at FF on 4 input paths; 18 of 24 func budget groups over (doc/checks.rst)
+ofb_top_signoff_d28a479,2026-12-23,ofb_top,sign-off,0.0184,0.0,0.0036,,0,188503,57634,d28a479: SIGNOFF OPEN (size only); IR 0.91% VDD 1.16% VSS; whole run with --record (record Top sign-off first whole run)
+ofb_top_flat_d28a479,2026-12-23,ofb_top,flat,0.0105,0.0,-0.0058,,,,,d28a479: flat timing; hold misses at FF on 4 input paths; 18 of 24 func budget groups over (Project checks)
