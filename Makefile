@@ -102,12 +102,14 @@ signoff:
 # A release run compares its figures with runs/signoff.csv and cannot write it, so the checks
 # that give the changed figures run first with --record: the bench, size, placement and
 # routing areas, power and slack. The timing audit's exception counts stay from the last whole
-# run, since the exceptions did not change.
+# run, since the exceptions did not change. The top counts each bank copy's power from the
+# bank's whole run in build/signoff/ofb_bank, which must pass, so the bank is recorded by a
+# whole run there first; without it the top's record left the banks out (48.0 mW against
+# about 316 mW on the layout of e217239).
 SIGNOFF_RECORD_CHECKS = bench$(COMMA)size$(COMMA)placement$(COMMA)routing$(COMMA)power$(COMMA)slack
 .PHONY: signoff-record
 signoff-record: bank-final bank-abstract top-final
-	$(SIGNOFF) run $(ROOT)/signoff/ofb_bank.toml -j $(SIGNOFF_JOBS) --record --only $(SIGNOFF_RECORD_CHECKS) \
-	  --out $(SIGNOFF_OUT)/ofb_bank-record
+	$(call signoff_level,ofb_bank) --record
 	$(SIGNOFF) run $(ROOT)/signoff/ofb_top.toml -j $(SIGNOFF_JOBS) --record --only $(SIGNOFF_RECORD_CHECKS) \
 	  --out $(SIGNOFF_OUT)/ofb_top-record
 

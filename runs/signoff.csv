@@ -29,7 +29,7 @@ ofb_top,exceptions,10
 ofb_top,hold_slack_ns,0.003168
 ofb_top,max_delays_ns,0.914
 ofb_top,period_ns,0.914
-ofb_top,power_mw,47.9968
+ofb_top,power_mw,315.902
 ofb_top,setup_slack_ns,0.036613
 ofb_top,synth_cells,57865
 ofb_top,timed_endpoints,75308
