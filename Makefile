@@ -26,6 +26,7 @@ help:
 	@echo "make signoff-record  the record's figures in a run of their own, before make signoff SIGNOFF_FLAGS=--release"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff, read back"
 	@echo "make handoff-bad the read-back check failing on six broken views"
+	@echo "make drc-seeds   two more draws of the top's DRC windows;  make drc-windows  the windows they covered"
 
 # Ordering models
 .PHONY: model
@@ -112,6 +113,20 @@ signoff-record: bank-final bank-abstract top-final
 	$(call signoff_level,ofb_bank) --record
 	$(SIGNOFF) run $(ROOT)/signoff/ofb_top.toml -j $(SIGNOFF_JOBS) --record --only $(SIGNOFF_RECORD_CHECKS) \
 	  --out $(SIGNOFF_OUT)/ofb_top-record
+
+# DRC coverage of the top: the sign-off DRC draws a fifth of the die's windows, so two more
+# draws with other seeds run on the same layout, each in its own folder, and drc-windows counts
+# the distinct windows of the release run's draw and these. The Python needs KLayout's module.
+DRC_SEEDS ?= 2 3
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+.PHONY: drc-seeds drc-windows
+drc-seeds:
+	for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF) run $(ROOT)/signoff/ofb_top.toml -j 3 --only drc --seed $$seed --out $(SIGNOFF_OUT)/ofb_top-drc-seed$$seed \
+	    || exit 1; \
+	done
+drc-windows:
+	$(PYTHON_KLAYOUT) $(ROOT)/scripts/drc_windows.py $(SIGNOFF_OUT)/ofb_top $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/ofb_top-drc-seed$(seed))
 
 # Hand-off views of both levels, made from the release layouts in build/ and read back
 include $(ROOT)/flow/handoff.mk
