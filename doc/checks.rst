@@ -467,6 +467,40 @@ miss stands in ``signoff/pending`` (``flat_timing``). On this layout 18 of the
 (``u_bank_5`` return, 13 stages, 754 um) and, of the requests, +45.6 ps
 (``u_bank_7``, 15 stages, 599 um).
 
+On the release layout (the release run of commit ``e4c1eb3``, the layout of
+``d261c50`` rebuilt unchanged; *Release 1.0 sign-off run*), with the second
+budget split and the routed repair's 10 ps input hold margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS
+     - failing endpoints
+     - hold WNS
+   * - SS, ``func``
+     - +29.3 ps
+     - 0
+     - +10.3 ps
+   * - SS, ``shift``
+     - +375.3 ps
+     - 0
+     - +10.3 ps
+   * - FF, ``func``
+     - +231.1 ps
+     - 0
+     - +3.0 ps
+   * - FF, ``shift``
+     - +607.4 ps
+     - 0
+     - +3.0 ps
+
+Setup and hold now hold in every case; the hold miss at FF of ``d28a479`` is
+gone. The budget check still fails at SS, with 4 of 32 counted groups over
+(write 694.6 ps of 670 at ``u_bank_7``, elbow inputs 596.0 ps of 570 at
+``u_bank_5``), and passes at FF. All 16 interface paths are positive, least
++34.3 ps (``u_bank_7`` request, 19 stages, 768 um).
+
 Bank port budgets
 ~~~~~~~~~~~~~~~~~
 

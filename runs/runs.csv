@@ -34,3 +34,8 @@ ofb_top_layout_f1,2026-12-23,ofb_top,sign-off,0.0061,,0.0042,,,,,both ports' wri
 ofb_top_layout_f,2026-12-23,ofb_top,eco,0.0104,0.0,0.0000,,,,113832,d28a479 (flow report; hold +0.04 ps at FF; SLVT 28.8%)
 ofb_top_signoff_d28a479,2026-12-23,ofb_top,sign-off,0.0184,0.0,0.0036,,0,188503,57634,d28a479: SIGNOFF OPEN (size only); IR 0.91% VDD 1.16% VSS; whole run with --record (record Top sign-off first whole run)
 ofb_top_flat_d28a479,2026-12-23,ofb_top,flat,0.0105,0.0,-0.0058,,,,,d28a479: flat timing; hold misses at FF on 4 input paths; 18 of 24 func budget groups over (Project checks)
+ofb_bank_record_d261c50,2026-12-23,ofb_bank,sign-off,0.0347,0.0,0.0177,,,11566.0,14684,d261c50: bank rebuilt against the second budget split; record checks only (record Bank port budgets against flat timing)
+ofb_top_flat_d261c50,2026-12-23,ofb_top,flat,0.0293,0.0,0.0030,,,,,d261c50: flat timing met in all four cases; 4 of 32 budget groups over at SS (record Bank port budgets against flat timing)
+ofb_top_budget_hold,2026-12-24,ofb_top,flat,-0.0238,-0.0835,0.0093,,,,,ba64e6b with b46db84: top repair held to the bank budgets; SS func only; write 723.8 ps of 670; reverted (record Bank port budgets against flat timing)
+ofb_bank_release,2026-12-24,ofb_bank,sign-off,0.0347,0.0,0.0177,,0,11566.0,14678,e4c1eb3: SIGNOFF PASS with --release (record Release 1.0 sign-off run)
+ofb_top_flat_release,2026-12-24,ofb_top,flat,0.0293,0.0,0.0030,,,,,e4c1eb3: release run; flat timing met in all four cases; budgets fail at SS (4 groups) (record Release 1.0 sign-off run)
