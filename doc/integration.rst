@@ -20,30 +20,32 @@ buffer*.
      - run
    * - park and drain rate
      - 2.000 and 1.000 flits a cycle
-     - bench ``workload`` in the top's sign-off, commit ``d28a479``
+     - bench ``workload``, release run of commit ``e4c1eb3``
    * - drain latency, every bank
      - 6 cycles, spread 0 (limit 8)
-     - bench ``latency`` in the top's sign-off, commit ``d28a479``
+     - bench ``latency``, release run
    * - bank sign-off
-     - ``SIGNOFF PASS``, setup +77.0 ps, hold +15.9 ps
-     - *Bank sign-off, whole run*, commits ``528ddc3`` and ``616fd3a``
+     - ``SIGNOFF PASS``; setup +34.7 ps (SS), hold +17.7 ps (FF)
+     - release run (*Release 1.0 sign-off run*)
    * - top sign-off
-     - ``SIGNOFF OPEN``, size only; setup +18.4 ps, hold +3.6 ps
-     - *Top sign-off, first whole run*, commit ``d28a479``
+     - ``SIGNOFF PASS``; setup +36.6 ps (SS), hold +3.2 ps (FF)
+     - release run
+   * - flat timing, both levels
+     - setup +29.3 ps (SS), hold +3.0 ps (FF), all four cases met
+     - release run, ``make flat-timing``
    * - cells, synthesized and final
-     - top 57,634 (buffers and ties aside) and 113,832; bank 14,701 and
-       21,569
-     - top sign-off and ``make slvt``, commit ``d28a479``; bank of
-       ``616fd3a``
+     - top 57,634 (buffers and ties aside) and 117,054; bank 14,678 and
+       20,900
+     - release run, sign-off ``size`` and ``make slvt``
    * - SLVT share
-     - top 28.8%, bank 1.1%, whole 12.1%
-     - ``make slvt``, final netlists of ``d28a479``
+     - top 30.0%, bank 0.4%, whole 12.6%
+     - release run, ``make slvt``
    * - power, banks included
-     - 315.1 mW (bank 33.6 mW, of which 28.4 mW in its SRAMs)
-     - top sign-off ``d28a479``, bank sign-off ``528ddc3``
+     - 315.9 mW (each bank 33.5 mW)
+     - release run, sign-off ``power``
 
-The design is not signed off as a whole. The open items are listed under
-`Known limits`_.
+Both levels are signed off: the release run gave ``SIGNOFF PASS`` at each.
+The bank's port budgets do not all hold in flat timing (`Known limits`_).
 
 Outline and placement
 ---------------------
@@ -52,14 +54,14 @@ The top is an L. Its bounding box is 543.024 x 354.240 um, and the notch in
 its northeast corner, a third of the width and half the height, belongs to
 the host-interface block. The notch runs from (362.016, 177.12) to
 (543.024, 354.24) um and is blocked for placement and on every layer, M1 to
-M9 and the pad layer (routed top of ``d28a479``). The outline was fixed at
+M9 and the pad layer (release layout, commit ``e4c1eb3``). The outline was fixed at
 the RTL freeze (commit ``6210d0d``) and will not grow. It stands in the top's
 flow settings as ``TOP_FROZEN_OUTLINE``, and the top's limits hold its area
 of 192,361 um\ :sup:`2` as a goal.
 
 The bank is a rectangle of 82.104 x 146.880 um (12,059 um\ :sup:`2`), also
 fixed at the freeze. One abstract is placed eight times, and it may be
-mirrored about the vertical axis (MY). The layout of ``d28a479`` places all
+mirrored about the vertical axis (MY). The release layout places all
 eight in R0, pins up:
 
 .. list-table::
@@ -88,7 +90,7 @@ Pins
 ----
 
 Every pin of the top is fixed after the floorplan step. The positions below
-are those of the routed top of ``d28a479``. The layers follow from
+are those of the release layout. The layers follow from
 ``flow/scripts/top_pins.tcl``: edge pins use M4 and M6 on the west edge and M5
 and M7 on the south edge.
 
@@ -197,14 +199,14 @@ bank 0.5% and the top 2.0%.
      - run
    * - bank
      - 0.5%
-     - 0.41% (2.85 mV)
-     - bank sign-off, commit ``528ddc3``
+     - VDD 0.315% (2.2 mV), VSS 0.270% (1.9 mV)
+     - release run, commit ``e4c1eb3``
    * - top
      - 2.0%
-     - VDD 0.91% (6.39 mV), VSS 1.16% (8.15 mV)
-     - top sign-off, commit ``d28a479``
+     - VDD 1.26% (8.84 mV), VSS 1.16% (8.13 mV)
+     - release run, commit ``e4c1eb3``
 
-Sign-off takes each bank's current (33.6 mW) at the middle of its M5 straps
+Sign-off takes each bank's current (33.5 mW) at the middle of its M5 straps
 and counts the SRAM macros as their Liberty states, so the bank's figure and
 the bank share of the top's figure are estimates.
 
@@ -298,10 +300,10 @@ synchronizers released so that scan controls every flop.
      - ``clk_reg``
      - 78
 
-``make scan-top`` shifted all 48 chains of the top, 44,044 flops, on the
-final netlists of ``d28a479``, which gave the chain lengths above, and ``make
-scan-bank`` the bank's 4 chains of 3,513 flops on the bank's final netlist of
-``be10171``. The four flops
+In the release run (commit ``e4c1eb3``) ``make scan-top`` shifted all 48
+chains of the top, 44,044 flops, on the final netlists, which gave the chain
+lengths above, and ``make scan-bank`` the bank's 4 chains of 3,513 flops. The
+four flops
 of the two reset synchronizers have asynchronous resets and no scan twin, and
 are the only flops off the chains.
 
@@ -464,7 +466,7 @@ The table gives, for each copy, the worst setup path through its request pins
 timing at SS in ``func``. Stages count the cells on the top side between the
 top register and the bank pin. The route is the routed length of those top
 nets, branches included, so it bounds the path's own wire from above. It is
-the release layout, commit ``d261c50`` (``make flat-slow-func``).
+the release layout, commit ``e4c1eb3`` (the release run's ``make flat-slow-func``).
 
 ========  ==========  ======  ==========  ==========  ======  ==========
           request                         return
@@ -486,26 +488,22 @@ has a multicycle exception.
 Known limits
 ------------
 
-* The top's whole sign-off run at ``d28a479`` ended ``SIGNOFF OPEN`` with
-  only its size open (57,634 cells against 51,000). The limit has since been
-  set to 114,000 cells (commit ``e4d68ee``), and no whole run of the top has
-  been made since.
-* Flat timing of ``d28a479`` meets setup (+10.5 ps at SS) but misses hold at
-  FF by 5.8 ps on four paths from ``res_queue[13]``, ``[0]``, ``[9]`` and
-  ``[15]`` into ``u_control.u_context_table.clear_queue``, in both modes
-  (*Project checks*, Flat timing). Commit ``5de71ee`` has the routed repair
-  fix hold into these inputs against a 10 ps earlier arrival, and the top has
-  not been rebuilt with it.
-* The bank's present port budgets were derived from flat timing of
-  ``d28a479``, which was judged against the earlier budgets (550, 400 and
-  450 ps, minimum 0) and had 18 of 24 groups over. The signed-off bank was
-  closed against those earlier budgets, and it meets the present ones only
-  once it is rebuilt (*Bank port budgets*, Budgets). No flat run against the
-  present budgets is recorded yet.
+* The top's equivalence check rests on 20,000 random cycles, not a proof,
+  for 11 of 53,291 compare points (the allocator's free-slot count).
+* The bank's port budgets do not all hold. In flat timing of the release
+  layout at SS, 4 of 32 counted groups are over their maximum: the write
+  inputs take 694.6 ps of 670 at ``u_bank_7`` and 684.1 ps at ``u_bank_4``,
+  the elbow inputs 596.0 ps of 570 at ``u_bank_5`` and 574.9 ps at
+  ``u_bank_0``. Every minimum, every FF group and every whole path is met.
+  The limit is the one write command register of each arrival port at the
+  elbow, which drives all eight copies; three attempts are recorded in
+  *Bank port budgets against flat timing*.
 * The SRAM macros have typical-only timing views, derated by 10%, so setup and
   hold on SRAM paths, the bank's power and the IR drop are estimates.
-* DRC ran on 396 of the top's 1,980 windows at ``d28a479``. The bank's
-  equivalence check rests on 20,000 random cycles, not a proof, for 295 of
+* DRC ran on three draws of 396 of the top's 1,980 windows, 615 distinct
+  windows besides 33 in the notch with next to nothing drawn; the rest of
+  the die was not checked. The bank's
+  equivalence check rests on 20,000 random cycles, not a proof, for 308 of
   11,225 compare points (the read path's return data).
 * Each arrival port remembers two refused packets. If the receive pipeline
   leaves a third open on one port, the oldest is forgotten and the rest of it
@@ -520,6 +518,12 @@ Known limits
   both ports opening a context with one free and a third refused packet. The
   bench holds the scan ports at 0 and does not check ``scan_out``. The scan
   check shifts every chain but does not check capture.
+* In the top's GDS, 179 of the 184 cells that the bank's GDS brings along
+  (standard cells and vias) hold every shape twice, once from the kit's cell
+  and once from the bank's copy, because the merge of the bank's GDS adds
+  shapes to cells of the same name. The copies lie on each other, so the
+  geometry is unchanged and sign-off's DRC and LVS pass, but the file is
+  larger than it needs to be (read with KLayout on the release GDS).
 * When the simulator starts every register from a random value, the top's
   assertion that at most one bank returns a cycle fires before the first
   reset. Start the RTL from zeros or ignore it before reset.

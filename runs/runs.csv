@@ -39,3 +39,5 @@ ofb_top_flat_d261c50,2026-12-23,ofb_top,flat,0.0293,0.0,0.0030,,,,,d261c50: flat
 ofb_top_budget_hold,2026-12-24,ofb_top,flat,-0.0238,-0.0835,0.0093,,,,,ba64e6b with b46db84: top repair held to the bank budgets; SS func only; write 723.8 ps of 670; reverted (record Bank port budgets against flat timing)
 ofb_bank_release,2026-12-24,ofb_bank,sign-off,0.0347,0.0,0.0177,,0,11566.0,14678,e4c1eb3: SIGNOFF PASS with --release (record Release 1.0 sign-off run)
 ofb_top_flat_release,2026-12-24,ofb_top,flat,0.0293,0.0,0.0030,,,,,e4c1eb3: release run; flat timing met in all four cases; budgets fail at SS (4 groups) (record Release 1.0 sign-off run)
+ofb_top_release,2026-12-24,ofb_top,sign-off,0.0366,0.0,0.0032,,0,188503,57634,e4c1eb3: SIGNOFF PASS with --release; IR 1.26% VDD 1.16% VSS; power 315.9 mW (record Release 1.0 sign-off run)
+ofb_top_drc_seeds,2026-12-24,ofb_top,sign-off,,,,,0,,,e217239 layout (= release): drc --seed 2 and 3 pass; 615 distinct windows of 1980 with the release draw (record Release 1.0 sign-off run)
