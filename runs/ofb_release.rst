@@ -199,7 +199,7 @@ counted apart. Each draw took about two hours at three cores, not the 1,000 s
 that was expected.
 
 Hand-off and a new user's checkout
----------------------------------
+----------------------------------
 
 A fresh clone of ``3fd7f9a`` (the release's design files, with the README's
 new steps), run with an empty ``HOME`` as the README tells a new user:
