@@ -6,8 +6,8 @@ requirements and the plan. Each worked concrete cases through it and reported
 the faults that they could show. The plan was then changed. A second review
 of the plan, also from the requirements and the plan alone, added the cases
 R11 to R16. The table gives each failing case, its severity, the fix, and the
-test or run that covers it. Bench runs are named as in ``verification.rst``;
-model checks as in ``model_checking.rst``.
+test or run that covers it. Bench runs are named as in *Verification*, model
+checks as in *Model checking of the parking protocol*.
 
 .. list-table::
    :header-rows: 1

@@ -495,8 +495,10 @@ Known limits
   inputs take 694.6 ps of 670 at ``u_bank_7`` and 684.1 ps at ``u_bank_4``,
   the elbow inputs 596.0 ps of 570 at ``u_bank_5`` and 574.9 ps at
   ``u_bank_0``. Every minimum, every FF group and every whole path is met.
-  The limit is the one write command register of each arrival port at the
-  elbow, which drives all eight copies; three attempts are recorded in
+  The write inputs are limited by the one write data register of each
+  arrival port, which drives all eight copies from the west edge; data
+  registers for each row of banks fix that but leave the write command's
+  link and the read row over their budgets. Four attempts are recorded in
   *Bank port budgets against flat timing*.
 * The SRAM macros have typical-only timing views, derated by 10%, so setup and
   hold on SRAM paths, the bank's power and the IR drop are estimates.

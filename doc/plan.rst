@@ -12,7 +12,8 @@ bank partitions of 256 slots, around a top level that holds the arrival
 stages, 16 parking contexts, the slot allocator and write network, the drain
 sequencer, the return path and the register port. The kit is ASAP7.
 
-The behaviour at the ports and registers is specified in ``interface.rst``.
+The behaviour at the ports and registers is specified in *Interface of the
+receive overflow buffer*.
 This page gives the structure, the pipeline, the floorplan and the clocking,
 and derives the main sizes.
 
@@ -208,7 +209,7 @@ at most 12 um wide.
   for placement and every layer.
 
 The outline figures and their derivation from the first synthesis are in
-``plan_floorplan.rst``; the bank's port budgets in ``plan_bank_budgets.rst``.
+*Top floorplan*, and the bank's port budgets in *Bank port budgets*.
 
 Clocks, resets and scan
 -----------------------

@@ -25,7 +25,8 @@ Budgets
      - left in the bank
      - needed in the bank
    * - ``wa_*``, ``wb_*``
-     - the write command register of each port at the elbow
+     - the write command register of each port, its data part at the
+       west edge
      - 670 ps
      - 10 ps
      - 214 ps
@@ -71,8 +72,11 @@ of that layout the top then takes more than four of the maximums at SS
 (*Bank port budgets against flat timing*), so the split still has to be held
 at the top's side. Holding the top's repair to the budgets (commit
 ``ba64e6b``, reverted) met the elbow inputs but not the write broadcast to the
-far copies, whose one write register per port at the elbow stays the limit;
-the miss is open after these three attempts.
+far copies, which one data register per port drives from the west edge. Data
+registers for each row of banks (a fourth attempt, after the RTL freeze, not
+taken into the design) fixed the broadcast but left the write command's link
+and the read row over their budgets; the miss is open after these four
+attempts.
 
 What the bank does at its ports
 -------------------------------

@@ -114,21 +114,106 @@ than the top). At the clock tree the repair reached -264.5 ps against -191.4
 ps without the held budgets, and on the routed layout it stopped with 105
 endpoints open, all of them bank write pins (``u_bank_4/wa_data[65]`` at
 -52.4 ps in the top's own reading): sizing and buffering on a routed layout
-cannot shorten the wire from the one write register of each port at the
-elbow to ``u_bank_4`` and ``u_bank_7``. The attempt was reverted
+cannot shorten the wire from the one write data register of each port at
+the west edge to ``u_bank_4`` and ``u_bank_7``. The attempt was reverted
 (``ae06e37``, ``1293709``); the release layout is that of ``e217239``.
 
-Result after three attempts
----------------------------
+Fourth attempt: write registers nearer the banks
+------------------------------------------------
 
-The best layout is that of the second split (``d261c50``, rebuilt unchanged
-at ``e217239``): 4 of 32 counted groups over their maximum at SS, by up to
-26.0 ps, with every minimum, every FF group and the whole paths met. The
-limit is the write broadcast: each arrival port has one write command
-register at the elbow, which drives all eight copies, and the wire to the far
-copies alone takes most of the top's share. Holding the budget there needs
-the write command registered once more per half of the die or per copy, a
-change to the top's RTL after the freeze, or a split that gives the write
-inputs more of the cycle, which the bank cannot give (it has 214 ps left
-behind a 670 ps budget and needed 258 ps before its inputs were rebuilt).
-The miss stays in ``signoff/pending`` as ``bank_budgets``.
+The write data of each port came from one register at the west edge, in the
+south half of port A's column, and each data bit drove all eight copies.
+After the RTL freeze the data were given registers nearer the banks, which
+load in the same cycle as the command register, so that the banks see the
+same command in the same cycle (the lockstep simulation and the bench gave
+identical bank inputs in use). The variants were built on the branch
+``budget-attempt-4`` (``budget-attempt-4f`` for the last), each through
+the top's flow; the bank is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - commit
+     - change
+     - result
+   * - ``27ea309``
+     - a copy of both ports' data and of the injection columns at every
+       bank, in its write channel (3,584 more flops)
+     - the clock tree's repair was taken back (setup -296.9 ps at SS, -191.4
+       in the release flow), and global routing stopped with an overflow of
+       79,290 (1,855 in the release flow), 3,527 nets across the edge from
+       (355.7, 148.2) to (380.8, 177.3) um at the notch's corner
+   * - ``64c58a2``
+     - one data register for each row of banks, in the channel of the row's
+       middle bank (``u_bank_2``, ``u_bank_6``), injection columns at every
+       bank
+     - global routing overflowed (17,922, then 87,808 after its repair):
+       the data crossed the central channel's west part twice, to the
+       register and back to ``u_bank_0`` and ``u_bank_1``
+   * - ``3d1a29b``
+     - the row registers at the west end of each row (``u_bank_0``,
+       ``u_bank_5`` channels)
+     - routed clean; setup +4.0 ps in the flow, flat +4.7 ps at SS ``func``,
+       hold +16.4 ps; 2 groups over (below)
+   * - ``d107687``, ``db941b3``
+     - as ``3d1a29b``, with one write command register for each row by
+       ``u_bank_3`` and ``u_bank_7``, and the top's repair held to the
+       budgets as in the third attempt
+     - setup -116.4 ps in the flow (held reset budget of ``u_bank_6``; the
+       elbow's own paths -89.2 ps)
+   * - ``6c213da``, ``226f5e6``
+     - as ``d107687`` without the held budgets, and a copy of the drain
+       sequencer's read row for each row
+     - detailed routing left 31 violations and extraction stopped on 28
+       layout faults; the top's mutant check failed (25 of 30, and one
+       control mutant, the row command valid without its reset, survives)
+   * - ``eb0fb34``
+     - as ``3d1a29b``, with the two write command registers placed in the
+       elbow
+     - routed clean; setup -97.4 ps in the flow on the drain output's clock
+       gate enables
+
+Flat timing of ``3d1a29b`` at SS in ``func`` (``make flat-slow-func``):
+
+.. code-block:: text
+
+   bank      group         max     used   margin  latest port
+   u_bank_0  elbow_in      570    603.8    -33.8  rd_row[0]
+   u_bank_4  write         670    620.4     49.6  wb_data[31]
+   u_bank_7  write         670    710.1    -40.1  wb_link[11]
+   corner slow mode func setup_wns_ps 4.7 setup_tns_ps 0.0 hold_wns_ps 16.4
+
+The row registers fix the data broadcast (``u_bank_4``'s write inputs took
+620.4 ps, against 684.1 in the release layout), and no injection column is
+the latest elbow input any more. The write command register (valid, row,
+link), now free of the data, stood where its link reached ``u_bank_7`` over
+1,169 um of route, and the drain sequencer's read row reached ``u_bank_0``
+over 719 um. Placing the command registers by their rows or in the elbow
+moved the elbow's own paths out of setup (-89 to -97 ps), whose slack after
+the clock tree varied between -189 and -361 ps over these runs against -191
+in the release flow.
+
+The surviving control mutant of ``6c213da`` shows a limit of this kind of
+change: a copy of a valid register whose reset value matters in no cycle
+(its input is itself reset from the second cycle of a core reset) is a
+mutant that no functional test can tell from the design, so every copied
+valid adds such a candidate to the draw. This is a reading of the RTL, not a
+proof.
+
+Result after four attempts
+--------------------------
+
+The best layout is still that of the second split (``d261c50``, rebuilt
+unchanged at ``e217239``, the release layout): 4 of 32 counted groups over
+their maximum at SS, by up to 26.0 ps, with every minimum, every FF group and
+the whole paths met. The row data registers of ``3d1a29b`` remove the data
+broadcast as a cause, but leave two groups over by up to 40.1 ps and only
+4.7 ps of flat setup slack, so they are not taken into the design. Closing
+the budgets needs the row data registers, the command register and the read
+row placed near both rows at once, without costing the elbow's paths, which
+a flow that repairs against the bank's views rather than the budgets does
+not do by itself. A split that gives the write inputs more of the cycle is no
+way out, since the bank has 214 ps left behind a 670 ps budget and needed 258
+ps before its inputs were rebuilt. The miss stays in ``signoff/pending`` as
+``bank_budgets``.
