@@ -498,8 +498,10 @@ Known limits
   The write inputs are limited by the one write data register of each
   arrival port, which drives all eight copies from the west edge; data
   registers for each row of banks fix that but leave the write command's
-  link and the read row over their budgets. Four attempts are recorded in
-  *Bank port budgets against flat timing*.
+  link and the read row over their budgets. A wider split (write 720 ps,
+  elbow inputs 620 ps), against which the bank closes, still leaves two
+  groups over, since the top's flow takes whatever the bank's views leave.
+  Five attempts are recorded in *Bank port budgets against flat timing*.
 * The SRAM macros have typical-only timing views, derated by 10%, so setup and
   hold on SRAM paths, the bank's power and the IR drop are estimates.
 * DRC ran on three draws of 396 of the top's 1,980 windows, 615 distinct

@@ -75,7 +75,11 @@ at the top's side. Holding the top's repair to the budgets (commit
 far copies, which one data register per port drives from the west edge. Data
 registers for each row of banks (a fourth attempt, after the RTL freeze, not
 taken into the design) fixed the broadcast but left the write command's link
-and the read row over their budgets; the miss is open after these four
+and the read row over their budgets. A wider split of 720 ps for the write
+inputs and 620 ps for the elbow inputs (a fifth attempt, branch
+``budget-attempt-5``), against which the bank closes with 3.6 ps to spare,
+still left two groups over at SS, because the top's share grows to whatever
+the bank's shorter inputs give up; the miss is open after these five
 attempts.
 
 What the bank does at its ports

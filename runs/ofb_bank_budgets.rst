@@ -201,19 +201,82 @@ mutant that no functional test can tell from the design, so every copied
 valid adds such a candidate to the draw. This is a reading of the RTL, not a
 proof.
 
-Result after four attempts
+Fifth attempt: a split from the release layout, the bank closed against it
+--------------------------------------------------------------------------
+
+The maximums were derived again, from flat timing of the release layout at SS
+``func`` plus about 25 ps (write 694.6 to 720 ps, elbow inputs 596.0 to 620
+ps), and the write minimum from the earliest write input at FF less about 10
+ps (35.7 to 25 ps). The other groups kept their values and the RTL is
+unchanged. The variants were built on the branch ``budget-attempt-5``.
+
+The bank closed against the new split (``7df6cda``). Its write inputs still
+pass the input buffer and two hold buffers, 102 ps behind the pin at SS
+against 121 ps before, and its flow read setup +3.6 ps at SS, all of it on
+the write inputs, with hold +18.1 ps at FF. Its sign-off run passed 28
+checks (setup +5.3 ps, hold +17.3 ps) and failed only the record, as a
+changed layout does without ``--record``. The top was then built twice on
+the new bank views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - commit
+     - change
+     - result
+   * - ``7df6cda``
+     - the new split, with the top's repair held to it as in the third
+       attempt, 10 ps inside each maximum
+     - setup -295.5 ps after the clock tree (-191.4 in the release flow),
+       -18.2 ps in the flow on the allocator's row registers and eight write
+       pins; flat timing at SS ``func`` -14.8 ps, at FF ``func`` hold -9.1 ps
+       on 259 endpoints (die inputs into the arrival registers); 3 groups
+       over (below)
+   * - ``9624ec3``, ``77dcbe5``
+     - the new split, the top's repair against the bank's views only;
+       the routed repair's threshold swaps keep 30 ps of slack at the
+       drivers of a swapped cell (without it they moved the worst path from
+       +8.3 to +5.7 ps and the stage stopped)
+     - clock tree -186.2 ps; flat timing met: SS ``func`` setup +14.2 ps,
+       hold +23.6 ps, FF ``func`` hold +2.3 ps; 2 groups over (below)
+
+Flat timing at SS ``func`` (``make flat-slow-func``), groups over their
+maximum:
+
+.. code-block:: text
+
+   layout   bank      group         max     used   margin  latest port
+   7df6cda  u_bank_0  elbow_out     640    659.5    -19.5  rt_data[67]
+   7df6cda  u_bank_3  write         720    722.8     -2.8  wa_data[75]
+   7df6cda  u_bank_7  write         720    740.5    -20.5  wa_data[196]
+   77dcbe5  u_bank_0  elbow_out     640    669.1    -29.1  rt_data[62]
+   77dcbe5  u_bank_4  write         720    726.6     -6.6  wa_data[46]
+
+Without the hold, the elbow inputs now fit (worst 617.9 ps of 620 at
+``u_bank_0``) and six of eight write groups keep 46 ps or more, but the top
+again took what the bank's shorter inputs gave up: ``u_bank_4``'s write
+inputs went from 684.1 to 726.6 ps, 42.5 ps more, against the 19 ps that the
+bank's own input paths shrank. The elbow outputs of ``u_bank_0``, whose
+budget did not change, went from 549.5 to 669.1 ps on the rebuilt bank;
+this group was not read further. With the hold, the repair again paid for
+the held pins on the top's own paths, as in the third attempt.
+
+Result after five attempts
 --------------------------
 
 The best layout is still that of the second split (``d261c50``, rebuilt
 unchanged at ``e217239``, the release layout): 4 of 32 counted groups over
 their maximum at SS, by up to 26.0 ps, with every minimum, every FF group and
-the whole paths met. The row data registers of ``3d1a29b`` remove the data
-broadcast as a cause, but leave two groups over by up to 40.1 ps and only
-4.7 ps of flat setup slack, so they are not taken into the design. Closing
-the budgets needs the row data registers, the command register and the read
-row placed near both rows at once, without costing the elbow's paths, which
-a flow that repairs against the bank's views rather than the budgets does
-not do by itself. A split that gives the write inputs more of the cycle is no
-way out, since the bank has 214 ps left behind a 670 ps budget and needed 258
-ps before its inputs were rebuilt. The miss stays in ``signoff/pending`` as
+the whole paths met. The fifth attempt's layout without the hold
+(``77dcbe5``) has fewer groups over (2) and more flat setup slack (+14.2 ps),
+but its worst group is further over (29.1 ps), its top sign-off has not been
+run, and it changes the bank's constraints, so it is not taken into the
+design either. Every attempt shows the same limit: the top's flow repairs
+against the bank's timing views, so the top's share of each path grows to
+whatever the bank leaves, and holding the repair to the budgets instead has
+cost the top's own paths each time it was tried (third and fifth attempts).
+A closure needs both the row registers of the fourth attempt, so that the
+write broadcast fits without a hold, and a repair held to the budgets only on
+the groups that are over. The miss stays in ``signoff/pending`` as
 ``bank_budgets``.

@@ -49,3 +49,10 @@ ofb_top_budget_rows_west,2026-12-24,ofb_top,flat timing SS func,0.0047,0.0,0.016
 ofb_top_budget_rows_held,2026-12-24,ofb_top,final,-0.1164,-18.7788,0.0162,,0,,,d107687 with db941b3: row command registers and the repair held to the budgets
 ofb_top_budget_rows_read,2026-12-24,ofb_top,cts,-0.3608,-362.2865,-0.0291,,,,,6c213da with 226f5e6: row command and read row registers; detailed routing then left 31 violations; mutants 25 of 30
 ofb_top_budget_rows_elbow,2026-12-24,ofb_top,final,-0.0974,-4.1669,0.0191,,0,,,eb0fb34: row data registers with the command registers in the elbow
+ofb_bank_budget_split5,2026-12-24,ofb_bank,final,0.0036,0.0,0.0181,,,11566.0,20903,7df6cda: write 720/25 ps and elbow inputs 620/25 ps; write inputs take the whole setup margin
+ofb_bank_budget_split5,2026-12-24,ofb_bank,sign-off,0.0053,0.0,0.0173,,,,,7df6cda: 28 checks pass; record fails (layout changed; not recorded)
+ofb_top_budget_split5_held,2026-12-24,ofb_top,final,-0.0182,-0.1288,0.0031,,0,,,7df6cda: new split with the repair held to it; tree -295.5 ps
+ofb_top_budget_split5_held,2026-12-24,ofb_top,flat timing SS func,-0.0148,-0.0636,0.0057,,,,,7df6cda: FF func hold -9.1 ps on 259 endpoints; budgets fail (3 groups; u_bank_7 write 740.5 ps of 720)
+ofb_top_budget_split5,2026-12-24,ofb_top,eco failed,,,,,,,,9624ec3: threshold swaps moved the worst path from +8.3 to +5.7 ps and the stage stopped
+ofb_top_budget_split5,2026-12-24,ofb_top,final,-0.0078,-0.0174,0.0043,,0,,,77dcbe5: new split without the hold; swaps keep 30 ps at their drivers
+ofb_top_budget_split5,2026-12-24,ofb_top,flat timing SS func,0.0142,0.0,0.0023,,,,,77dcbe5: met at SS and FF func; budgets fail (2 groups: u_bank_0 elbow outputs 669.1 ps of 640 and u_bank_4 write 726.6 ps of 720); not taken into the design
