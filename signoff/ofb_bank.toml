@@ -34,7 +34,7 @@ against = "mean"
 
 [[timing.port]]
 name = ["rd_*", "fr_*", "al_take*", "ij_*"]
-input_ns = [0.025, 0.570]
+input_ns = [0.025, 0.620]
 
 [[timing.port]]
 name = ["rt_*", "cr_retire", "al_valid*", "al_row_*", "al_free*", "st_*"]
@@ -43,7 +43,7 @@ output_ns = [0.0, 0.640]
 # Write commands come from one register a port at the elbow.
 [[timing.port]]
 name = ["wa_*", "wb_*"]
-input_ns = [0.010, 0.670]
+input_ns = [0.010, 0.700]
 
 # The core reset drives synchronous resets inside without a port register.
 [[timing.port]]
