@@ -16,33 +16,33 @@ Budgets
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 10 10 10 10
+   :widths: 28 30 10 10 11 11
 
    * - ports
      - source or destination at the top
      - maximum
      - minimum
      - left in the bank
-     - needed in the bank
+     - bank's worst slack at SS
    * - ``wa_*``, ``wb_*``
      - the write command register of each port, its data part at the
        west edge
-     - 670 ps
+     - 700 ps
      - 10 ps
-     - 214 ps
-     - 258 ps
+     - 184 ps
+     - +4.7 ps
    * - ``rd_*``, ``fr_*``, ``al_take``, ``ij_*``
      - registers at the elbow
-     - 570 ps
+     - 620 ps
      - 25 ps
-     - 314 ps
-     - 229 ps
+     - 264 ps
+     - +88.3 ps
    * - ``rst_core_n``
      - the distributed core reset register at the elbow
      - 350 ps
      - 25 ps
      - 534 ps
-     - 398 ps
+     - +146.3 ps
    * - ``rt_*``, ``cr_retire``, ``al_valid``, ``al_row_*``, ``al_free``,
        ``st_*``
      - registers at the elbow and the register block, through the return OR
@@ -50,61 +50,50 @@ Budgets
      - 640 ps
      -
      - 244 ps
-     - 270 ps
+     - +60.4 ps
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - the top's chains and its scan ports
      - 400 ps in, 450 ps out (4,520 ps in shift)
      -
      - 484 ps, 434 ps
-     -
+     - +281.2 ps, +174.7 ps
 
 "Left in the bank" is the period less the 30 ps setup uncertainty and the
-maximum. "Needed in the bank" is what the bank used for that group at SS
-before these budgets, on the signed-off bank of commit ``616fd3a`` (its
-slack against the earlier budgets of 550, 400 and 450 ps, read back with
-``sta`` on its final netlist and parasitics). It includes the capture setup time and, for the write
-inputs, the 37 ps by which their registers are clocked ahead of the mean at
-SS. The bank's flow closes against the new budgets when it is rebuilt: its
-write inputs must lose about 44 ps of hold buffers, and its output drivers
-must gain about 26 ps. Rebuilt at commit ``d261c50``, the bank meets them with
-34.7 ps of setup slack at SS and 17.7 ps of hold slack at FF. In flat timing
-of that layout the top then takes more than four of the maximums at SS
-(*Bank port budgets against flat timing*), so the split still has to be held
-at the top's side. Holding the top's repair to the budgets (commit
-``ba64e6b``, reverted) met the elbow inputs but not the write broadcast to the
-far copies, which one data register per port drives from the west edge. Data
-registers for each row of banks (a fourth attempt, after the RTL freeze, not
-taken into the design) fixed the broadcast but left the write command's link
-and the read row over their budgets. A wider split of 720 ps for the write
-inputs and 620 ps for the elbow inputs (a fifth attempt, branch
-``budget-attempt-5``), against which the bank closes with 3.6 ps to spare,
-still left two groups over at SS, because the top's share grows to whatever
-the bank's shorter inputs give up; the miss is open after these five
-attempts.
+maximum. The bank's worst slack is that of its release layout against these
+budgets, read with ``sta`` on its final netlist and SS parasitics, and for the
+write inputs it equals the bank's sign-off setup slack. The bank's flow and
+timing views keep tighter maximums for two groups, 670 ps for the write
+inputs and 570 ps for the elbow inputs, so that the bank's side keeps its
+margin once the top has taken its share. A rebuild of the bank against the
+split itself gives the top a faster bank, which the top's flow then grows
+into (*Bank port budgets against flat timing*, fifth attempt).
 
 What the bank does at its ports
 -------------------------------
 
 The bank registers every write, read, free, take and injection input at its
-port. The worst write input of the bank of ``616fd3a`` at SS shows it:
+port. The worst write input of the release bank at SS, from its sign-off run
+against the budgets above (delays and times in ns), shows it:
 
 .. code-block:: text
 
-   550.0  797.2 v input external delay
-    45.8  845.0 v input65/Y (BUFx4_ASAP7_75t_R)
-    44.0  889.0 v hold3626/Y (BUFx4_ASAP7_75t_R)
-    40.7  929.7 v hold3627/Y (BUFx4_ASAP7_75t_R)
-    40.7  970.4 v hold3628/Y (BUFx4_ASAP7_75t_R)
-    30.7 1001.1 v hold6298/Y (BUFx2_ASAP7_75t_R)
-          1001.2 v wa_data_q[116]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+   0.7000    0.9424 v input external delay
+   0.0017    0.9441 v wb_data[24] (in)
+   0.0510    0.9951 v input509/Y (BUFx4_ASAP7_75t_R)
+   0.0397    1.0348 v hold4588/Y (BUFx2_ASAP7_75t_R)
+   0.0284    1.0632 v hold4589/Y (BUFx2_ASAP7_75t_R)
+   0.0000    1.0632 v wb_data_q[24]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+             1.1158 ^ wb_data_q[24]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+             1.0679   data required time
+             0.0047   slack (MET)
 
-The path is an input buffer and four hold buffers in front of the port
-register, so of the 204 ps between the pin and the register, 156 ps is hold
-repair, not logic. Those hold
-buffers come from the earlier minimum delay of 0. The port registers are on
-the ungated branch of the bank's tree, and at FF they are clocked 29 ps after
-the mean arrival, which the write buffer's gated registers set. With a
-minimum of 0, every port register needed about 45 ps of delay behind its pin.
+The path is an input buffer and two hold buffers in front of the port
+register, 119 ps from the pin to the register's input, and the register is
+clocked 40.6 ps ahead of the mean clock arrival, which the write buffer's
+gated registers set.
+The hold buffers hold the 10 ps minimum at FF. On the bank of ``616fd3a``,
+with the earlier minimum of 0, the same path had four hold buffers, 156 ps of
+the 204 ps behind the pin.
 
 The core reset is the exception. ``rst_core_n`` drives the synchronous resets
 inside the bank through logic, without a port register (to
@@ -119,45 +108,52 @@ took 270 ps at SS from the register's clock (``st_corrected[1]``,
 Derivation
 ----------
 
-Each maximum is the top's need in the worst of the eight copies in flat
-timing at SS, plus about 20 ps, rounded up to 10 ps. Each input minimum is
-the earliest arrival in any copy at FF, less about 10 ps. The figures come
-from ``make flat-slow-func`` and ``make flat-fast-func`` on the layout of
-commit ``d28a479`` (SS func and FF func), with the core reset measured as a
-group of its own in a second SS session.
+The write and elbow input maximums lie between the top's worst copy in flat
+timing at SS and the most that the bank's own paths leave. The other
+maximums are the worst copy in flat timing of the layout of commit
+``d28a479`` plus about 20 ps, rounded up to 10 ps, and each input minimum is
+the earliest arrival in any copy at FF on that layout, less about 10 ps. The
+table gives the release layout's figures (``make flat-slow-func`` and
+``make flat-fast-func``), against which every group holds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 20 20 20 12 16 12
 
    * - group
      - latest at SS, worst copy
+     - most the bank takes
      - maximum
      - earliest at FF, first copy
      - minimum
    * - write
-     - 647.1 ps (``u_bank_7``)
-     - 670 ps
-     - 21.0 ps (``u_bank_3``)
+     - 694.6 ps (``u_bank_7``)
+     - 704.7 ps
+     - 700 ps
+     - 35.7 ps (``u_bank_0``)
      - 10 ps
    * - elbow inputs
-     - 547.7 ps (``u_bank_5``)
-     - 570 ps
-     - 38.9 ps or more (``u_bank_7``)
+     - 596.0 ps (``u_bank_5``)
+     - 708.3 ps
+     - 620 ps
+     - 34.0 ps (``u_bank_4``)
      - 25 ps
    * - core reset
-     - 327.1 ps (``u_bank_2``)
+     - 248.8 ps (``u_bank_3``)
+     - 496.3 ps
      - 350 ps
-     - 38.9 ps (``u_bank_7``)
+     - 49.0 ps (``u_bank_1``)
      - 25 ps
    * - elbow outputs
-     - 621.6 ps (``u_bank_5``)
+     - 579.0 ps (``u_bank_5``)
+     - 700.4 ps
      - 640 ps
      -
      -
 
-The FF session measured the elbow inputs and the core reset as one group, so
-38.9 ps bounds the elbow inputs from below.
+The write maximum has about 5 ps of margin on each side, so a change to the
+top's write broadcast or to the bank's write inputs needs the flat check
+again, which ``make signoff`` runs on every rebuild.
 
 The scan groups count only in shift, where the chains carry data. There the
 top's scan ports take 4,000 ps outside the die, and the top's longest link

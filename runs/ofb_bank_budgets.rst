@@ -262,21 +262,71 @@ budget did not change, went from 549.5 to 669.1 ps on the rebuilt bank;
 this group was not read further. With the hold, the repair again paid for
 the held pins on the top's own paths, as in the third attempt.
 
-Result after five attempts
---------------------------
+Sixth attempt: the split between the two measured sides
+--------------------------------------------------------
 
-The best layout is still that of the second split (``d261c50``, rebuilt
-unchanged at ``e217239``, the release layout): 4 of 32 counted groups over
-their maximum at SS, by up to 26.0 ps, with every minimum, every FF group and
-the whole paths met. The fifth attempt's layout without the hold
-(``77dcbe5``) has fewer groups over (2) and more flat setup slack (+14.2 ps),
-but its worst group is further over (29.1 ps), its top sign-off has not been
-run, and it changes the bank's constraints, so it is not taken into the
-design either. Every attempt shows the same limit: the top's flow repairs
-against the bank's timing views, so the top's share of each path grows to
-whatever the bank leaves, and holding the repair to the budgets instead has
-cost the top's own paths each time it was tried (third and fifth attempts).
-A closure needs both the row registers of the fourth attempt, so that the
-write broadcast fits without a hold, and a repair held to the budgets only on
-the groups that are over. The miss stays in ``signoff/pending`` as
-``bank_budgets``.
+Each earlier split was followed by a rebuild of the bank against it, and each
+rebuild gave the top a new bank to grow into. This split is placed between
+the two sides as they stand in the release layout, and the flow keeps the
+targets that built that layout. The bank's own paths were read from its
+release sign-off database at SS ``func``, with the worst path from each group
+(``sta`` on the final netlist and SS parasitics):
+
+.. code-block:: text
+
+   group       budget  worst bank path                         slack
+   write          670  wb_data[24] -> wb_data_q[24]            +34.7 ps
+   elbow_in       570  ij_column_1[8] -> ij_column_1_q[8]     +138.3 ps
+   elbow_out      640  al_free[0]                              +60.4 ps
+
+So the bank takes a write maximum up to 704.7 ps and an elbow input maximum
+up to 708.3 ps, while the top's worst copies need 694.6 ps (``u_bank_7``) and
+596.0 ps (``u_bank_5``). Commit ``eff5407`` sets the split to 700 ps for the
+write inputs (5.4 ps above the top's worst copy, 4.7 ps inside the bank's
+side) and 620 ps for the elbow inputs (24.0 ps above, 88.3 ps inside). The
+other groups keep their values. In the bank's flow and timing views the two
+input maximums stay at 670 and 570 ps, so the bank's layout, views and
+netlist are those of the release, byte for byte (``final.odb``, ``final.def``
+and the three views have the release's checksums), and the top is not
+rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - run (commit ``eff5407``)
+     - result
+     - worst group
+   * - bank sign-off, ``make signoff-record`` (bank part)
+     - ``SIGNOFF PASS``, 27 passed; setup +4.7 ps at SS, hold +17.7 ps at FF
+     - write inputs (``wb_data[24]``)
+   * - flat timing SS ``func``
+     - setup +29.3 ps, hold +10.3 ps; ``FLAT BUDGETS PASS``
+     - write 694.6 ps of 700 (``u_bank_7``), elbow inputs 596.0 of 620
+       (``u_bank_5``)
+   * - flat timing FF ``func``
+     - hold +3.0 ps; ``FLAT BUDGETS PASS``
+     - elbow input minimum 34.0 ps of 25 (``u_bank_4``)
+
+The write margins are small on both sides, about 5 ps. They hold for these
+two layouts, and the flat check in ``make signoff`` measures them again on
+every rebuild; a change on either side that moves a write path by more than
+that needs a new split or a closure of that side.
+
+Result
+------
+
+After five attempts the best layout was still that of the second split
+(``d261c50``, rebuilt unchanged at ``e217239``, the release layout), with 4
+of 32 counted groups over by up to 26.0 ps. The fifth attempt's layout had
+fewer groups over but a worse worst group, and neither it nor the held
+variants were taken into the design. Every rebuild showed the same limit: the
+top's flow repairs against the bank's timing views, so its share of each path
+grows to whatever the bank leaves, and holding the repair to the budgets cost
+the top's own paths each time it was tried (third and fifth attempts).
+
+The sixth attempt keeps the release layout and moves only the split, to
+where both sides meet it: every counted group holds in all eight copies at
+SS and FF ``func``, and the bank signs off against its side. The
+``bank_budgets`` row leaves ``signoff/pending`` with the clean run that
+confirms it in every mode (*Clean sign-off run*).

@@ -56,3 +56,6 @@ ofb_top_budget_split5_held,2026-12-24,ofb_top,flat timing SS func,-0.0148,-0.063
 ofb_top_budget_split5,2026-12-24,ofb_top,eco failed,,,,,,,,9624ec3: threshold swaps moved the worst path from +8.3 to +5.7 ps and the stage stopped
 ofb_top_budget_split5,2026-12-24,ofb_top,final,-0.0078,-0.0174,0.0043,,0,,,77dcbe5: new split without the hold; swaps keep 30 ps at their drivers
 ofb_top_budget_split5,2026-12-24,ofb_top,flat timing SS func,0.0142,0.0,0.0023,,,,,77dcbe5: met at SS and FF func; budgets fail (2 groups: u_bank_0 elbow outputs 669.1 ps of 640 and u_bank_4 write 726.6 ps of 720); not taken into the design
+ofb_bank_budget_split6,2026-12-24,ofb_bank,sign-off,0.0047,0.0,0.0177,,,11566,,eff5407: split of 700 and 620 ps on the release bank (layout unchanged); SIGNOFF PASS at its side
+ofb_top_budget_split6,2026-12-24,ofb_top,flat timing SS func,0.0293,0.0,0.0103,,,,,eff5407: release layouts unchanged; FLAT BUDGETS PASS (write 694.6 ps of 700 at u_bank_7)
+ofb_top_budget_split6,2026-12-24,ofb_top,flat timing FF func,0.2311,0.0,0.0030,,,,,eff5407: FLAT BUDGETS PASS (elbow input minimum 34.0 ps of 25 at u_bank_4)
