@@ -59,3 +59,6 @@ ofb_top_budget_split5,2026-12-24,ofb_top,flat timing SS func,0.0142,0.0,0.0023,,
 ofb_bank_budget_split6,2026-12-24,ofb_bank,sign-off,0.0047,0.0,0.0177,,,11566,,eff5407: split of 700 and 620 ps on the release bank (layout unchanged); SIGNOFF PASS at its side
 ofb_top_budget_split6,2026-12-24,ofb_top,flat timing SS func,0.0293,0.0,0.0103,,,,,eff5407: release layouts unchanged; FLAT BUDGETS PASS (write 694.6 ps of 700 at u_bank_7)
 ofb_top_budget_split6,2026-12-24,ofb_top,flat timing FF func,0.2311,0.0,0.0030,,,,,eff5407: FLAT BUDGETS PASS (elbow input minimum 34.0 ps of 25 at u_bank_4)
+ofb_clean_signoff,2026-12-24,ofb_bank,sign-off,0.0047,0.0,0.0177,,,11566,,eff5407: make signoff SIGNOFF_FLAGS=--record in a fresh clone; SIGNOFF PASS (27 passed)
+ofb_clean_signoff,2026-12-24,ofb_top,sign-off,0.0366,0.0,0.0032,,,188500,,eff5407: SIGNOFF PASS (28 passed); every project check passed; make signoff took 13576 s
+ofb_top_drc_seed4,2026-12-24,ofb_top,sign-off drc,,,,,0,,,eff5407: --seed 4 draw passed (7280 s); make drc-windows failed on it (389 clips map to 388 windows)

@@ -12,7 +12,7 @@ ofb_bank,exceptions,2
 ofb_bank,hold_slack_ns,0.017661
 ofb_bank,period_ns,0.914
 ofb_bank,power_mw,33.4881
-ofb_bank,setup_slack_ns,0.034686
+ofb_bank,setup_slack_ns,0.004686
 ofb_bank,synth_cells,14684
 ofb_bank,timed_endpoints,15436
 ofb_bank,wire_length_um,178052
