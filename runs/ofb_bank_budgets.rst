@@ -328,5 +328,5 @@ the top's own paths each time it was tried (third and fifth attempts).
 The sixth attempt keeps the release layout and moves only the split, to
 where both sides meet it: every counted group holds in all eight copies at
 SS and FF ``func``, and the bank signs off against its side. The
-``bank_budgets`` row leaves ``signoff/pending`` with the clean run that
-confirms it in every mode (*Clean sign-off run*).
+``bank_budgets`` row left ``signoff/pending`` with the clean run, which
+confirmed it at SS and FF in both modes (*Clean sign-off run*).
