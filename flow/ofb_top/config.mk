@@ -20,7 +20,7 @@ export BANK_LEF ?= $(BANK_VIEWS)/ofb_bank.lef
 export BANK_SLOW_LIB ?= $(BANK_VIEWS)/ofb_bank_slow.lib
 export BANK_FAST_LIB ?= $(BANK_VIEWS)/ofb_bank_fast.lib
 export ADDITIONAL_LEFS = $(BANK_LEF)
-export BANK_GDS ?= $(TOP_ROOT)/build/ofb_bank/final.gds
+export BANK_GDS ?= $(TOP_BUILD)/bank_merge.gds
 export ADDITIONAL_GDS = $(BANK_GDS)
 
 # Corners: setup at SS, hold at SS and FF

@@ -123,12 +123,19 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 # Fill, final database, netlist and GDS
-TOP_FINAL_INPUTS = $(TOP_BUILD)/eco.odb $(TOP_SCRIPTS)/top_final.tcl $(TOP_ROOT)/build/ofb_bank/final.gds
+# The merge reads a copy of the bank's GDS in which the kit's cells are empty and the vias renamed,
+# so that every cell of the top's GDS is defined once.
+TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_KIT_GDS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_FINAL_INPUTS = $(TOP_BUILD)/eco.odb $(TOP_SCRIPTS)/top_final.tcl $(TOP_ROOT)/build/ofb_bank/final.gds \
+  $(TOP_SCRIPTS)/bank_gds_merge.py
 $(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS)))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.inputs
 	cp $(TOP_BUILD)/eco.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_BUILD)/eco.sdc $(TOP_RESULTS)/5_route.sdc
+	$(TOP_PYTHON) $(TOP_SCRIPTS)/bank_gds_merge.py --bank $(TOP_ROOT)/build/ofb_bank/final.gds \
+	  $(addprefix --kit ,$(TOP_KIT_GDS)) --out $(TOP_BUILD)/bank_merge.gds
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
 	$(call top_def,6_final,final)
