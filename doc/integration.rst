@@ -524,12 +524,6 @@ Known limits
   both ports opening a context with one free and a third refused packet. The
   bench holds the scan ports at 0 and does not check ``scan_out``. The scan
   check shifts every chain but does not check capture.
-* In the top's GDS, 179 of the 184 cells that the bank's GDS brings along
-  (standard cells and vias) hold every shape twice, once from the kit's cell
-  and once from the bank's copy, because the merge of the bank's GDS adds
-  shapes to cells of the same name. The copies lie on each other, so the
-  geometry is unchanged and sign-off's DRC and LVS pass, but the file is
-  larger than it needs to be (read with KLayout on the release GDS).
 * When the simulator starts every register from a random value, the top's
   assertion that at most one bank returns a cycle fires before the first
   reset. Start the RTL from zeros or ignore it before reset.
@@ -539,8 +533,8 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels into ``build/handoff`` from
 the release layouts in ``build/``, without rerunning a layout stage, and then
-reads each one back with the open tools. ``make handoff-bad`` breaks six views
-in a copy and shows that the check fails exactly those six.
+reads each one back with the open tools. ``make handoff-bad`` breaks seven
+views in a copy and shows that the check fails exactly those seven.
 
 .. list-table::
    :header-rows: 1
@@ -551,8 +545,10 @@ in a copy and shows that the check fails exactly those six.
      - not checked
    * - GDS
      - KLayout reads it, the top cell has the level's name and the outline's
-       box, and at the top ``ofb_bank`` is placed eight times with geometry
-       equal to the bank's own GDS, layer by layer
+       box, every cell name is defined once in the stream, every kit cell
+       holds the kit's shape count on each layer, and at the top ``ofb_bank``
+       is placed eight times with geometry equal to the bank's own GDS, layer
+       by layer, both its own shapes and flattened
      - DRC and LVS (sign-off runs them), labels, the L shape (the box is a
        rectangle)
    * - LEF
@@ -577,6 +573,13 @@ in a copy and shows that the check fails exactly those six.
      - standalone (no sourced file), port delays on reference pins, reads
        against the final netlist at SS and FF with no unconstrained endpoint
      - the budget values and the slack
+
+The top's GDS is merged from a copy of the bank's GDS in which the kit's
+cells are left empty, once they are found equal to the kit's, and the bank's
+vias carry the prefix ``ofb_bank_``, so that every cell is defined once. The
+top's GDS of the releases before 1.1 held the shapes of 179 of the bank's 184
+child cells twice (the kit's copy and the bank's), which the shape count check
+finds on it.
 
 Twelve inputs of the top are unconnected in its netlist (``reg_addr[1:0]``
 and some bits of ``reg_wdata``) and have no arcs. The top's views keep the

@@ -43,8 +43,10 @@ $(HANDOFF_WORK)/lib/asap7sc7p5t_SEQ_%.lib: $(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_%.
 	@sed 's/^ *when : "(ENA) + (!ENA \* SE)";//' $< > $@
 
 # $(call handoff_check,HAND-OFF FOLDER,WORK FOLDER)
+HANDOFF_KIT_GDS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 handoff_check = python3 $(HANDOFF_ROOT)/scripts/check_handoff.py --handoff $(1) --work $(2) \
   --config $(TOP_CONFIG) --tech-lef $(HANDOFF_TECH_LEF) $(addprefix --lef ,$(HANDOFF_CELL_LEFS)) \
+  $(addprefix --kit-gds ,$(HANDOFF_KIT_GDS)) \
   --slow-libs '$(call handoff_libs,SS)' --fast-libs '$(call handoff_libs,FF)' \
   --sta '$(HANDOFF_STA)' --openroad '$(HANDOFF_OPENROAD)' --jobs $(HANDOFF_THREADS)
 

@@ -106,6 +106,31 @@ def empty_cell(source, target, defect):
     layout.write(target)
 
 
+def repeat_structure(source, target, defect):
+    """Write a cell's structure into the stream a second time, before the end of the library."""
+    with open(source, "rb") as handle:
+        data = handle.read()
+    position = start = 0
+    name = defect["cell"].encode()
+    found = None
+    while position + 4 <= len(data):
+        length = int.from_bytes(data[position:position + 2], "big")
+        kind = data[position + 2]
+        if kind == 0x05:
+            start = position
+        elif kind == 0x06 and data[position + 4:position + length].rstrip(b"\0") == name:
+            found = start
+        elif kind == 0x07 and found is not None and found == start:
+            structure = data[start:position + length]
+            break
+        elif kind == 0x04:
+            raise ValueError(f"no structure {defect['cell']}")
+        position += length
+    end = data.rindex(b"\x00\x04\x04\x00")
+    with open(target, "wb") as handle:
+        handle.write(data[:end] + structure + data[end:])
+
+
 def make_copy(handoff, defects, out):
     shutil.rmtree(out, ignore_errors=True)
     for level in sorted(os.listdir(handoff)):
@@ -121,6 +146,8 @@ def make_copy(handoff, defects, out):
         os.remove(target)
         if defect["kind"] == "empty_cell":
             empty_cell(source, target, defect)
+        elif defect["kind"] == "repeat_structure":
+            repeat_structure(source, target, defect)
         else:
             with open(source) as handle:
                 text = handle.read()

@@ -26,6 +26,8 @@ TOP_PIN_GROUPS = ("arr_a_", "arr_b_", "drn_") + SOUTH_PREFIXES
 POWER_USES = ("POWER", "GROUND")
 OUTLINE_TOLERANCE = 0.0005
 SESSION_TIMEOUT = 1800
+GDS_STRNAME = 0x06
+GDS_ENDLIB = 0x04
 TCL_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_handoff.tcl")
 
 
@@ -476,9 +478,13 @@ class HandoffCheck:
         import klayout.db as db
 
         print(f"reading {self.view(level, 'gds')}")
+        problems = []
+        names = self.check_cell_names(self.view(level, "gds"), problems)
+        if problems:
+            self.results.item(name, problems, names)
+            return
         layout = db.Layout()
         layout.read(self.view(level, "gds"))
-        problems = []
         tops = sorted(cell.name for cell in layout.top_cells())
         if tops != [level]:
             problems.append(f"top cells {tops}, expected [{level}]")
@@ -495,9 +501,75 @@ class HandoffCheck:
         summary = f"top cell {level}, {size[0]:.3f} x {size[1]:.3f} um, {own} shapes of its own"
         if own == 0:
             problems.append(f"{level} has no shapes of its own")
+        summary += ", " + names
+        summary += ", " + self.check_kit_cells(layout, problems)
         if level == "ofb_top":
             summary += ", " + self.check_bank_cell(layout, top, problems)
         self.results.item(name, problems, summary)
+
+    def check_cell_names(self, path, problems):
+        """Count the structures of the stream by name, since a reader merges a name that comes twice."""
+        counts = defaultdict(int)
+        with open(path, "rb") as stream:
+            data = stream.read()
+        position = 0
+        while position + 4 <= len(data):
+            length = int.from_bytes(data[position:position + 2], "big")
+            if length < 4:
+                problems.append(f"stream record of length {length} at byte {position}")
+                break
+            if data[position + 2] == GDS_STRNAME:
+                counts[data[position + 4:position + length].rstrip(b"\0").decode()] += 1
+            elif data[position + 2] == GDS_ENDLIB:
+                break
+            position += length
+        twice = sorted(cell for cell, count in counts.items() if count > 1)
+        if not counts:
+            problems.append("no structure found in the stream")
+        if twice:
+            problems.append(f"{len(twice)} cell names defined more than once: {' '.join(twice[:5])}")
+        if twice:
+            return f"{len(counts)} cell names, {len(twice)} of them defined more than once"
+        return f"{len(counts)} cells, each defined once"
+
+    def check_kit_cells(self, layout, problems):
+        """Compare each kit cell's shape count, layer by layer, with the kit's own cell."""
+        kit = self.kit_layout()
+        checked = 0
+        for cell in layout.each_cell():
+            original = kit.cell(cell.name)
+            if original is None:
+                continue
+            checked += 1
+            for index in set(layout.layer_indexes()) | set(kit.layer_indexes()):
+                    ours = defaultdict(int)
+            for index in layout.layer_indexes():
+                info = layout.get_info(index)
+                ours[(info.layer, info.datatype)] += cell.shapes(index).size()
+            theirs = defaultdict(int)
+            for index in kit.layer_indexes():
+                info = kit.get_info(index)
+                theirs[(info.layer, info.datatype)] += original.shapes(index).size()
+            keys = {key for key in set(ours) | set(theirs) if ours[key] or theirs[key]}
+            wrong = [key for key in sorted(keys) if ours[key] != theirs[key]]
+            if wrong:
+                key = wrong[0]
+                problems.append(f"kit cell {cell.name} holds {ours[key]} shapes on {key[0]}/{key[1]}, "
+                                f"the kit's {theirs[key]}")
+        if checked == 0:
+            problems.append("no kit cell found in the GDS")
+        return f"{checked} kit cells with the kit's shape counts"
+
+    def kit_layout(self):
+        import klayout.db as db
+
+        if getattr(self, "kit", None) is None:
+            if not self.arguments.kit_gds:
+                raise FileNotFoundError("no kit GDS given (--kit-gds)")
+            self.kit = db.Layout()
+            for path in self.arguments.kit_gds:
+                self.kit.read(path)
+        return self.kit
 
     def check_bank_cell(self, layout, top, problems):
         """Compare the bank cell inside the top's GDS with the bank's own GDS."""
@@ -537,24 +609,26 @@ class HandoffCheck:
                     wrong.append(f"{label} differs on layer {key[0]}/{key[1]}")
             return wrong
 
+        def flat(source, cell):
+            found = {}
+            for index in source.layer_indexes():
+                region = db.Region(cell.begin_shapes_rec(index))
+                if not region.is_empty():
+                    info = source.get_info(index)
+                    found[(info.layer, info.datatype)] = region
+            return found
+
+        # Compare the own geometry, then the whole cell flattened, since the top's merge renames the vias
         mismatched = differences(regions(layout, bank), regions(reference, original), "ofb_bank's own geometry")
+        mismatched.extend(differences(flat(layout, bank), flat(reference, original), "ofb_bank flattened"))
         children = {layout.cell(index).name for index in bank.called_cells()}
         expected = {reference.cell(index).name for index in original.called_cells()}
-        if children != expected:
-            mismatched.append(f"child cells differ: {len(children - expected)} extra, {len(expected - children)} missing")
-        for child in sorted(children & expected):
-            mismatched.extend(differences(regions(layout, layout.cell(child)),
-                                          regions(reference, reference.cell(child)), child))
+        if len(children) != len(expected):
+            mismatched.append(f"{len(children)} child cells, the bank's GDS has {len(expected)}")
         problems.extend(mismatched)
         shapes = sum(bank.shapes(index).size() for index in layout.layer_indexes())
-        duplicated = sum(1 for child in children & expected
-                         if sum(layout.cell(child).shapes(i).size() for i in layout.layer_indexes())
-                         > sum(reference.cell(child).shapes(i).size() for i in reference.layer_indexes()))
-        if duplicated:
-            print(f"  note: {duplicated} of {len(children)} cells under ofb_bank hold more shapes than in the bank's "
-                  "GDS, with the same merged geometry (shapes written twice)")
         return (f"ofb_bank placed {copies} times with {shapes} shapes of its own and {len(children)} child cells, "
-                f"geometry equal to the bank's GDS" if not mismatched else "bank cell differs from the bank's GDS")
+                f"geometry equal to the bank's GDS, flattened" if not mismatched else "bank cell differs from the bank's GDS")
 
     # LEF
 
@@ -889,6 +963,7 @@ def main():
     parser.add_argument("--config", required=True, help="flow settings of the top, with its frozen outline")
     parser.add_argument("--tech-lef", required=True, help="technology LEF")
     parser.add_argument("--lef", action="append", default=[], help="cell and SRAM LEFs, for pin directions")
+    parser.add_argument("--kit-gds", action="append", default=[], help="the kit's cell GDS files")
     parser.add_argument("--slow-libs", required=True, help="cell and SRAM Liberty files at SS, kit's first")
     parser.add_argument("--fast-libs", required=True, help="cell and SRAM Liberty files at FF, kit's first")
     parser.add_argument("--sta", default="sta -no_init -no_splash -exit", help="timer command")
