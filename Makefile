@@ -25,7 +25,7 @@ help:
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off and the project's checks"
 	@echo "make signoff-record  the record's figures in a run of their own, before make signoff SIGNOFF_FLAGS=--release"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff, read back"
-	@echo "make handoff-bad the read-back check failing on six broken views"
+	@echo "make handoff-bad the read-back check failing on seven broken views"
 	@echo "make drc-seeds   two more draws of the top's DRC windows;  make drc-windows  the windows they covered"
 
 # Ordering models
@@ -69,7 +69,8 @@ COMMA := ,
 # the project's checks beside the top's sign-off, each check's cases all run even when one
 # fails. A top run holds about 30 GB and a flat timing
 # session about 7 GB, so nothing else runs beside those two. SIGNOFF_FLAGS takes --release and
-# --record. Each step's log goes to build/signoff/logs.
+# --record. Each step's log goes to build/signoff/logs, and the closing summary prints each
+# check's own last line.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
@@ -94,7 +95,11 @@ signoff:
 	done; \
 	wait $$top || failed="$$failed ofb_top"; \
 	for level in ofb_bank ofb_top; do tail -n 1 $(SIGNOFF_LOGS)/$$level.log; done; \
-	for check in $(SIGNOFF_PROJECT_CHECKS); do tail -n 1 $(SIGNOFF_LOGS)/$$check.log | sed "s/^/$$check: /"; done; \
+	for check in $(SIGNOFF_PROJECT_CHECKS); do \
+	  verdict=$$(grep -v '^make' $(SIGNOFF_LOGS)/$$check.log 2>/dev/null | tail -n 1); \
+	  case "$$verdict" in "") echo "$$check: no verdict line in $(SIGNOFF_LOGS)/$$check.log";; \
+	    "$$check:"*) echo "$$verdict";; *) echo "$$check: $$verdict";; esac; \
+	done; \
 	echo "signoff: took $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every run passed"
