@@ -14,10 +14,13 @@ if {$ofb_mode eq "shift"} {
 }
 
 # Clocks
+# The timing views leave the uncertainty to the chip, which adds its own to every path through the block.
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg -period $reg_period [get_ports clk_reg]
-set_clock_uncertainty -setup 30 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+if {$ofb_mode ne "abstract"} {
+  set_clock_uncertainty -setup 30 [all_clocks]
+  set_clock_uncertainty -hold 8 [all_clocks]
+}
 
 # Derate every cell and net by 5% for on-chip variation
 set_timing_derate -early 0.95
