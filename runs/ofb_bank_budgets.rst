@@ -126,15 +126,17 @@ south half of port A's column, and each data bit drove all eight copies.
 After the RTL freeze the data were given registers nearer the banks, which
 load in the same cycle as the command register, so that the banks see the
 same command in the same cycle (the lockstep simulation and the bench gave
-identical bank inputs in use). The variants were built on the branch
-``budget-attempt-4`` (``budget-attempt-4f`` for the last), each through
-the top's flow; the bank is unchanged.
+identical bank inputs in use). Each variant went through the top's flow, and
+the bank is unchanged. No variant was taken into the design, and the commits
+named for this attempt are not in the repository. This record describes each
+change, from the first variant's RTL difference and from the notes of the
+runs, so that it can be built again from the release RTL.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 38 50
 
-   * - commit
+   * - commit (not in the repository)
      - change
      - result
    * - ``27ea309``
@@ -174,6 +176,113 @@ the top's flow; the bank is unchanged.
      - routed clean; setup -97.4 ps in the flow on the drain output's clock
        gate enables
 
+The first variant (``27ea309``) changed four modules of the release RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - module
+     - change
+   * - ``ofb_write_register``
+     - The ports ``next_data`` and ``data`` (256 bits each) are removed,
+       and with them the data flops on the gated command clock. Valid, bank,
+       row, link and inject stay.
+   * - ``ofb_registers``
+     - The outputs ``inject_column_0``, ``inject_column_1`` and
+       ``inject_double`` give way to the write of INJECT, ``inject_load``
+       (``write_inject``) with ``inject_load_column_0``
+       (``access_wdata[8:0]``), ``inject_load_column_1``
+       (``access_wdata[24:16]``) and ``inject_load_double``
+       (``access_wdata[30]``). The INJECT register stays, now internal.
+   * - ``ofb_write_channel``
+     - Gains the registers below. New inputs are ``clk_core``,
+       ``rst_core_n``, ``scan_en``, ``next_write_a_valid``,
+       ``next_write_a_bank``, ``next_write_a_data``, the same three for
+       port B and the four ``inject_load`` signals. New outputs are
+       ``wa_data``, ``wb_data``, ``ij_column_0``, ``ij_column_1`` and
+       ``ij_double``. The valid decode is unchanged.
+   * - ``ofb_top``
+     - The broadcast ``write_a_data`` and ``write_b_data`` are removed.
+       Each ``u_write_channel_N`` is reset by ``bank_rst_n[N]``, takes the
+       ``next_write_*`` signals ahead of the command registers, and drives
+       its bank's ``wa_data``, ``wb_data`` and ``ij_*`` pins. Row, link,
+       inject and valid still come from the command registers at the elbow.
+
+Registers of each write channel:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 40 12 16
+
+   * - register
+     - bits
+     - clock and load
+     - reset
+     - drives
+   * - ``wa_data``
+     - 256
+     - ``clk_core`` through a clock gate of its own (``u_gate_a``, test
+       enable ``scan_en``), enabled by ``next_write_a_valid`` with
+       ``next_write_a_bank`` equal to the channel's ``BANK``, loads
+       ``next_write_a_data``
+     - none
+     - bank pins ``wa_data``
+   * - ``wb_data``
+     - 256
+     - the same for port B (``u_gate_b``)
+     - none
+     - bank pins ``wb_data``
+   * - ``ij_column_0``, ``ij_column_1``, ``ij_double``
+     - 9, 9, 1
+     - ``clk_core``, loads the ``inject_load_*`` fields when
+       ``inject_load`` is asserted
+     - to 0
+     - bank pins of the same names
+
+A data copy loads at the same edge as the command register at the elbow,
+from the same signals, but only for a command to its own bank. It can keep
+an older command's data while the elbow's register moves on, which is
+harmless because the bank reads the data only with its write valid. The
+injection copies load with every write of INJECT and reset with their bank.
+Every bank and top copy of the core reset is a register loaded from the
+same synchronizer output, so the copies switch in the same cycle and each
+injection copy equals INJECT in every cycle. The
+channel's cells went into the existing region of each write channel, the
+half of the channel along its bank's pins. Eight copies hold 4,096 data
+flops where the elbow held 512, which is the 3,584 of the table, and the 152
+injection flops come on top. Whether the region and the floorplan check for
+port A's data registers, which look for them in ``u_write_register_a``, were
+changed with it is not known.
+
+The later variants are known only from the notes of their runs. As changes
+to the first:
+
+* ``64c58a2``: one copy of each port's data for each row of banks instead of
+  one at every bank, for the south row (``u_bank_0`` to ``u_bank_4``) in the
+  channel region of ``u_bank_2`` and for the north row (``u_bank_5`` to
+  ``u_bank_7``) in that of ``u_bank_6``. The injection columns stay copied
+  at every bank.
+* ``3d1a29b``: as ``64c58a2``, with the row registers at the west end of each
+  row, in the regions of ``u_bank_0`` and ``u_bank_5``.
+* ``d107687`` with ``db941b3``: as ``3d1a29b``, with one write command
+  register for each row, by ``u_bank_3`` for the south row and by
+  ``u_bank_7`` for the north row. The top's repair was held to the second
+  split (write 670 ps, elbow inputs 570 ps, core reset 350 ps), 10 ps inside
+  each maximum, as in the third attempt.
+* ``6c213da`` with ``226f5e6``: as ``d107687`` without the hold, and with a
+  copy of the drain sequencer's read row register, which drives the banks'
+  ``rd_row``, for each row.
+  The row command's valid had a reset, which the surviving mutant removes.
+* ``eb0fb34``: as ``3d1a29b``, with the two write command registers at the
+  elbow (``u_write_register_a`` and ``u_write_register_b``) placed in the
+  elbow's region.
+
+For these variants the following is not known any more: the module that
+held the row registers, their load enables and resets, the fields and the
+port split of the row command registers, the placement commands, and how
+each pair of commits divided its change.
+
 Flat timing of ``3d1a29b`` at SS in ``func`` (``make flat-slow-func``):
 
 .. code-block:: text
@@ -208,7 +317,34 @@ The maximums were derived again, from flat timing of the release layout at SS
 ``func`` plus about 25 ps (write 694.6 to 720 ps, elbow inputs 596.0 to 620
 ps), and the write minimum from the earliest write input at FF less about 10
 ps (35.7 to 25 ps). The other groups kept their values and the RTL is
-unchanged. The variants were built on the branch ``budget-attempt-5``.
+unchanged. The attempt changed constraints and flow settings only, and its
+commits (``7df6cda``, ``9624ec3`` and ``77dcbe5``) are not in the
+repository. The bank's constraints set these budgets in place of 670, 10
+and 570 ps:
+
+.. code-block:: tcl
+
+   set budget_write_max 720
+   set budget_write_min 25
+   set budget_elbow_in_max 620
+
+The bank's sign-off configuration gave the two input groups the same values:
+
+.. code-block:: toml
+
+   [[timing.port]]
+   name = ["rd_*", "fr_*", "al_take*", "ij_*"]
+   input_ns = [0.025, 0.620]
+
+   [[timing.port]]
+   name = ["wa_*", "wb_*"]
+   input_ns = [0.025, 0.720]
+
+The bank's flow and timing views used these budgets themselves. The
+constraints as they now stand keep the flow and abstract modes at 670 and
+570 ps (commit ``eff5407``), so to build this attempt again from them you
+must also set ``write_input_max`` and ``elbow_input_max`` to the budgets in
+every mode.
 
 The bank closed against the new split (``7df6cda``). Its write inputs still
 pass the input buffer and two hold buffers, 102 ps behind the pin at SS
@@ -222,7 +358,7 @@ the new bank views:
    :header-rows: 1
    :widths: 14 36 50
 
-   * - commit
+   * - commit (not in the repository)
      - change
      - result
    * - ``7df6cda``
@@ -240,6 +376,25 @@ the new bank views:
        +8.3 to +5.7 ps and the stage stopped)
      - clock tree -186.2 ps; flat timing met: SS ``func`` setup +14.2 ps,
        hold +23.6 ps, FF ``func`` hold +2.3 ps; 2 groups over (below)
+
+In ``7df6cda`` the top's repair at the clock tree and on the routed layout
+gave every bank input pin the third attempt's maximum delay. That delay reads
+the maximums from the bank's constraints, so it held the write inputs to
+710 ps, the elbow inputs to 610 ps and the core reset to 340 ps past each
+copy's mean register clock. The third attempt's hold is in the repository as
+commits ``ba64e6b`` and ``b46db84``, reverted by ``ae06e37`` and
+``1293709``, and reverting those two reverts gives it back. Whether the
+fifth attempt's copy differed from it in any line is not known.
+
+``9624ec3`` and ``77dcbe5`` ran the release flow's repair, against the bank's
+views only. In the routed repair the threshold recovery swaps an SLVT cell
+for its LVT twin only while the cell's own outputs keep 150 ps of setup
+slack, and stops the stage if the worst setup slack falls by more than
+0.5 ps. In ``9624ec3`` the swaps moved the worst path from +8.3 to +5.7 ps
+and the stage stopped. ``77dcbe5`` added a second condition, under which a
+cell is swapped only while the cells that drive its inputs keep 30 ps of
+setup slack. Its code is not kept, so it is not known whether the drivers'
+slack was read again before each swap or at which corners.
 
 Flat timing at SS ``func`` (``make flat-slow-func``), groups over their
 maximum:

@@ -41,21 +41,21 @@ ofb_bank_release,2026-12-24,ofb_bank,sign-off,0.0347,0.0,0.0177,,0,11566.0,14678
 ofb_top_flat_release,2026-12-24,ofb_top,flat,0.0293,0.0,0.0030,,,,,e4c1eb3: release run; flat timing met in all four cases; budgets fail at SS (4 groups) (record Release 1.0 sign-off run)
 ofb_top_release,2026-12-24,ofb_top,sign-off,0.0366,0.0,0.0032,,0,188503,57634,e4c1eb3: SIGNOFF PASS with --release; IR 1.26% VDD 1.16% VSS; power 315.9 mW (record Release 1.0 sign-off run)
 ofb_top_drc_seeds,2026-12-24,ofb_top,sign-off,,,,,0,,,e217239 layout (= release): drc --seed 2 and 3 pass; 615 distinct windows of 1980 with the release draw (record Release 1.0 sign-off run)
-ofb_top_budget_copies,2026-12-24,ofb_top,cts,-0.2969,-637.8844,0.0024,,,,,27ea309: write data and injection columns copied at every bank (63924 cells in synthesis); repair at the tree taken back
-ofb_top_budget_copies,2026-12-24,ofb_top,global route failed,,,,79290,,,,27ea309: crowding at the notch's corner (record Bank port budgets against flat timing)
-ofb_top_budget_rows_middle,2026-12-24,ofb_top,global route failed,-0.2593,-312.4671,0.0007,87808,,,,64c58a2: row data registers at u_bank_2 and u_bank_6 (58999 cells in synthesis); slack at the tree
-ofb_top_budget_rows_west,2026-12-24,ofb_top,final,0.0040,0.0,0.0164,,0,,,3d1a29b: row data registers at u_bank_0 and u_bank_5; not taken into the design
-ofb_top_budget_rows_west,2026-12-24,ofb_top,flat timing SS func,0.0047,0.0,0.0164,,,,,3d1a29b: budgets fail (2 groups: u_bank_7 write 710.1 ps and u_bank_0 elbow inputs 603.8 ps)
-ofb_top_budget_rows_held,2026-12-24,ofb_top,final,-0.1164,-18.7788,0.0162,,0,,,d107687 with db941b3: row command registers and the repair held to the budgets
-ofb_top_budget_rows_read,2026-12-24,ofb_top,cts,-0.3608,-362.2865,-0.0291,,,,,6c213da with 226f5e6: row command and read row registers; detailed routing then left 31 violations; mutants 25 of 30
-ofb_top_budget_rows_elbow,2026-12-24,ofb_top,final,-0.0974,-4.1669,0.0191,,0,,,eb0fb34: row data registers with the command registers in the elbow
-ofb_bank_budget_split5,2026-12-24,ofb_bank,final,0.0036,0.0,0.0181,,,11566.0,20903,7df6cda: write 720/25 ps and elbow inputs 620/25 ps; write inputs take the whole setup margin
-ofb_bank_budget_split5,2026-12-24,ofb_bank,sign-off,0.0053,0.0,0.0173,,,,,7df6cda: 28 checks pass; record fails (layout changed; not recorded)
-ofb_top_budget_split5_held,2026-12-24,ofb_top,final,-0.0182,-0.1288,0.0031,,0,,,7df6cda: new split with the repair held to it; tree -295.5 ps
-ofb_top_budget_split5_held,2026-12-24,ofb_top,flat timing SS func,-0.0148,-0.0636,0.0057,,,,,7df6cda: FF func hold -9.1 ps on 259 endpoints; budgets fail (3 groups; u_bank_7 write 740.5 ps of 720)
-ofb_top_budget_split5,2026-12-24,ofb_top,eco failed,,,,,,,,9624ec3: threshold swaps moved the worst path from +8.3 to +5.7 ps and the stage stopped
-ofb_top_budget_split5,2026-12-24,ofb_top,final,-0.0078,-0.0174,0.0043,,0,,,77dcbe5: new split without the hold; swaps keep 30 ps at their drivers
-ofb_top_budget_split5,2026-12-24,ofb_top,flat timing SS func,0.0142,0.0,0.0023,,,,,77dcbe5: met at SS and FF func; budgets fail (2 groups: u_bank_0 elbow outputs 669.1 ps of 640 and u_bank_4 write 726.6 ps of 720); not taken into the design
+ofb_top_budget_copies,2026-12-24,ofb_top,cts,-0.2969,-637.8844,0.0024,,,,,27ea309 (not in the repository): write data and injection columns copied at every bank (63924 cells in synthesis); repair at the tree taken back
+ofb_top_budget_copies,2026-12-24,ofb_top,global route failed,,,,79290,,,,27ea309 (not in the repository): crowding at the notch's corner (record Bank port budgets against flat timing)
+ofb_top_budget_rows_middle,2026-12-24,ofb_top,global route failed,-0.2593,-312.4671,0.0007,87808,,,,64c58a2 (not in the repository): row data registers at u_bank_2 and u_bank_6 (58999 cells in synthesis); slack at the tree
+ofb_top_budget_rows_west,2026-12-24,ofb_top,final,0.0040,0.0,0.0164,,0,,,3d1a29b (not in the repository): row data registers at u_bank_0 and u_bank_5; not taken into the design
+ofb_top_budget_rows_west,2026-12-24,ofb_top,flat timing SS func,0.0047,0.0,0.0164,,,,,3d1a29b (not in the repository): budgets fail (2 groups: u_bank_7 write 710.1 ps and u_bank_0 elbow inputs 603.8 ps)
+ofb_top_budget_rows_held,2026-12-24,ofb_top,final,-0.1164,-18.7788,0.0162,,0,,,d107687 with db941b3 (not in the repository): row command registers and the repair held to the budgets
+ofb_top_budget_rows_read,2026-12-24,ofb_top,cts,-0.3608,-362.2865,-0.0291,,,,,6c213da with 226f5e6 (not in the repository): row command and read row registers; detailed routing then left 31 violations; mutants 25 of 30
+ofb_top_budget_rows_elbow,2026-12-24,ofb_top,final,-0.0974,-4.1669,0.0191,,0,,,eb0fb34 (not in the repository): row data registers with the command registers in the elbow
+ofb_bank_budget_split5,2026-12-24,ofb_bank,final,0.0036,0.0,0.0181,,,11566.0,20903,7df6cda (not in the repository): write 720/25 ps and elbow inputs 620/25 ps; write inputs take the whole setup margin
+ofb_bank_budget_split5,2026-12-24,ofb_bank,sign-off,0.0053,0.0,0.0173,,,,,7df6cda (not in the repository): 28 checks pass; record fails (layout changed; not recorded)
+ofb_top_budget_split5_held,2026-12-24,ofb_top,final,-0.0182,-0.1288,0.0031,,0,,,7df6cda (not in the repository): new split with the repair held to it; tree -295.5 ps
+ofb_top_budget_split5_held,2026-12-24,ofb_top,flat timing SS func,-0.0148,-0.0636,0.0057,,,,,7df6cda (not in the repository): FF func hold -9.1 ps on 259 endpoints; budgets fail (3 groups; u_bank_7 write 740.5 ps of 720)
+ofb_top_budget_split5,2026-12-24,ofb_top,eco failed,,,,,,,,9624ec3 (not in the repository): threshold swaps moved the worst path from +8.3 to +5.7 ps and the stage stopped
+ofb_top_budget_split5,2026-12-24,ofb_top,final,-0.0078,-0.0174,0.0043,,0,,,77dcbe5 (not in the repository): new split without the hold; swaps keep 30 ps at their drivers
+ofb_top_budget_split5,2026-12-24,ofb_top,flat timing SS func,0.0142,0.0,0.0023,,,,,77dcbe5 (not in the repository): met at SS and FF func; budgets fail (2 groups: u_bank_0 elbow outputs 669.1 ps of 640 and u_bank_4 write 726.6 ps of 720); not taken into the design
 ofb_bank_budget_split6,2026-12-24,ofb_bank,sign-off,0.0047,0.0,0.0177,,,11566,,eff5407: split of 700 and 620 ps on the release bank (layout unchanged); SIGNOFF PASS at its side
 ofb_top_budget_split6,2026-12-24,ofb_top,flat timing SS func,0.0293,0.0,0.0103,,,,,eff5407: release layouts unchanged; FLAT BUDGETS PASS (write 694.6 ps of 700 at u_bank_7)
 ofb_top_budget_split6,2026-12-24,ofb_top,flat timing FF func,0.2311,0.0,0.0030,,,,,eff5407: FLAT BUDGETS PASS (elbow input minimum 34.0 ps of 25 at u_bank_4)
