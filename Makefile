@@ -25,7 +25,7 @@ help:
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off and the project's checks"
 	@echo "make signoff-record  the record's figures in a run of their own, before make signoff SIGNOFF_FLAGS=--release"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff, read back"
-	@echo "make handoff-bad the read-back check failing on six broken views"
+	@echo "make handoff-bad the read-back check failing on ten defects in eight views"
 	@echo "make drc-seeds   two more draws of the top's DRC windows;  make drc-windows  the windows they covered"
 
 # Ordering models

@@ -43,14 +43,19 @@ $(HANDOFF_WORK)/lib/asap7sc7p5t_SEQ_%.lib: $(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_%.
 	@sed 's/^ *when : "(ENA) + (!ENA \* SE)";//' $< > $@
 
 # $(call handoff_check,HAND-OFF FOLDER,WORK FOLDER)
+# The check's output on the good views is kept, so that handoff-bad can tell the defects' failures from
+# items that fail without them.
+HANDOFF_GOOD = $(HANDOFF_WORK)/check.txt
 handoff_check = python3 $(HANDOFF_ROOT)/scripts/check_handoff.py --handoff $(1) --work $(2) \
   --config $(TOP_CONFIG) --tech-lef $(HANDOFF_TECH_LEF) $(addprefix --lef ,$(HANDOFF_CELL_LEFS)) \
   --slow-libs '$(call handoff_libs,SS)' --fast-libs '$(call handoff_libs,FF)' \
+  --bank-constraints $(BANK_SDC) --top-constraints $(TOP_ROOT)/constraints/ofb_top.sdc \
   --sta '$(HANDOFF_STA)' --openroad '$(HANDOFF_OPENROAD)' --jobs $(HANDOFF_THREADS)
 
 .PHONY: handoff handoff-views handoff-check handoff-bad
 handoff: handoff-views $(HANDOFF_SEQ)
-	@$(call handoff_check,$(HANDOFF),$(HANDOFF_WORK)/check)
+	@{ $(call handoff_check,$(HANDOFF),$(HANDOFF_WORK)/check); echo $$? > $(HANDOFF_GOOD).status; } | tee $(HANDOFF_GOOD); \
+	exit $$(cat $(HANDOFF_GOOD).status)
 
 handoff-views: BANK_THREADS = $(HANDOFF_THREADS)
 handoff-views: TOP_THREADS = $(HANDOFF_THREADS)
@@ -92,7 +97,8 @@ handoff-views:
 
 # Check the views that are there, without making them again
 handoff-check: $(HANDOFF_SEQ)
-	@$(call handoff_check,$(HANDOFF),$(HANDOFF_WORK)/check)
+	@{ $(call handoff_check,$(HANDOFF),$(HANDOFF_WORK)/check); echo $$? > $(HANDOFF_GOOD).status; } | tee $(HANDOFF_GOOD); \
+	exit $$(cat $(HANDOFF_GOOD).status)
 
 # Break a copy of the views, and see the check fail each broken view
 # The copy links every view it leaves whole, and the defects stand in the case file.
@@ -107,4 +113,4 @@ handoff-bad: $(HANDOFF_SEQ)
 	@$(call handoff_check,$(HANDOFF_BAD)/views,$(HANDOFF_BAD)/check) > $(HANDOFF_BAD)/check.txt; \
 	status=$$?; cat $(HANDOFF_BAD)/check.txt; \
 	python3 $(HANDOFF_ROOT)/scripts/break_handoff.py --cases $(HANDOFF_BAD_CASES) --verdict $(HANDOFF_BAD)/check.txt \
-	  --status $$status
+	  --status $$status --good $(HANDOFF_GOOD)

@@ -70,6 +70,49 @@ def drop_arcs(text, defect):
     return text[:start] + "".join(kept) + text[end:]
 
 
+def shift_arcs(text, defect):
+    pin = re.escape(defect["pin"])
+    found = re.search(r'\bpin\s*\(\s*"?%s"?\s*\)\s*\{' % pin, text)
+    if not found:
+        raise ValueError(f"no pin {defect['pin']}")
+    start = found.end() - 1
+    end = matching_brace(text, start)
+    body = text[start:end]
+    pieces = []
+    position = 0
+    shifted = 0
+    for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+        if timing.start() < position:
+            continue
+        close = matching_brace(body, timing.end() - 1)
+        group = body[timing.start():close]
+        if re.search(r"timing_type\s*:\s*%s\s*;" % defect["timing_type"], group):
+            def moved(match):
+                numbers = (float(value) + defect["offset"] for value in match.group(1).split(","))
+                return '"' + ",".join(f"{value:.2f}" for value in numbers) + '"'
+
+            tables = r"((?:rise|fall)_constraint|cell_(?:rise|fall))\s*\([^)]*\)\s*\{[^}]*\}"
+            group = re.sub(tables, lambda table: re.sub(r'"([-\d.,\s]+)"', moved, table.group(0)), group)
+            shifted += 1
+        pieces.append(body[position:timing.start()] + group)
+        position = close
+    pieces.append(body[position:])
+    if not shifted:
+        raise ValueError(f"pin {defect['pin']} has no {defect['timing_type']} arc")
+    return text[:start] + "".join(pieces) + text[end:]
+
+
+def relayer_pin(text, defect):
+    pin = re.escape(defect["pin"])
+    block = re.search(r"^  PIN %s\n.*?^  END %s\n" % (pin, pin), text, re.M | re.S)
+    if not block:
+        raise ValueError(f"no pin {defect['pin']}")
+    changed, count = re.subn(r"^(\s*LAYER\s+)\S+", rf"\g<1>{defect['layer']}", block.group(0), flags=re.M)
+    if not count:
+        raise ValueError(f"pin {defect['pin']} has no layer")
+    return text[:block.start()] + changed + text[block.end():]
+
+
 def drop_net(text, defect):
     net = defect["net"]
     mapped = re.search(r"^(\*\d+) %s$" % re.escape(net), text, re.M)
@@ -89,8 +132,8 @@ def drop_lines(text, defect):
     return "".join(kept)
 
 
-TEXT_DEFECTS = {"move_pin": move_pin, "resize": resize, "drop_arcs": drop_arcs, "drop_net": drop_net,
-                "drop_lines": drop_lines}
+TEXT_DEFECTS = {"move_pin": move_pin, "resize": resize, "drop_arcs": drop_arcs, "shift_arcs": shift_arcs,
+                "relayer_pin": relayer_pin, "drop_net": drop_net, "drop_lines": drop_lines}
 
 
 def empty_cell(source, target, defect):
@@ -115,10 +158,13 @@ def make_copy(handoff, defects, out):
         os.makedirs(os.path.join(out, level))
         for name in sorted(os.listdir(folder)):
             os.symlink(os.path.join(folder, name), os.path.join(out, level, name))
+
+    # Break a view that an earlier defect broke already on top of that defect
     for defect in defects:
-        source = os.path.join(handoff, defect["view"])
         target = os.path.join(out, defect["view"])
-        os.remove(target)
+        source = target if not os.path.islink(target) else os.path.join(handoff, defect["view"])
+        if os.path.islink(target):
+            os.remove(target)
         if defect["kind"] == "empty_cell":
             empty_cell(source, target, defect)
         else:
@@ -129,23 +175,46 @@ def make_copy(handoff, defects, out):
         print(f"handoff-bad: {defect['view']}: {defect['what']}")
 
 
-def verdict(defects, report, status):
-    with open(report) as handle:
+def failed_items(path):
+    with open(path) as handle:
         lines = handle.read().splitlines()
+    failed = {match.group(1) for match in (re.match(r"handoff: FAIL ([^:]+):", line) for line in lines) if match}
+    finished = any(re.match(r"handoff: \d+ passed, \d+ failed$", line) for line in lines)
+    return failed, finished
+
+
+def verdict(defects, report, status, good_report):
+    failed, finished = failed_items(report)
+
+    # Items that fail on the good views already show nothing about a defect
+    if not os.path.isfile(good_report):
+        print(f"handoff-bad: no record of the check on the good views ({good_report}), run make handoff first")
+        return 1
+    known, good_finished = failed_items(good_report)
+    if not good_finished:
+        print(f"handoff-bad: the check on the good views did not finish ({good_report})")
+        return 1
+    if known:
+        print(f"handoff-bad: on the good views the check fails {', '.join(sorted(known))}")
+
     caught = 0
     for defect in defects:
-        if any(line.startswith(f"handoff: FAIL {defect['fails']}:") for line in lines):
+        if defect["fails"] in known:
+            print(f"handoff-bad: '{defect['fails']}' fails on the good views too, so {defect['what']} is not shown")
+        elif defect["fails"] in failed:
             print(f"handoff-bad: the check failed '{defect['fails']}' on {defect['what']}, as it must")
             caught += 1
         else:
             print(f"handoff-bad: the check did not fail '{defect['fails']}' on {defect['what']}")
-    finished = any(re.match(r"handoff: \d+ passed, \d+ failed$", line) for line in lines)
+    others = sorted(failed - known - {defect["fails"] for defect in defects})
+    if others:
+        print(f"handoff-bad: the check also failed {', '.join(others)}, which no defect names")
     if not finished:
         print("handoff-bad: the check did not finish")
     if status == 0:
         print("handoff-bad: the check exited 0 on the broken copy")
-    good = caught == len(defects) and finished and status != 0
-    print(f"handoff-bad: {'PASS' if good else 'FAIL'}, the check failed {caught} of {len(defects)} broken views")
+    good = caught == len(defects) and not others and finished and status != 0
+    print(f"handoff-bad: {'PASS' if good else 'FAIL'}, the check failed {caught} of {len(defects)} defects")
     return 0 if good else 1
 
 
@@ -156,12 +225,13 @@ def main():
     parser.add_argument("--out", help="folder for the broken copy")
     parser.add_argument("--verdict", help="output of the check on the broken copy")
     parser.add_argument("--status", type=int, help="exit status of the check on the broken copy")
+    parser.add_argument("--good", help="output of the check on the good views")
     arguments = parser.parse_args()
 
     with open(arguments.cases, "rb") as handle:
         defects = tomllib.load(handle)["defect"]
     if arguments.verdict:
-        return verdict(defects, arguments.verdict, arguments.status)
+        return verdict(defects, arguments.verdict, arguments.status, arguments.good)
     make_copy(arguments.handoff, defects, arguments.out)
     return 0
 

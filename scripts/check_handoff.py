@@ -2,6 +2,7 @@
 # Hand-off view check
 
 import argparse
+import bisect
 import concurrent.futures
 import gzip
 import os
@@ -26,6 +27,64 @@ TOP_PIN_GROUPS = ("arr_a_", "arr_b_", "drn_") + SOUTH_PREFIXES
 POWER_USES = ("POWER", "GROUND")
 OUTLINE_TOLERANCE = 0.0005
 SESSION_TIMEOUT = 1800
+
+# Port groups of each level, as its constraints budget them
+PORT_GROUPS = {
+    "ofb_bank": (
+        ("write", "input", ("wa_", "wb_")),
+        ("elbow inputs", "input", ("rd_", "fr_", "al_take", "ij_")),
+        ("reset", "input", ("rst_core_n",)),
+        ("scan in", "input", ("scan_en", "scan_in")),
+        ("elbow outputs", "output", ("rt_", "cr_retire", "al_valid", "al_row_", "al_free", "st_")),
+        ("scan out", "output", ("scan_out",)),
+    ),
+    "ofb_top": (
+        ("arr in", "input", ("arr_",)),
+        ("arr out", "output", ("arr_",)),
+        ("drn in", "input", ("drn_",)),
+        ("drn out", "output", ("drn_",)),
+        ("res in", "input", ("res_",)),
+        ("reg in", "input", ("reg_",)),
+        ("reg out", "output", ("reg_",)),
+        ("reset", "input", ("rst_",)),
+        ("scan in", "input", ("scan_en", "scan_in", "test_mode")),
+        ("scan out", "output", ("scan_out",)),
+    ),
+}
+
+# Arc comparison, SS for setup and the latest output, FF for hold and the earliest
+BOUNDS = {"slow": "max", "fast": "min"}
+CORNER_NAMES = {"slow": "SS", "fast": "FF"}
+ARC_KINDS = {("input", "slow"): "setup", ("input", "fast"): "hold",
+             ("output", "slow"): "latest clock-to-output", ("output", "fast"): "earliest clock-to-output"}
+CHECK_ROLES = {"slow": ("setup_rising", "recovery_rising"), "fast": ("hold_rising", "removal_rising")}
+
+# Allowed difference between the view and the timer, in ps
+# Setup and hold are read at the first point of their tables, where the view holds the timer's own
+# value to the two decimals it prints. Clock-to-output is read between load points up to 20 fF
+# apart, which costs about 1 ps on the kit's output buffers.
+ARC_TOLERANCE = 2.0
+
+# Inputs timed one by one, or only the worst of each group
+# A search from each of the top's 732 inputs alone takes about an hour a corner, so the top's
+# inputs are compared at the worst port of each group on either side.
+EVERY_INPUT = {"ofb_bank": True, "ofb_top": False}
+
+# Pin layers, as the integration guide gives them
+# Each pin takes the first rule whose prefix it starts with.
+PIN_LAYERS = {
+    "ofb_bank": (
+        ("", ("M5",)),
+    ),
+    "ofb_top": (
+        ("arr_", ("M4", "M6")),
+        ("drn_data", ("M4",)),
+        ("drn_", ("M5",)),
+        ("clk_core", ("M5",)),
+        (("res_", "reg_", "clk_reg", "rst_", "scan_", "test_mode"), ("M5", "M7")),
+        (("VDD", "VSS"), ("M9",)),
+    ),
+}
 TCL_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_handoff.tcl")
 
 
@@ -322,6 +381,98 @@ def clock_to_output(cell):
     return delays
 
 
+def table_axis(table, template, number):
+    values = table.attributes.get(f"index_{number}") or template.attributes.get(f"index_{number}")
+    return [float(value) for value in values[0].split(",")] if values else None
+
+
+def bracket(axis, point):
+    """Neighbouring indices and weight, extrapolating past either end as timers do."""
+    if len(axis) == 1:
+        return 0, 0, 0.0
+    low = max(0, min(len(axis) - 2, bisect.bisect_right(axis, point) - 1))
+    return low, low + 1, (point - axis[low]) / (axis[low + 1] - axis[low])
+
+
+def table_value(table, templates, point):
+    """A table of one or two variables at the point, a dict of variable names."""
+    template = templates[table.name()]
+    rows = [[float(value) for value in row.split(",")] for row in table.attributes["values"]]
+    first = template.attributes.get("variable_1")
+    second = template.attributes.get("variable_2")
+    low, high, weight = bracket(table_axis(table, template, 1), point[first])
+    if second is None:
+        values = rows[0] if len(rows) == 1 else [row[0] for row in rows]
+        return values[low] + (values[high] - values[low]) * weight
+    left, right, share = bracket(table_axis(table, template, 2), point[second])
+    near = rows[low][left] + (rows[low][right] - rows[low][left]) * share
+    far = rows[high][left] + (rows[high][right] - rows[high][left]) * share
+    return near + (far - near) * weight
+
+
+def constraint_arc(pin, templates, corner):
+    """Largest setup (SS) or hold (FF) of an input with an ideal clock and data edge, as the views are
+    timed, and its clock."""
+    values = []
+    for timing in pin.each("timing"):
+        if timing.attributes.get("timing_type") in CHECK_ROLES[corner]:
+            for table in timing.groups:
+                if table.kind in ("rise_constraint", "fall_constraint"):
+                    values.append((table_value(table, templates, {"related_pin_transition": 0.0,
+                                                                  "constrained_pin_transition": 0.0}),
+                                   timing.attributes.get("related_pin", "-")))
+    return max(values) if values else (None, "-")
+
+
+def output_arc(pin, templates, corner, load):
+    """Latest (SS) or earliest (FF) clock-to-output at an ideal clock edge and the given net load."""
+    values = []
+    for timing in pin.each("timing"):
+        early = "sdf_cond" in timing.attributes
+        if timing.attributes.get("timing_type") != "rising_edge" or early != (corner == "fast"):
+            continue
+        for table in timing.groups:
+            if table.kind in ("cell_rise", "cell_fall"):
+                values.append(table_value(table, templates, {"input_net_transition": 0.0,
+                                                             "total_output_net_capacitance": load}))
+    if not values:
+        return None
+    return max(values) if corner == "slow" else min(values)
+
+
+def timer_arc(words, corner):
+    """The view's quantity from one timer path record, in ps: setup, hold or clock-to-output.
+
+    An input's setup is its data delay to the register less the capture clock's latency, plus the
+    register's setup, and its hold is the latency plus the hold less the data delay."""
+    if words[1] == "none":
+        return None
+    start, arrival, _, clock_delay, margin = (float(value) * 1e12 for value in words[4:9])
+    if words[0] == "output":
+        return arrival
+    if corner == "slow":
+        return arrival - start - clock_delay + margin
+    return clock_delay + margin - (arrival - start)
+
+
+def port_group(level, port, direction):
+    base = re.sub(r"\[\d+\]$", "", port)
+    for group, group_direction, prefixes in PORT_GROUPS[level]:
+        if group_direction == direction and base.startswith(prefixes):
+            return group
+    return None
+
+
+def constraint_derate(path, bound):
+    """The OCV derate of every cell and net that the level's constraints set."""
+    option = "-late" if bound == "max" else "-early"
+    with open(path) as handle:
+        found = re.findall(r"^set_timing_derate %s ([\d.]+)\s*$" % option, handle.read(), re.M)
+    if len(found) != 1:
+        raise ValueError(f"{path}: {len(found)} lines of set_timing_derate {option} for every cell and net")
+    return float(found[0])
+
+
 def library_setting(path, name):
     opener = gzip.open if path.endswith(".gz") else open
     with opener(path, "rt") as handle:
@@ -373,9 +524,11 @@ class HandoffCheck:
         self.top_outline = (float(frozen[0]), float(frozen[1])) if len(frozen) >= 2 else None
         self.outlines = {"ofb_bank": BANK_OUTLINE, "ofb_top": self.top_outline}
         self.libraries = {"slow": arguments.slow_libs.split(), "fast": arguments.fast_libs.split()}
+        self.constraints = {"ofb_bank": arguments.bank_constraints, "ofb_top": arguments.top_constraints}
         self.sessions = {}
         self.macros = {}
         self.liberty_ports = {}
+        self.liberty_cells = {}
 
     def view(self, level, kind):
         return os.path.join(self.arguments.handoff, level, view_files(level)[kind])
@@ -390,7 +543,8 @@ class HandoffCheck:
         sta = self.arguments.sta.split()
         openroad = self.arguments.openroad.split()
         work = self.arguments.work
-        plan = [Session("lef", openroad, work, {
+        plan = [self.arc_session(level, corner, sta, work) for level in reversed(LEVELS) for corner in CORNERS]
+        plan += [Session("lef", openroad, work, {
             "CHECK_KIND": "lef", "CHECK_TECH_LEF": self.arguments.tech_lef,
             "CHECK_LEFS": " ".join(self.view(level, "lef") for level in LEVELS),
             "CHECK_MASTERS": " ".join(LEVELS)})]
@@ -435,10 +589,14 @@ class HandoffCheck:
                     self.guarded(f"gds {level}", self.check_gds, level)
                 for level in LEVELS:
                     self.guarded(f"lef {level}", self.check_lef, level)
+                    self.guarded(f"pin layers {level}", self.check_pin_layers, level)
                 for level in LEVELS:
                     for corner in CORNERS:
                         self.guarded(f"liberty {level} {corner}", self.check_liberty, level, corner)
                     self.guarded(f"liberty {level} corners", self.check_corners, level)
+                for level in LEVELS:
+                    for corner in CORNERS:
+                        self.guarded(f"arcs {level} {corner}", self.check_arcs, level, corner)
                 for level in LEVELS:
                     self.guarded(f"netlist {level}", self.check_netlist, level)
                     self.guarded(f"spef {level}", self.check_spef, level)
@@ -615,6 +773,38 @@ class HandoffCheck:
             summary += ", read back by the database"
         self.results.item(name, problems, summary)
 
+    def check_pin_layers(self, name, level):
+        print(f"checking the pin layers of {view_files(level)['lef']}")
+        macros = read_lef_macros(self.view(level, "lef"))
+        if level not in macros:
+            self.results.item(name, [f"no macro {level}"], "macro missing")
+            return
+        problems = []
+        counts = defaultdict(int)
+        for pin_name, pin in sorted(macros[level].pins.items()):
+            rule = next((rule for rule in PIN_LAYERS[level] if pin_name.startswith(rule[0])), None)
+            if rule is None:
+                problems.append(f"{pin_name}: under no layer rule")
+                continue
+            layers = sorted({layer for layer, _ in pin.shapes})
+            if not layers:
+                problems.append(f"{pin_name}: no shapes")
+                continue
+            wrong = [layer for layer in layers if layer not in rule[1]]
+            if wrong:
+                problems.append(f"{pin_name}: on {' '.join(wrong)}, the rule allows {' '.join(rule[1])}")
+            counts[rule] += 1
+        for rule in PIN_LAYERS[level]:
+            prefixes = (rule[0],) if isinstance(rule[0], str) else rule[0]
+            label = " ".join(f"{prefix}*" for prefix in prefixes) if rule[0] else "every pin"
+            plural = "s" if counts[rule] != 1 else ""
+            print(f"  {level} {label}: {counts[rule]} pin{plural} on {' '.join(rule[1])}")
+            if not counts[rule]:
+                problems.append(f"no pin under the rule for {label}")
+        rules = len(PIN_LAYERS[level])
+        self.results.item(name, problems, f"{sum(counts.values())} pins under {rules} layer "
+                          f"rule{'s' if rules > 1 else ''}" + ("" if problems else ", every pin on its layers"))
+
     def check_top_pins(self, macro, signals, problems):
         width, height = macro.size
         notch = (2 * width / 3, height / 2, width, height)
@@ -734,11 +924,174 @@ class HandoffCheck:
                           f"clock-to-output at the least slew and load {worst['slow']:.1f} and {worst['fast']:.1f}")
 
     def liberty_cell(self, level, corner):
-        root = read_liberty(self.view(level, corner))
-        cells = [cell for library in root.each("library") for cell in library.each("cell") if cell.name() == level]
-        if len(cells) != 1:
-            raise ValueError(f"{view_files(level)[corner]}: {len(cells)} cells named {level}")
-        return cells[0]
+        return self.liberty_library(level, corner)[1]
+
+    def liberty_library(self, level, corner):
+        """The view's cell and its table templates, read once."""
+        if (level, corner) not in self.liberty_cells:
+            root = read_liberty(self.view(level, corner))
+            libraries = list(root.each("library"))
+            cells = [cell for library in libraries for cell in library.each("cell") if cell.name() == level]
+            if len(cells) != 1:
+                raise ValueError(f"{view_files(level)[corner]}: {len(cells)} cells named {level}")
+            templates = {group.name(): group for library in libraries for group in library.each("lu_table_template")}
+            self.liberty_cells[(level, corner)] = (templates, cells[0])
+        return self.liberty_cells[(level, corner)]
+
+    # Arcs against the timer
+
+    def view_arcs(self, level, corner):
+        """Each port's worst arc in the view, by port group; outputs wait for the timer's load."""
+        templates, cell = self.liberty_library(level, corner)
+        inputs = defaultdict(dict)
+        outputs = defaultdict(dict)
+        for pin in liberty_pins(cell):
+            direction = pin.attributes.get("direction")
+            if pin.attributes.get("clock") == "true" or direction not in ("input", "output"):
+                continue
+            group = port_group(level, pin.name(), direction)
+            if direction == "input":
+                inputs[group][pin.name()] = constraint_arc(pin, templates, corner)
+            else:
+                outputs[group][pin.name()] = pin
+        return templates, inputs, outputs
+
+    def arc_session(self, level, corner, sta, work):
+        # A view that cannot be read gets a session without groups, and its item fails on reading it
+        try:
+            _, inputs, _ = self.view_arcs(level, corner)
+        except (OSError, ValueError, IndexError) as error:
+            print(f"  {view_files(level)[corner]} could not be read: {error}")
+            inputs = {}
+
+        # Split each input group by the clock of its arcs, and rank its ports by the view
+        groups = []
+        ranked = []
+        for group, ports in inputs.items():
+            if group is None:
+                continue
+            for clock in sorted({clock for _, clock in ports.values()}):
+                members = sorted(port for port, (_, port_clock) in ports.items() if port_clock == clock)
+                key = f"{group.replace(' ', '_')}@{clock}"
+                groups.append(" ".join([key] + members))
+                if clock != "-":
+                    mode = "all" if EVERY_INPUT[level] else "first"
+                    ranked.append(" ".join([key, mode] + sorted(members, key=lambda port: -ports[port][0])))
+        return Session(f"arcs {level} {corner}", sta, work, {
+            "CHECK_KIND": "arcs", "CHECK_DESIGN": level, "CHECK_NETLIST": self.view(level, "netlist"),
+            "CHECK_SPEF": self.view(level, "spef"), "CHECK_LIBS": " ".join(self.corner_libraries(level, corner)),
+            "CHECK_CONSTRAINTS": self.constraints[level], "CHECK_BOUND": BOUNDS[corner],
+            "CHECK_GROUPS": "\n".join(groups), "CHECK_PORTS": "\n".join(ranked)})
+
+    def check_arcs(self, name, level, corner):
+        session = self.session(f"arcs {level} {corner}")
+        problems = session.problems()
+        templates, inputs, outputs = self.view_arcs(level, corner)
+        derate = constraint_derate(self.constraints[level], BOUNDS[corner])
+        print(f"comparing the arcs of {view_files(level)[corner]} with the timer on the routed layout")
+        loose = sorted(inputs.get(None, {})) + sorted(outputs.get(None, {}))
+        if loose:
+            problems.append(f"{len(loose)} ports in no port group: {' '.join(loose[:5])}")
+
+        # Timer records: the worst of each input group, the view's worst inputs and every output
+        worst_ends = defaultdict(list)
+        for words in session.of("worst"):
+            value = timer_arc(words[1:], corner)
+            group, clock = words[0].split("@")
+            if value is not None and clock == "-":
+                problems.append(f"{words[-1]}: the timer finds a checked path from it, and the view has no arc")
+            elif value is not None:
+                worst_ends[group.replace("_", " ")].append((value, words[-1]))
+        timed = defaultdict(list)
+        for words in session.of("path"):
+            value = timer_arc(words[1:], corner)
+            if value is not None:
+                timed[words[0]].append(value)
+        unbudgeted = {words[0] for words in session.of("unbudgeted")}
+        untimed = {words[0] for words in session.of("path") if words[2:] == ["none"]}
+        loads = {words[0]: float(words[1]) * 1e15 for words in session.of("load")}
+        if not session.of("path"):
+            problems.append("the timer gave no port paths")
+
+        # One line for each group
+        # The clock-to-output arcs leave the OCV derate to the level that reads the view, so they
+        # are scaled by the constraints' derate before they are compared.
+        largest = (0.0, "")
+        for group, direction, _ in PORT_GROUPS[level]:
+            kind = ARC_KINDS[(direction, corner)]
+            label = f"  {level} {CORNER_NAMES[corner]} {group}"
+            note = ""
+            if direction == "input":
+                arcs = {port: value for port, (value, _) in inputs.get(group, {}).items() if value is not None}
+                skipped = sorted(port for port in arcs if port in unbudgeted)
+                if skipped:
+                    note = f", {' '.join(skipped)} not compared (no input delay in the constraints)"
+                for port in sorted(port for port in arcs if port in untimed):
+                    problems.append(f"{port}: a {kind} arc in the view, and the timer finds no checked path from it")
+                view = {port: value for port, value in arcs.items() if port in timed}
+                ends = worst_ends.get(group, [])
+                if not arcs and not ends:
+                    print(f"{label}: no {kind} arc in the view and no {kind} path in the timer")
+                    continue
+                if not view or not ends:
+                    print(f"{label}: {len(view)} ports with a {kind} arc, {len(ends)} timer paths")
+                    problems.append(f"{group}: {len(view)} compared ports with a {kind} arc in the view, "
+                                    f"{len(ends)} paths from the group in the timer")
+                    continue
+                view_port = max(view, key=view.get)
+                timer_value, timer_port = max(ends)
+                view_value = view[view_port]
+                pairs = [(view_port, view_value, max(timed[view_port])),
+                         (timer_port, arcs.get(timer_port), timer_value)]
+                if EVERY_INPUT[level]:
+                    pairs = [(port, value, max(timed[port])) for port, value in view.items()]
+                    note = f", each against its own path{note}"
+                else:
+                    note = f", the worst on either side{note}"
+                count = len(arcs) - len(skipped)
+            else:
+                pins = outputs.get(group, {})
+                entries = []
+                for port, pin in pins.items():
+                    load = float(pin.attributes.get("capacitance", 0)) + loads.get(port, 0.0)
+                    value = output_arc(pin, templates, corner, load)
+                    if port not in loads:
+                        problems.append(f"{port}: the timer gave no load")
+                    elif value is not None and timed.get(port):
+                        pick = max if corner == "slow" else min
+                        entries.append((port, value * derate, pick(timed[port])))
+                    elif value is not None or timed.get(port):
+                        problems.append(f"{port}: only {'the view' if value is not None else 'the timer'} times it")
+                if not entries:
+                    print(f"{label}: no output timed by both")
+                    problems.append(f"{group}: no output timed by both the view and the timer")
+                    continue
+                pick = max if corner == "slow" else min
+                view_port, view_value, _ = pick(entries, key=lambda entry: entry[1])
+                timer_port, _, timer_value = pick(entries, key=lambda entry: entry[2])
+                pairs = entries
+                count = len(entries)
+
+            # Worst against worst, and each port against its own path
+            missing = [port for port, view_arc, timer in pairs if view_arc is None or timer is None]
+            if missing:
+                problems.append(f"{group}: {' '.join(sorted(set(missing)))} timed on one side only")
+                pairs = [pair for pair in pairs if pair[0] not in missing]
+            apart_port, apart_view, apart_timer = max(pairs, key=lambda pair: abs(pair[1] - pair[2]),
+                                                      default=(view_port, view_value, timer_value))
+            apart = apart_view - apart_timer
+            over = abs(view_value - timer_value) > ARC_TOLERANCE or abs(apart) > ARC_TOLERANCE
+            print(f"{label}: {kind}, {count} port{'s' if count > 1 else ''}, view {view_value:.2f} ps ({view_port}), "
+                  f"timer {timer_value:.2f} ps ({timer_port}), difference {view_value - timer_value:+.2f} ps, "
+                  f"at one port {apart:+.2f} ps ({apart_port}){note}" + (", OVER" if over else ""))
+            if over:
+                problems.append(f"{group}: {kind} {view_value:.2f} ps in the view, {timer_value:.2f} ps by the "
+                                f"timer, {apart:+.2f} ps at {apart_port}")
+            for difference, port in ((view_value - timer_value, f"{view_port}, {timer_port}"), (apart, apart_port)):
+                if abs(difference) >= abs(largest[0]):
+                    largest = (difference, f"{group}, {port}")
+        self.results.item(name, problems, f"{len(PORT_GROUPS[level])} port groups, largest difference "
+                          f"{largest[0]:+.2f} ps ({largest[1]}), tolerance {ARC_TOLERANCE} ps")
 
     # Netlist
 
@@ -891,6 +1244,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell and SRAM LEFs, for pin directions")
     parser.add_argument("--slow-libs", required=True, help="cell and SRAM Liberty files at SS, kit's first")
     parser.add_argument("--fast-libs", required=True, help="cell and SRAM Liberty files at FF, kit's first")
+    parser.add_argument("--bank-constraints", required=True, help="the bank's constraints, read in abstract mode")
+    parser.add_argument("--top-constraints", required=True, help="the top's constraints, read in abstract mode")
     parser.add_argument("--sta", default="sta -no_init -no_splash -exit", help="timer command")
     parser.add_argument("--openroad", default="openroad -no_init -no_splash -exit", help="database command")
     parser.add_argument("--jobs", type=int, default=4, help="sessions at a time")

@@ -166,6 +166,85 @@ switch $::env(CHECK_KIND) {
       }
     }
   }
+
+  arcs {
+    # Port paths of the routed layout, timed as the views are written
+    read_libraries
+    if {[caught netlist read_netlist]} {
+      record end
+      exit 1
+    }
+    if {[caught spef {read_spef $::env(CHECK_SPEF)}]} {
+      record end
+      exit 1
+    }
+    set ::ofb_mode abstract
+    if {[caught constraints {source $::env(CHECK_CONSTRAINTS)}]} {
+      record end
+      exit 1
+    }
+    set_propagated_clock [all_clocks]
+    set bound $::env(CHECK_BOUND)
+
+    # Times go out in seconds, and a path delay end has no clock edge
+    proc path_record {kind name direction ends} {
+      foreach end $ends {
+        if {[$end is_unconstrained]} {
+          continue
+        }
+        set first [[$end path] start_path]
+        set edge [$end target_clk_edge]
+        set clock [expr {$edge eq "NULL" ? "-" : [get_name [$edge clock]]}]
+        record $kind $name $direction [string map {" " _} [$end check_role]] $clock [$end is_path_delay] \
+          [$first arrival] [$end data_arrival_time] [$end data_required_time] \
+          [$end target_clk_delay] [$end margin] [get_full_name [$first pin]]
+      }
+      if {$ends eq ""} {
+        record $kind $name $direction none
+      }
+    }
+
+    # Each input group at once, since a search from every input alone takes hours at the top
+    # The worst end of each path group is the worst arc of the group's ports on its clock,
+    # because they share their input delay.
+    foreach line [split $::env(CHECK_GROUPS) "\n"] {
+      if {[llength $line] < 2} {
+        continue
+      }
+      set ports [get_ports [lrange $line 1 end]]
+      path_record worst [lindex $line 0] input [find_timing_paths -from $ports -path_delay $bound]
+    }
+
+    # Every port of a group, or the one with the view's worst arc, passing over ports without an input delay
+    foreach line [split $::env(CHECK_PORTS) "\n"] {
+      foreach name [lrange $line 2 end] {
+        set ends [find_timing_paths -from [get_ports $name] -path_delay $bound]
+        if {$ends ne ""} {
+          path_record path $name input $ends
+          if {[lindex $line 1] eq "first"} {
+            break
+          }
+          continue
+        }
+        set free [find_timing_paths -from [get_ports $name] -path_delay $bound -unconstrained]
+        if {$free ne "" && [get_property [lindex $free 0] startpoint_clock] in {"" NULL}} {
+          record unbudgeted $name
+        } else {
+          record path $name input none
+        }
+      }
+    }
+
+    # Every output, with its load
+    foreach port [get_ports *] {
+      if {[get_property $port direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name $port]
+      record load $name [sta::port_ext_pin_cap $port $bound]
+      path_record path $name output [find_timing_paths -to $port -path_delay $bound]
+    }
+  }
 }
 
 record end
