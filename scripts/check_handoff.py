@@ -66,7 +66,7 @@ CHECK_ROLES = {"slow": ("setup_rising", "recovery_rising"), "fast": ("hold_risin
 ARC_TOLERANCE = 2.0
 
 # Inputs timed one by one, or only the worst of each group
-# A search from each of the top's 732 inputs alone takes about an hour a corner, so the top's
+# A search from each of the top's 732 inputs alone takes about half an hour at SS, so the top's
 # inputs are compared at the worst port of each group on either side.
 EVERY_INPUT = {"ofb_bank": True, "ofb_top": False}
 
