@@ -314,9 +314,37 @@ Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, in the
 modes ``func`` and ``shift``, with extracted parasitics and a 5% OCV derate
 on every cell and net. The SRAM macros have timing views at one typical
 corner only, which the constraints derate by 10%, so every figure that rests
-on them is an estimate. The bank's timing views are written without clock
-uncertainty and without an input driver, and you add your own when you time
-the top against them.
+on them is an estimate. The timing views of both levels are written without
+clock uncertainty and without an input driver, and you add your own when you
+time against them.
+
+Each Liberty view is written at its corner with the derates of its level's
+constraints in force:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - view
+     - OCV derate, early and late
+     - SRAM derate, early and late
+     - clock uncertainty
+   * - ``ofb_bank``, SS and FF
+     - 0.95, 1.05 on every cell and net
+     - 0.90, 1.10 on the SRAM cell delays
+     - none
+   * - ``ofb_top``, SS and FF
+     - 0.95, 1.05 on every cell and net
+     - none of its own, the banks' views hold theirs
+     - none
+
+The setup and hold arcs hold the derated values. The clock-to-output arcs
+leave the OCV derate to the level that reads the view. By default a timer
+applies ``set_timing_derate`` to a block's delay arcs but not to its check
+arcs, so the top's own derate of 0.95 and 1.05 on every cell, the banks
+included, brings the banks' clock-to-output arcs back to their derated
+values. Time against the views with the same derates, or scale the
+clock-to-output arcs yourself.
 
 ``make handoff`` builds these views from the release layouts:
 
@@ -530,6 +558,10 @@ Known limits
   shapes to cells of the same name. The copies lie on each other, so the
   geometry is unchanged and sign-off's DRC and LVS pass, but the file is
   larger than it needs to be (read with KLayout on the release GDS).
+* The hand-off check fails the bank's setup on ``rst_core_n`` at SS by 5.3 ps
+  over its 2 ps tolerance, a difference between the layout tool's timer,
+  which wrote the view, and OpenSTA on one cell (*Hand-off views*, Arcs
+  against the timer).
 * When the simulator starts every register from a random value, the top's
   assertion that at most one bank returns a cycle fires before the first
   reset. Start the RTL from zeros or ignore it before reset.
@@ -539,8 +571,10 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels into ``build/handoff`` from
 the release layouts in ``build/``, without rerunning a layout stage, and then
-reads each one back with the open tools. ``make handoff-bad`` breaks six views
-in a copy and shows that the check fails exactly those six.
+reads each one back with the open tools. It keeps the check's output in
+``build/handoff/work/check.txt``. ``make handoff-bad`` puts ten defects into
+eight views of a copy and shows that each defect fails its own check item and
+that no other item fails, apart from items that fail on the good views too.
 
 .. list-table::
    :header-rows: 1
@@ -559,14 +593,16 @@ in a copy and shows that the check fails exactly those six.
      - size equal to the outline, pins inside the macro, supplies present; the
        bank's signal pins on its north edge; the top's pins on the edges of
        *Pins*, none in the notch, the notch obstructed on every
-       routing layer
-     - pin layers and order, antenna data
+       routing layer; every pin on the layers of *Pins*
+     - pin order, antenna data
    * - Liberty, SS and FF
      - every connected input is a clock or has setup and hold (the resets
        recovery and removal), every output has a clock-to-output arc, the
-       corner's voltage and temperature, outputs faster at FF than at SS
-     - arc values against flat timing, power, transition and capacitance
-       limits
+       corner's voltage and temperature, outputs faster at FF than at SS;
+       the worst arc of each port group against the timer on the routed
+       layout, within 2 ps (below)
+     - arcs at other slews and loads than the views are timed at, each input
+       of the top on its own, power, transition and capacitance limits
    * - netlist
      - links, and its ports equal the LEF's signal pins and the Liberty ports
      - function (sign-off proves it equal to the RTL)
@@ -579,8 +615,203 @@ in a copy and shows that the check fails exactly those six.
      - the budget values and the slack
 
 Twelve inputs of the top are unconnected in its netlist (``reg_addr[1:0]``
-and some bits of ``reg_wdata``) and have no arcs. The top's views keep the
-clock uncertainty of its constraints, while the bank's leave it to the top.
-The SDC check reads the sequential libraries with the clock gate's output
-condition removed, as flat timing does, because with the kit's stock
-condition the registers behind a clock gate are unclocked in ``shift``.
+and some bits of ``reg_wdata``) and have no arcs. The SDC check reads the
+sequential libraries with the clock gate's output condition removed, as flat
+timing does, because with the kit's stock condition the registers behind a
+clock gate are unclocked in ``shift``.
+
+Arcs against the timer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The timer (OpenSTA) reads each level's routed netlist and SPEF with only the
+corner's libraries (at the top, the bank's view of the same corner), the
+level's constraints in the ``abstract`` mode that the views are written in,
+and propagated clocks. It times the views' boundary as they assume it: an
+ideal clock and data edge at every input and the constraints' 10 fF at every
+output. For each port group of *Port budgets of the top* and *Port budgets of
+the bank* the check compares the worst arc of the view with the timer's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - inputs
+     - outputs
+   * - SS
+     - largest setup
+     - latest clock-to-output
+   * - FF
+     - largest hold
+     - earliest clock-to-output
+
+The timer's setup of an input is its data delay to the register less the
+capture clock's latency, plus the register's setup, and its hold the other
+way round. The clock-to-output arcs are multiplied by the derate before the
+comparison (1.05 at SS, 0.95 at FF), and read at the pin's own capacitance
+plus the 10 fF. Each group fails if the worst arcs differ by more than 2 ps,
+or if one port's arc differs from its own path by more than that. The bank's
+inputs and every output are compared port by port. The top's inputs are
+compared at the worst port of each group on either side, because a search
+from each of its 732 inputs alone takes about half an hour at SS.
+
+The tolerance comes from how the views are written. Setup and hold are read
+at the first point of their tables (zero slew), where the view holds the
+timer's own figure to the two decimals it prints. The clock-to-output tables
+are read between load points up to 20 fF apart, which costs about 1 ps on
+the kit's output buffers. The views are written by the layout tool's timer
+and read back by OpenSTA, and the two differ by more than this on one path
+(below).
+
+The figures are from ``make handoff`` at commit ``a6a4ef5``, on the layouts of
+the clean sign-off run of ``eff5407`` (the release layouts), with the top's
+views written without clock uncertainty. Each cell gives the view's worst
+arc, the timer's, and the largest difference of one port from its own path,
+in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 35 35
+
+   * - level
+     - group
+     - SS: setup or latest output
+     - FF: hold or earliest output
+   * - ``ofb_bank``
+     - write
+     - -61.26, -61.33, +0.11
+     - 91.66, 91.65, +0.05
+   * -
+     - elbow inputs
+     - -62.98, -63.02, +0.10
+     - 105.00, 104.99, +0.04
+   * -
+     - reset
+     - 157.02, 151.76, **+5.26**
+     - 94.59, 94.58, +0.01
+   * -
+     - scan in
+     - 172.07, 172.07, +0.07
+     - 85.50, 85.51, -0.02
+   * -
+     - elbow outputs
+     - 416.53, 416.07, +0.62
+     - 161.03, 161.05, -0.15
+   * -
+     - scan out
+     - 494.42, 494.62, -0.21
+     - 202.43, 202.49, -0.18
+   * - ``ofb_top``
+     - ``arr_*`` in
+     - -105.99, -105.93, -0.06
+     - 240.20, 240.22, -0.02
+   * -
+     - ``arr_*`` out
+     - 821.01, 820.26, +1.28
+     - 359.53, 359.70, -0.25
+   * -
+     - ``drn_*`` in
+     - -58.50, -58.46, -0.04
+     - 225.53, 225.53, 0.00
+   * -
+     - ``drn_*`` out
+     - 816.81, 816.25, +1.35
+     - 360.89, 361.08, -0.47
+   * -
+     - ``res_*`` in
+     - -301.27, -301.13, -0.14
+     - 252.21, 252.14, +0.07
+   * -
+     - ``reg_*`` in
+     - 543.94, 543.86, +0.08
+     - -61.73, -61.74, +0.01
+   * -
+     - ``reg_*`` out
+     - 1081.89, 1080.81, +1.10
+     - 303.28, 303.49, -0.43
+   * -
+     - resets
+     - 121.50, 121.50, 0.00
+     - no hold arc, no hold path
+   * -
+     - ``scan_*`` in
+     - 341.68, 341.75, -0.07
+     - 213.98, 213.91, +0.07
+   * -
+     - ``scan_*`` out
+     - 1216.98, 1216.17, +1.15
+     - 329.20, 329.49, -0.36
+
+The check fails on one group, so ``make handoff`` fails: the bank's setup on
+``rst_core_n`` at SS is 157.02 ps in the view and 151.76 ps in OpenSTA. The
+whole difference lies in one stage, an ``AO33x2_ASAP7_75t_R`` (``_22335_``)
+whose ``A1`` and ``B1`` inputs share a net, which the layout tool's timer
+gives 65.53 ps and OpenSTA 60.36 ps at the same input slew and load. The
+layout tool's timer reproduces the view's 157.02 ps, so the view is true to
+the timer that wrote it. It is 5.3 ps pessimistic against OpenSTA, and this
+difference between the two timers stays listed as a miss rather than
+widening the tolerance.
+
+``scan_en`` and ``test_mode`` have setup and hold arcs in the top's views, but
+the top's constraints give them no input delay, so the timer has no path to
+compare them with and the check lists them as not compared. The top's resets
+have no hold arc, because their hold check is dropped in the constraints.
+
+Pin layers
+~~~~~~~~~~
+
+Every pin of both LEFs is checked against the layers of *Pins*: every pin of
+the bank on M5, supplies included; at the top ``arr_*`` on M4 and M6,
+``drn_data`` on M4, the other ``drn_*`` and ``clk_core`` on M5, the south
+window's pins on M5 and M7, and ``VDD`` and ``VSS`` on M9. Both LEFs pass:
+967 pins of the bank and 1,131 of the top. The edges are checked by the LEF
+item above.
+
+Bad views
+~~~~~~~~~
+
+``make handoff-bad`` (at commit ``a6a4ef5``) breaks these views and passes,
+with every defect failing its own item. ``arcs ofb_bank slow`` fails on the
+good views already (the reset above), so it is not counted for the dropped
+``wb_valid`` arcs, which the Liberty item catches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 46 26
+
+   * - view
+     - defect
+     - item that fails
+   * - ``ofb_top.lef``
+     - ``arr_a_valid`` moved into the middle of the die
+     - ``lef ofb_top``
+   * - ``ofb_bank.lef``
+     - the abstract 6.48 um shorter than the outline
+     - ``lef ofb_bank``
+   * - ``ofb_bank_slow.lib``
+     - every arc of ``wb_valid`` left out
+     - ``liberty ofb_bank slow``
+   * - ``ofb_bank.spef``
+     - the parasitics of ``wa_valid`` left out
+     - ``spef ofb_bank``
+   * - ``ofb_bank.func.sdc``
+     - the output delays of ``cr_retire`` left out
+     - ``sdc ofb_bank func``
+   * - ``ofb_top.gds``
+     - the bank cell emptied
+     - ``gds ofb_top``
+   * - ``ofb_bank_fast.lib``
+     - the hold of ``rd_row[3]`` lowered by 6 ps
+     - ``arcs ofb_bank fast`` (-5.96 ps)
+   * - ``ofb_top_slow.lib``
+     - the clock-to-output of ``drn_valid`` raised by 6 ps
+     - ``arcs ofb_top slow`` (+7.40 ps)
+   * - ``ofb_bank.lef``
+     - ``wa_valid`` moved from M5 to M4
+     - ``pin layers ofb_bank``
+   * - ``ofb_top.lef``
+     - ``scan_in[3]`` moved from M5 to M6
+     - ``pin layers ofb_top``
+
+An arc of a top input that is wrong but stays below the worst of its group is
+not caught, because the top's inputs are compared at the worst port only.
