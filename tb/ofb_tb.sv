@@ -1041,6 +1041,7 @@ module ofb_tb;
   `include "ofb_tb_top_tests.svh"
   `include "ofb_tb_tests.svh"
   `include "ofb_tb_bank_tests.svh"
+  `include "ofb_tb_checks.svh"
 
   initial begin
     string test;
