@@ -731,6 +731,7 @@
     resolve_all();
     wait_idle();
     reg_write_value(CONTROL, 32'd128);
+    clear_between_stops(4, 3);
   endtask
 
   // Refusals for contexts and slots, offset errors, stray resolves
