@@ -1,6 +1,8 @@
 // Top-level testbench of the overflow buffer
 `timescale 1ns / 1ps
 
+`include "ofb_tb_checks.svh"
+
 module ofb_tb;
 
   import ofb_tb_pkg::*;
@@ -1041,7 +1043,6 @@ module ofb_tb;
   `include "ofb_tb_top_tests.svh"
   `include "ofb_tb_tests.svh"
   `include "ofb_tb_bank_tests.svh"
-  `include "ofb_tb_checks.svh"
 
   initial begin
     string test;

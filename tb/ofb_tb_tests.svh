@@ -649,6 +649,141 @@
     wait_idle();
   endtask
 
+  // Open a context with one flit whose link entry has a parity error
+  task automatic open_damaged(logic [15:0] queue, int index);
+    reg_write_value(INJECT, 32'h8000_0000 | 32'(288 + rng.below(31)));
+    push_packet(0, queue, 1, 1);
+    wait_responses();
+    if (!model.find(queue).index_known || model.find(queue).index != index) begin
+      bench_fail($sformatf("stimulus: context of queue %h opened as %0d, expected %0d", queue, model.find(queue).index,
+                           index));
+    end
+  endtask
+
+  // Stop contexts 9 and 1 in consecutive reads with no drain credit left
+  // Context 1's final flit takes the first credit that comes back, so context
+  // 9's final flit issues three cycles after its stop. An ERROR_CLEAR that
+  // acts two cycles after the stop releases context 9 before that, and the
+  // context must still stay live until its final flit is accepted. The reads
+  // are let go by two drain acceptances timed from the clk_reg edge that
+  // starts the write, so each attempt moves the write by exactly one cycle.
+  task automatic clear_between_stops(int first_lead, int attempts);
+    logic [15:0] holder = fresh_queue();
+    logic [15:0] fillers [$];
+    logic [15:0] lower;
+    logic [15:0] target;
+    logic [31:0] value;
+    logic [31:0] shown;
+    longint request_cycle;
+    longint ack_cycle;
+    bit aborted;
+    int hits = 0;
+
+    note("errors_and_waits: ERROR_CLEAR near the link error stops of contexts 9 and 1, their final flits held");
+    settle();
+    push_packet(0, holder, 1, 1, 0);
+    wait_responses();
+    if (model.find(holder).index != 0) begin
+      bench_fail("stimulus: the holder of the drain credits is not context 0");
+    end
+    lower = fresh_queue();
+    open_damaged(lower, 1);
+    for (int i = 2; i < 9; i++) begin
+      fillers.push_back(fresh_queue());
+      push_packet(0, fillers[$], 1, 1);
+    end
+    wait_responses();
+    target = fresh_queue();
+    open_damaged(target, 9);
+    resolve_q.push_back(holder);
+    wait_quiet();
+
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      int lead = first_lead + attempt;
+      int edges;
+      longint start;
+      real start_ns;
+      string outcome;
+
+      // Take all eight drain credits with the holder's flits
+      drain_mode = DRAIN_LOW;
+      push_packet(0, holder, 8, 0, 0);
+      wait_responses();
+      resolve_q.push_back(target);
+      resolve_q.push_back(lower);
+      cycles(16);
+
+      // Write ERROR_CLEAR and accept two flits a set number of cycles ahead of its crossing
+      // The core samples the request at its first edge after the second
+      // clk_reg edge from here, 8 ns on.
+      @(posedge clk_reg);
+      start = cycle;
+      start_ns = $realtime;
+      edges = int'($floor((start_ns + 8.0) / core_period - 0.5)) - int'($floor(start_ns / core_period - 0.5));
+      fork
+        reg_access(1, ERROR_CLEAR, 32'h1, value, request_cycle, ack_cycle, aborted);
+        begin
+          while (cycle < start + edges + 1 - lead) begin
+            @(sampled);
+          end
+          drain_mode = DRAIN_HIGH;
+          cycles(2);
+          drain_mode = DRAIN_LOW;
+        end
+      join
+      cycles(12);
+      reg_read_value(CONTEXTS, value);
+      if (!value[9] || !value[1]) begin
+        bench_fail($sformatf("errors_and_waits: context %0d closed before its final flit was accepted (CONTEXTS %h, lead %0d)",
+                             value[9] ? 1 : 9, value, lead));
+      end
+
+      // Find the context that the first write released
+      reg_read_value(STATUS, shown);
+      reg_access(1, ERROR_CLEAR, 32'h1, value, request_cycle, ack_cycle, aborted);
+      reg_read_value(STATUS, value);
+      if (shown[0] !== 1'b1 || (shown[7:4] != 4'd1 && shown[7:4] != 4'd9)) begin
+        bench_fail($sformatf("STATUS reads %h after two link errors, expected context 1 or 9 shown", shown));
+      end
+      if (shown[7:4] == 4'd9) begin
+        outcome = "after both stops, released context 1";
+      end else if (value[0] === 1'b0) begin
+        outcome = "between the stops, released context 9";
+        hits++;
+      end else begin
+        outcome = "before both stops, released neither";
+        reg_access(1, ERROR_CLEAR, 32'h1, value, request_cycle, ack_cycle, aborted);
+      end
+      note($sformatf("errors_and_waits: reads let go %0d cycles ahead of the crossing: ERROR_CLEAR acted %s", lead,
+                     outcome));
+
+      // Drain, release both in the model, and let both close
+      drain_mode = DRAIN_HIGH;
+      wait_quiet();
+      model.error_clear(cycle, cycle);
+      model.error_clear(cycle, cycle);
+      wait_closed(lower);
+      wait_closed(target);
+      if (attempt + 1 < attempts) begin
+        settle();
+        lower = fresh_queue();
+        open_damaged(lower, 1);
+        target = fresh_queue();
+        open_damaged(target, 9);
+      end
+    end
+    if (hits == 0) begin
+      bench_fail("stimulus: no ERROR_CLEAR acted between the stops of contexts 9 and 1");
+    end
+
+    // Close the holder and the fillers
+    push_packet(0, holder, 1, 0);
+    foreach (fillers[i]) begin
+      resolve_q.push_back(fillers[i]);
+    end
+    wait_idle();
+  endtask
+
   task automatic test_errors_and_waits();
     bit open_mask [16];
     int column;
