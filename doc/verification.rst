@@ -609,11 +609,26 @@ the write buffer's own overflow assertion lives in the bank. A packet longer
 than its reservation is never sent. The scan ports are held at 0 and
 ``scan_out`` is not checked. Counters are not run to their 32-bit wrap.
 
-A row lost from a bank's free map cannot be seen at the ports. The top takes
-its rows from the next bank that has them, and admission holds back at least
-32 slots, so the buffer never needs its last row. The bank's own assertion
-that ``al_free`` is 0 exactly when the map is empty covers this case in
-simulation of the RTL.
+A row lost from a bank's free map cannot be seen at the top's ports. The top
+takes its rows from the next bank that has them, and admission holds back at
+least 32 slots, so the buffer never needs its last row. A checker bound to the
+bank module (``ofb_tb_bank_rows`` in ``tb/ofb_tb_checks.svh``) therefore
+watches the pins of every bank, the only check that reaches below the top's
+ports. It runs wherever the bank stays a module of its own, which includes the
+bank's mutant check but not the top's, because that one flattens the banks
+into the top. It keeps its own copy of each bank's free rows from ``al_take``,
+``rd_valid``, ``fr_valid`` and the bank's reset, and in every cycle compares
+``al_valid``, ``al_row_0``, ``al_row_1`` and ``al_free`` with the rows that
+*Bank partition*, section *Free-slot map*, says the bank pushes, which are the
+lowest free even and odd rows, as many as the top's queue has places for. It
+also fails a returned row that is already free and an ``al_take`` larger than
+the rows in the queue. ``refusals`` takes all 256 rows of bank 0 out of its
+map and ``bank_sweep`` more than 192, so a row dropped from the map shows as a
+wrong ``al_row_*`` once the search passes it. The two bank mutants that
+survived without this check (the push of odd row 229 also clearing row 231,
+and every odd push clearing row 135) are caught by ``refusals`` and
+``workload``.
+
 Every injection column is swept only in banks 5 and 6; the other banks see
 the random columns of ``errors_and_waits``.
 
@@ -623,13 +638,54 @@ returns in a cycle fires at 1 ns, before the first reset, because its disable
 condition reads registers that are not reset yet. The runs start from zeros,
 so this is a known miss of the assertion's guard, not of the design.
 
-Three of the top's drawn mutants survive every run, and no functional test can
-tell them from the design. Loading the register front end's crossing fields
-only while a request is up, rather than only while none is, loads the same
-values, because the port holds them stable for the whole request; the
-difference is a crossing hazard that zero-delay simulation does not show.
-Counting context 9's final flit as sent matters only if ERROR_CLEAR arrives
-before that flit is issued, but the final flit issues at most two cycles after
-the stop and ERROR_CLEAR can act three cycles after it at the earliest. Bank
-7's ``read_valid`` without its reset differs only in the first cycle of a core
-reset, and every flop it feeds is reset in that cycle too.
+Two of the top's drawn mutants survive every run, and no test at the ports
+can tell them from the design.
+
+* Loading the register front end's ``cross_addr`` only while a request is up,
+  rather than only while none is, loads it at the ``clk_reg`` edge that
+  raises ``cross_req`` and at the edges after, instead of at the edge before.
+  The port holds ``reg_addr`` for the whole request, so both load the
+  request's address, and the core captures it at least two ``clk_core``
+  edges after ``cross_req`` rises, when both hold the same value. The mutant
+  only loses timing margin, because the address then settles together with
+  the request level instead of a ``clk_reg`` cycle ahead of it, and zero-delay
+  simulation cannot show that.
+* Bank 7's ``read_valid`` in the read path without its reset differs only in
+  the cycle after the first edge of a bank reset, where it can repeat a read
+  presented just before the reset. Every flop that it feeds is reset at the
+  second edge, the free map ignores returned rows while in reset, and the
+  write buffer's count is already 0 after the first edge, so ``retire`` and
+  the SRAM enable do not change either. A bank reset always lasts at least
+  two edges, because the core reset synchronizer releases two edges after
+  ``rst_core_n`` rises and its output is resampled, so even a pulse on
+  ``rst_core_n`` shorter than a cycle reaches the banks for two edges. Only a
+  glitch on ``test_mode`` around a single ``clk_core`` edge while
+  ``rst_core_n`` is low could give a one-edge bank reset, and the bench
+  drives none.
+
+A third top mutant survived without the sequence below. It counts context
+9's final flit as sent where the drain sequencer reports a stopped context's
+final flit as done, so it closes context 9 as soon as ERROR_CLEAR releases it,
+even before the final flit is issued. ERROR_CLEAR can release a context in
+the third cycle after its stop at the earliest, and the final flit usually
+issues within two cycles of the stop. It does not when a lower-numbered
+context stops in the next cycle with no drain credit left. Both final flits
+then wait for the credits that the dropped reads give back, the lower
+context's goes first, and context 9's issues three cycles after its stop. An
+ERROR_CLEAR that acts two cycles after the stop, while STATUS still shows
+context 9, releases it before that. The last sequence of
+``errors_and_waits`` builds this case. Context 0's flits hold all eight drain
+credits at a held drain port, and contexts 9 and 1, each with one flit whose
+link entry has a parity error, are resolved. Two acceptances, timed from the
+``clk_reg`` edge that starts an ERROR_CLEAR write, let their reads go in
+consecutive cycles. Three attempts one cycle apart make the write act before
+both stops, between them (releasing context 9) and after both (releasing
+context 1), and in each CONTEXTS must show both contexts live while their
+final flits wait. The run fails if no attempt lands between the stops. The
+mutant closes context 9 in the middle attempt and is caught there.
+
+In the sign-off's mutant check of the bench at commit b66aed7, the bank
+partition's bench catches 30 of 30 drawn mutants (28 without these checks)
+and 20 of 20 in control logic. The top's catches 28 of 30 (27 without them)
+and 20 of 20 in control logic, where one more was set aside by the sign-off's
+rule for RAM pins, and the two survivors are the ones above.
