@@ -22,7 +22,7 @@ module ofb_tb_bank_rows (
 
   import ofb_tb_pkg::*;
 
-  bit         armed;
+  bit         armed = 1'b0;
   bit [255:0] free_rows;
   int         count;
   int         space;
