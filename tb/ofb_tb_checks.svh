@@ -104,7 +104,9 @@ module ofb_tb_bank_rows (
     end
 
     // Restart at the bank's reset
-    if (rst_core_n === 1'b0) begin
+    // The first arming waits for the bench's checks, because a random start can leave the bank's
+    // reset copy low and then high again for a cycle or two before the bench's reset reaches it.
+    if (rst_core_n === 1'b0 && (armed || ofb_tb.checking)) begin
       if (!armed) begin
         $display("[%0d] bank rows: checking %s against the bank's free rows", bench_cycle, where);
       end
