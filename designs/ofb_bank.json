@@ -64,7 +64,8 @@
    "+test=resets",
    "+test=registers",
    "+test=bank_sweep",
-   "+test=injection_sweep"
+   "+test=injection_sweep",
+   "+test=meet_cases"
   ],
   "instance": "dut.u_bank_0"
  },

@@ -76,7 +76,8 @@
    "+test=resets",
    "+test=registers",
    "+test=bank_sweep",
-   "+test=injection_sweep"
+   "+test=injection_sweep",
+   "+test=meet_cases"
   ]
  },
  "spec": "doc/interface.rst",

@@ -1041,6 +1041,7 @@ module ofb_tb;
   `include "ofb_tb_top_tests.svh"
   `include "ofb_tb_tests.svh"
   `include "ofb_tb_bank_tests.svh"
+  `include "ofb_tb_meet_tests.svh"
 
   initial begin
     string test;
@@ -1068,6 +1069,8 @@ module ofb_tb;
       "registers": test_registers();
       "bank_sweep": test_bank_sweep();
       "injection_sweep": test_injection_sweep();
+      "meet_cases": test_meet_cases();
+      "third_refusal": test_third_refusal();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
     note("final register check");
