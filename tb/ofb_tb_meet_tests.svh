@@ -265,50 +265,61 @@
     wait_idle();
   endtask
 
-  // Case 4: a third refused packet on one port forgets the older remembered one
-  task automatic third_refusal();
+  // Case 4 in live contexts: the forgotten packet's next flit is an offset error
+  task automatic forgotten_in_context(int port);
     logic [15:0] c [3];
-    logic [15:0] n [3];
-    logic [15:0] m [3];
     logic [24:0] rest [3];
     longint earlier;
     longint later;
-    ofb_context opened;
+    string suffix = port == 0 ? "" : "_b";
 
-    settle();
-    note("third_refusal: three refused packets on port A in live contexts");
+    note($sformatf("third_refusal: three refused packets on port %s in live contexts", model.port_name(port)));
     foreach (c[i]) begin
       c[i] = fresh_queue();
-      push_packet(0, c[i], 1, 1);
+      push_packet(port, c[i], 1, 1);
     end
     wait_responses();
     foreach (c[i]) begin
       if (i == 2) begin
-        forget_refused(0, c[0]);
+        forget_refused(port, c[0]);
       end
-      refuse_for_offset(0, c[i], rest[i]);
+      refuse_for_offset(port, c[i], rest[i]);
     end
     read_counter(OFFSET_ERRORS, earlier);
     clear_answers();
-    send_q[0].push_back(flit_at(c[0], rest[0], 0, 1));
+    send_q[port].push_back(flit_at(c[0], rest[0], 0, 1));
     wait_responses();
     read_counter(OFFSET_ERRORS, later);
-    meet_check("forgotten_live", answers_are(0, '{2}) && later == earlier + 1,
+    meet_check({"forgotten_live", suffix}, answers_are(port, '{2}) && later == earlier + 1,
                $sformatf("the forgotten packet's next flit answered %s, OFFSET_ERRORS %0d to %0d; expected refuse and one more offset error",
-                         answer_text(0), earlier, later));
-    if (answers_are(0, '{2}) && later == earlier + 1) begin
-      meet_event(4, $sformatf("the rest of the forgotten packet of queue %h was an offset error", c[0]));
+                         answer_text(port), earlier, later));
+    if (answers_are(port, '{2}) && later == earlier + 1) begin
+      meet_event(4, $sformatf("the rest of the forgotten packet of queue %h on port %s was an offset error", c[0],
+                              model.port_name(port)));
     end
     clear_answers();
     for (int i = 1; i < 3; i++) begin
-      send_q[0].push_back(flit_at(c[i], rest[i], 0, 1));
+      send_q[port].push_back(flit_at(c[i], rest[i], 0, 1));
     end
     wait_responses();
-    meet_check("remembered_rest", answers_are(0, '{2, 2}),
-               $sformatf("the two remembered packets' end flits answered %s, expected refuse, refuse", answer_text(0)));
+    meet_check({"remembered_rest", suffix}, answers_are(port, '{2, 2}),
+               $sformatf("the two remembered packets' end flits answered %s, expected refuse, refuse", answer_text(port)));
     read_counter(OFFSET_ERRORS, earlier);
-    meet_check("remembered_rest_count", earlier == later,
+    meet_check({"remembered_rest_count", suffix}, earlier == later,
                $sformatf("OFFSET_ERRORS %0d after the remembered packets' end flits, %0d before", earlier, later));
+  endtask
+
+  // Case 4: a third refused packet on one port forgets the older remembered one
+  task automatic third_refusal();
+    logic [15:0] n [3];
+    logic [15:0] m [3];
+    logic [24:0] rest [3];
+    int drained;
+    ofb_context opened;
+
+    settle();
+    forgotten_in_context(0);
+    forgotten_in_context(1);
 
     note("third_refusal: three new packets refused for slots; the forgotten one's rest is delivered directly");
     reg_write_value(CONTROL, 32'd2047);
@@ -373,14 +384,14 @@
     resolve_all();
     wait_idle();
     log_drains = 0;
-    earlier = 0;
+    drained = 0;
     foreach (drain_of[i]) begin
       if (drain_of[i] == m[0]) begin
-        earlier++;
+        drained++;
       end
     end
-    meet_check("forgotten_opens_drain", earlier == 2,
-               $sformatf("%0d flits of the context opened in mid-packet drained, expected 2", earlier));
+    meet_check("forgotten_opens_drain", drained == 2,
+               $sformatf("%0d flits of the context opened in mid-packet drained, expected 2", drained));
   endtask
 
   // Case 5: a resolve swept over its context's closing cycle
