@@ -367,22 +367,35 @@ commit 143bcdb.
      - ``ordering``
    * - both ports open a context, one context free
      - A opens it, B is refused
-     - no bench run covers it (``refusals`` refuses a seventeenth context on
-       one port only)
+     - ``meet_cases`` at 9b1fc5a: A answered hit twice and B refuse twice, and
+       with two free, A's context is number 14 and B's 15 (checks ``both_open``
+       and ``lower_number``). Each named check of ``meet_cases`` was seen to
+       fail once with ``+meet_invert=NAME``, which expects the opposite value,
+       and so was the check that each case occurred.
    * - both ports open a packet, room for one reservation
      - A admitted, B refused
-     - no bench run covers it (``refusals`` meets the exact limit on one port
-       only)
+     - ``meet_cases`` at 9b1fc5a, with ``max_packet_flits`` set 60 below the
+       free slots read from STATUS (check ``one_reservation``)
    * - both ports write one bank with one credit left
      - A parks, B waits
      - ``bank_stress``, ``errors_and_waits``
    * - A's flit refused as the rest of a refused packet while it hits its
        context at the next park offset
      - B judged as if A parked
-     - no bench run covers it
+     - ``meet_cases`` at 9b1fc5a for admission: B's packet is refused with room
+       for one reservation while A's flit takes none (check
+       ``counted_refusal``). The model does not count A's flit, so the run
+       holds A's reservation in the model for B's lookup. No run covers the
+       write credits.
    * - third refused packet on one port
      - the older remembered queue is forgotten
-     - no bench run covers it (the bench fails such stimulus)
+     - ``meet_cases`` at 9b1fc5a, also alone as ``third_refusal``: the
+       forgotten packet's next flit is counted as an offset error in a live
+       context (on each port), is delivered directly, and with ``fault``
+       opens a context whose two flits drain (checks ``forgotten_live``,
+       ``forgotten_live_b``, ``forgotten_direct``, ``forgotten_opens``). The
+       run drops the forgotten queue from the model, which fails a third
+       refused packet as stimulus.
    * - resolve in cycle *c* and a park of its queue
      - flits sent in *c* or earlier count in the limit
      - ``ordering``, also met in ``workload``, ``resets`` and
@@ -392,13 +405,16 @@ commit 143bcdb.
      - ``ordering``
    * - resolve that meets its context in the closing cycle
      - no effect, not counted
-     - no bench run covers it
+     - ``meet_cases`` at 9b1fc5a: a second resolve from 2 cycles before to 2
+       after the last acceptance, STRAY_RESOLVES read after each (check
+       ``closing_resolve``)
    * - resolve of a queue with no context
      - counted as stray, covered flits delivered directly
      - ``ordering``, ``refusals``, ``registers``
    * - resolve of a context stopped by a link error
      - no effect, not counted
-     - no bench run covers it
+     - ``meet_cases`` at 9b1fc5a: STRAY_RESOLVES, CONTEXTS and STATUS
+       unchanged, the queue's next flit refused (check ``stopped_resolve``)
    * - resolve while a covered faulting flit waits for a credit
      - the flit parks as not faulting
      - ``errors_and_waits``
@@ -425,14 +441,24 @@ commit 143bcdb.
      - ``resets``, ``refusals``
    * - write to ERROR_CLEAR while the final flit waits at the drain port
      - released, closes once the final flit is accepted
-     - no bench run covers it
+     - ``meet_cases`` at 9b1fc5a, written with ``drn_ready`` low: STATUS shows
+       no stopped context after the write, and the context closes once
+       ``drn_ready`` rises (check ``clear_before_final``). The model applies
+       the write when the final flit is accepted.
    * - write to ERROR_CLEAR during traffic
      - releases only the context shown in STATUS
-     - no bench run covers it (``errors_and_waits`` and ``bank_sweep`` write
-       it while idle, ``registers`` with no context shown)
+     - ``meet_cases`` at 9b1fc5a: with contexts 0 and 1 stopped, three writes
+       during traffic release context 0, then 1, then nothing (check
+       ``clear_in_traffic``)
    * - write to INJECT as a flit takes an armed injection
      - the write stays, the flit gets the new columns
-     - no bench run covers it
+     - ``meet_cases`` at 9b1fc5a: one flit sent 2 to 10 cycles into the write,
+       which replaces one armed column by two. CORRECTED and INJECT show
+       whether the flit was taken before the write, in its cycle or after it.
+       The write's cycle in the core is not seen at the ports, so each of the
+       three outcomes passes if they come in that order, and the one in the
+       write's cycle must occur (checks ``inject_write`` and
+       ``inject_write_order``).
    * - new context while closed contexts are being cleaned
      - free for a flit sent 10 cycles after the last acceptance, 9 more for
        each context ahead
@@ -451,8 +477,10 @@ commit 143bcdb.
      - resolve at the fifth edge applied, first flit at the sixth edge,
        register request after 16 cycles
      - ``resets`` for the flit, answered exactly 5 cycles later, and the
-       register read. No bench run covers the resolve, because the bench
-       sends resolves from the eighth edge on.
+       register read. ``meet_cases`` at 9b1fc5a for the resolve, which it
+       drives itself: STRAY_RESOLVES reads 0 after a resolve at the fourth
+       edge and 1 after one at the fifth (checks ``reset_resolve_early`` and
+       ``reset_resolve``).
    * - first access after the register reset
      - served
      - ``resets``
@@ -593,16 +621,8 @@ What is not covered
 These cases of *Requests that meet* are driven by no run (see `Coverage of
 requests that meet`_):
 
-* both ports opening a context with one context free
-* both ports opening a packet with room for one reservation
-* port A's flit counted for port B while port A refuses it
-* a third refused packet on one port
-* a resolve in its context's closing cycle
-* a resolve of a context stopped by a link error
-* ERROR_CLEAR written before the final flit is accepted
-* ERROR_CLEAR written during traffic
-* a write to INJECT in the cycle in which an armed injection is taken
-* a resolve at the first normal edge after the core reset
+* port A's flit counted for port B's write credits while port A refuses it
+  (``meet_cases`` drives the admission only)
 
 ``WB_DEPTH`` is not varied, because the bench never overrides a parameter;
 the write buffer's own overflow assertion lives in the bank. A packet longer
