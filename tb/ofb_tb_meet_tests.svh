@@ -2,6 +2,7 @@
 
   typedef struct {
     longint cycle;
+    longint sent;
     int     outcome;
   } answer_t;
 
@@ -30,8 +31,9 @@
     forever begin
       @(negedge clk_core);
       for (int port = 0; port < 2; port++) begin
-        if (arr_done[port] === 1'b1) begin
-          answers[port].push_back('{cycle + 1, arr_hit[port] === 1'b1 ? 1 : (arr_refuse[port] === 1'b1 ? 2 : 0)});
+        if (arr_done[port] === 1'b1 && model.pending[port].size() > 0) begin
+          answers[port].push_back('{cycle + 1, model.pending[port][0].sent,
+                                    arr_hit[port] === 1'b1 ? 1 : (arr_refuse[port] === 1'b1 ? 2 : 0)});
         end
       end
     end
@@ -263,6 +265,103 @@
     resync_streams();
     resolve_all();
     wait_idle();
+  endtask
+
+  // One round of eight flits a port into the aligned contexts' bank, both
+  // ports in every cycle. A's flit at position j is sent as it is
+  // (variant 0), as the rest of a refused packet at its context's next park
+  // offset (1), or as a flit of a new queue that is delivered directly (2).
+  // Returns the cycles by which the answer to B's flit transferred with A's
+  // flit j came after A's answer, which is B's wait in the lookup.
+  task automatic credit_round(int j, int variant, output longint waited);
+    logic [24:0] unused;
+    longint answer = -1;
+    int free;
+
+    // Read the free slots, so that the model is certain of the admission of the packet that follows the cut
+    if (variant == 1) begin
+      read_free_slots(free);
+      refuse_for_offset(0, aligned[j], unused);
+    end
+    clear_answers();
+    for (int i = 0; i < 8; i++) begin
+      if (i != j || variant == 0) begin
+        send_q[0].push_back(make_flit(aligned[i], 0, 0));
+      end else if (variant == 1) begin
+        send_q[0].push_back(flit_at(aligned[i], model.find(aligned[i]).next_park, 0, 1));
+      end else begin
+        send_q[0].push_back(make_flit(fresh_queue(), 0, 1));
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      send_q[1].push_back(make_flit(aligned[8 + i], 0, 0));
+    end
+    wait_responses(2000);
+    if (answers[0].size() != 8 || answers[1].size() != 8) begin
+      bench_fail($sformatf("meet_cases: %0d and %0d answers in a credit round, expected 8 and 8", answers[0].size(),
+                           answers[1].size()));
+    end
+    foreach (answers[1][i]) begin
+      if (answers[1][i].sent == answers[0][j].sent) begin
+        answer = answers[1][i].cycle;
+      end
+    end
+    if (answer < 0) begin
+      bench_fail($sformatf("meet_cases: no flit of port B transferred with port A's flit %0d", j));
+    end
+    waited = answer - answers[0][j].cycle;
+
+    // Bring A's context back in line with the others when its flit did not park
+    resync_streams();
+    if (variant != 0) begin
+      send_q[0].push_back(make_flit(aligned[j], 0, 0));
+      wait_responses();
+    end
+    cycles(12);
+  endtask
+
+  // Case 3 for write credits. B needs two credits in the cycle in which it is
+  // decided with A's refused flit, and one once A's flit has left, so beside
+  // the refused flit B waits as beside a parking one when a lone B would not
+  // wait, and as beside a direct delivery when it would.
+  task automatic meet_counted_credit();
+    int bank;
+    longint waited [3];
+    longint expected;
+    int differ = 0;
+
+    note("meet_cases: port A's refused flit at its context's next park offset, B on the same bank's last credits");
+    reg_write_value(CONTROL, 32'd64);
+    bank = rng.range(0, 7);
+    open_primed(bank);
+    strict_timing = 0;
+    strict_ready = 0;
+    for (int j = 0; j < 8; j++) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        credit_round(j, variant, waited[variant]);
+      end
+      note($sformatf("meet_cases: position %0d: B waited %0d cycles beside A's parking flit, %0d beside A's refused flit, %0d beside a direct delivery",
+                     j, waited[0], waited[1], waited[2]));
+      expected = waited[2] > 0 ? waited[2] : waited[0];
+      meet_check("counted_credit", waited[1] == expected,
+                 $sformatf("B waited %0d cycles beside A's refused flit, expected %0d", waited[1], expected));
+      if (waited[2] == 0 && waited[1] > 0) begin
+        differ++;
+        meet_event(3, $sformatf("B's flit waited %0d cycle beside A's refused flit at position %0d, none beside a direct delivery",
+                                waited[1], j));
+      end
+    end
+    meet_check("counted_credit_seen", differ > 0,
+               $sformatf("B's flit waited at %0d positions because A's refused flit counted", differ));
+    foreach (aligned[i]) begin
+      send_q[i < 8 ? 0 : 1].push_back(make_flit(aligned[i], 0, 1));
+    end
+    wait_responses();
+    strict_timing = 1;
+    strict_ready = 1;
+    resolve_all();
+    wait_idle();
+    reg_write_value(CONTROL, 32'd128);
   endtask
 
   // Case 4 in live contexts: the forgotten packet's next flit is an offset error
@@ -762,6 +861,7 @@
     meet_both_open();
     meet_one_reservation();
     meet_counted_refusal();
+    meet_counted_credit();
     third_refusal();
     meet_closing_resolve();
     meet_stopped_resolve();
