@@ -367,14 +367,14 @@ commit 143bcdb.
      - ``ordering``
    * - both ports open a context, one context free
      - A opens it, B is refused
-     - ``meet_cases`` at 9b1fc5a: A answered hit twice and B refuse twice, and
+     - ``meet_cases`` at 5b84752: A answered hit twice and B refuse twice, and
        with two free, A's context is number 14 and B's 15 (checks ``both_open``
        and ``lower_number``). Each named check of ``meet_cases`` was seen to
        fail once with ``+meet_invert=NAME``, which expects the opposite value,
        and so was the check that each case occurred.
    * - both ports open a packet, room for one reservation
      - A admitted, B refused
-     - ``meet_cases`` at 9b1fc5a, with ``max_packet_flits`` set 60 below the
+     - ``meet_cases`` at 5b84752, with ``max_packet_flits`` set 60 below the
        free slots read from STATUS (check ``one_reservation``)
    * - both ports write one bank with one credit left
      - A parks, B waits
@@ -382,14 +382,17 @@ commit 143bcdb.
    * - A's flit refused as the rest of a refused packet while it hits its
        context at the next park offset
      - B judged as if A parked
-     - ``meet_cases`` at 9b1fc5a for admission: B's packet is refused with room
-       for one reservation while A's flit takes none (check
-       ``counted_refusal``). The model does not count A's flit, so the run
-       holds A's reservation in the model for B's lookup. No run covers the
-       write credits.
+     - ``meet_cases`` at 5b84752 for admission and write credits. B's packet is
+       refused with room for one reservation while A's flit takes none (check
+       ``counted_refusal``). With both ports writing one bank in every cycle, B
+       waits one cycle beside A's refused flit wherever it waits beside a
+       parking flit and not beside a direct delivery, and where the bank has no
+       credit, as long as beside a direct delivery (check ``counted_credit``).
+       The model does not count A's flit, so the run holds A's reservation in
+       the model for B's lookup.
    * - third refused packet on one port
      - the older remembered queue is forgotten
-     - ``meet_cases`` at 9b1fc5a, also alone as ``third_refusal``: the
+     - ``meet_cases`` at 5b84752, also alone as ``third_refusal``: the
        forgotten packet's next flit is counted as an offset error in a live
        context (on each port), is delivered directly, and with ``fault``
        opens a context whose two flits drain (checks ``forgotten_live``,
@@ -405,7 +408,7 @@ commit 143bcdb.
      - ``ordering``
    * - resolve that meets its context in the closing cycle
      - no effect, not counted
-     - ``meet_cases`` at 9b1fc5a: a second resolve from 2 cycles before to 2
+     - ``meet_cases`` at 5b84752: a second resolve from 2 cycles before to 2
        after the last acceptance, STRAY_RESOLVES read after each (check
        ``closing_resolve``)
    * - resolve of a queue with no context
@@ -413,7 +416,7 @@ commit 143bcdb.
      - ``ordering``, ``refusals``, ``registers``
    * - resolve of a context stopped by a link error
      - no effect, not counted
-     - ``meet_cases`` at 9b1fc5a: STRAY_RESOLVES, CONTEXTS and STATUS
+     - ``meet_cases`` at 5b84752: STRAY_RESOLVES, CONTEXTS and STATUS
        unchanged, the queue's next flit refused (check ``stopped_resolve``)
    * - resolve while a covered faulting flit waits for a credit
      - the flit parks as not faulting
@@ -441,18 +444,18 @@ commit 143bcdb.
      - ``resets``, ``refusals``
    * - write to ERROR_CLEAR while the final flit waits at the drain port
      - released, closes once the final flit is accepted
-     - ``meet_cases`` at 9b1fc5a, written with ``drn_ready`` low: STATUS shows
+     - ``meet_cases`` at 5b84752, written with ``drn_ready`` low: STATUS shows
        no stopped context after the write, and the context closes once
        ``drn_ready`` rises (check ``clear_before_final``). The model applies
        the write when the final flit is accepted.
    * - write to ERROR_CLEAR during traffic
      - releases only the context shown in STATUS
-     - ``meet_cases`` at 9b1fc5a: with contexts 0 and 1 stopped, three writes
+     - ``meet_cases`` at 5b84752: with contexts 0 and 1 stopped, three writes
        during traffic release context 0, then 1, then nothing (check
        ``clear_in_traffic``)
    * - write to INJECT as a flit takes an armed injection
      - the write stays, the flit gets the new columns
-     - ``meet_cases`` at 9b1fc5a: one flit sent 2 to 10 cycles into the write,
+     - ``meet_cases`` at 5b84752: one flit sent 2 to 10 cycles into the write,
        which replaces one armed column by two. CORRECTED and INJECT show
        whether the flit was taken before the write, in its cycle or after it.
        The write's cycle in the core is not seen at the ports, so each of the
@@ -477,7 +480,7 @@ commit 143bcdb.
      - resolve at the fifth edge applied, first flit at the sixth edge,
        register request after 16 cycles
      - ``resets`` for the flit, answered exactly 5 cycles later, and the
-       register read. ``meet_cases`` at 9b1fc5a for the resolve, which it
+       register read. ``meet_cases`` at 5b84752 for the resolve, which it
        drives itself: STRAY_RESOLVES reads 0 after a resolve at the fourth
        edge and 1 after one at the fifth (checks ``reset_resolve_early`` and
        ``reset_resolve``).
@@ -618,11 +621,9 @@ below.
 What is not covered
 -------------------
 
-These cases of *Requests that meet* are driven by no run (see `Coverage of
-requests that meet`_):
-
-* port A's flit counted for port B's write credits while port A refuses it
-  (``meet_cases`` drives the admission only)
+Every case of *Requests that meet* is driven by a run. Where a run meets a
+case without checking its whole outcome, the table in `Coverage of requests
+that meet`_ says so.
 
 ``WB_DEPTH`` is not varied, because the bench never overrides a parameter;
 the write buffer's own overflow assertion lives in the bank. A packet longer
