@@ -39,9 +39,12 @@ module ofb_tb_bank_rows (
   bit [7:0]   row_0_next;
   bit [7:0]   row_1_next;
   string      where;
+  int         reset_edges = 0;
+  int         reset_edges_min = 2;
 
   initial begin
     where = $sformatf("%m");
+    void'($value$plusargs("bank_reset_edges=%d", reset_edges_min));
   end
 
   function automatic void fail(string text);
@@ -101,6 +104,17 @@ module ofb_tb_bank_rows (
       if (al_free !== 9'(count)) begin
         fail($sformatf("al_free %0d, expected %0d", al_free, count));
       end
+    end
+
+    // Check that every bank reset lasts two edges or more
+    // Bank 7's read_valid has no reset of its own, which is harmless only while this holds.
+    if (rst_core_n === 1'b0) begin
+      reset_edges++;
+    end else begin
+      if (armed && reset_edges > 0 && reset_edges < reset_edges_min) begin
+        fail($sformatf("bank reset lasted %0d edges, fewer than %0d", reset_edges, reset_edges_min));
+      end
+      reset_edges = 0;
     end
 
     // Restart at the bank's reset
