@@ -2,11 +2,13 @@ Verification
 ============
 
 The top-level testbench ``ofb_tb`` drives ``ofb_top`` through its ports only
-and checks every response, every drained flit and every register read against
-a reference model. The model is written from *Interface of the receive
-overflow buffer* alone, without the RTL. The bench has eleven runs, selected
-with ``+test=NAME``. A run prints its progress as it goes, ``FIGURE`` lines for
-the figures it measures, and ends with ``BENCH PASS``. The first mismatch
+and checks every response and every drained flit against a reference model,
+together with the register reads that a run compares. The model is written
+from *Interface of the receive overflow buffer* alone, without the RTL. A
+checker bound to every bank also watches the bank's allocation ports. The
+bench has twelve runs, selected with ``+test=NAME``. A run prints its
+progress as it goes, ``FIGURE`` lines for the figures it measures, and ends
+with ``BENCH PASS``. The first mismatch
 prints the cycle and the expected and seen values, then ``BENCH FAIL``, and
 stops the run through ``$error``.
 
@@ -20,14 +22,16 @@ example:
 
 .. code-block:: sh
 
-   verilator --binary --timing -Itb $(RTL) sim/fakeram_256x128.sv \
-     sim/fakeram7_256x32.sv \
+   verilator --binary --timing -Wno-fatal -Itb $(RTL) \
+     sim/fakeram_256x128.sv sim/fakeram7_256x32.sv \
      $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
      tb/ofb_tb_pkg.sv tb/ofb_tb.sv --top-module ofb_tb -o ofb_tb
    obj_dir/ofb_tb +test=workload +period_ns=0.914
 
 The kit's model of ``ICGx1_ASAP7_75t_R`` compiles and gates correctly in
-Verilator, so the bench needs no model of its own.
+Verilator, so the bench needs no model of its own. ``-Wno-fatal`` keeps
+Verilator from stopping on the warnings that the bench and the kit's model
+raise (widths, timescales, specify blocks).
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +40,9 @@ Verilator, so the bench needs no model of its own.
    * - plusarg
      - effect
    * - ``+test=NAME``
-     - the run (default ``workload``)
+     - the run (default ``workload``). ``+test=third_refusal`` runs the
+       third-refusal sequence of ``meet_cases`` alone. It is not among the
+       twelve runs of the design descriptions.
    * - ``+period_ns=P``
      - period of ``clk_core`` in ns (0.914 in sign-off)
    * - ``+seed=N``
@@ -45,6 +51,10 @@ Verilator, so the bench needs no model of its own.
      - cycles after which the run fails (default 40,000)
    * - ``+debug``
      - prints every response and register acknowledge
+   * - ``+meet_invert=NAME``
+     - in ``meet_cases``, expects the opposite result from the check
+       ``NAME``, so that the run ends in ``BENCH FAIL`` (``met_1`` to
+       ``met_10`` for the checks that each case occurred)
 
 The stimulus comes from the bench's own xorshift generator, so a run gives the
 same stimulus in every simulator and from any start state.
@@ -69,6 +79,11 @@ Structure
    * - ``tb/ofb_tb_top_tests.svh``
      - the injection sweep and the corner sequences that ``bank_stress`` and
        ``resets`` call, included in ``ofb_tb``
+   * - ``tb/ofb_tb_meet_tests.svh``
+     - ``meet_cases`` and ``third_refusal``, included in ``ofb_tb``
+   * - ``tb/ofb_tb_checks.svh``
+     - the bank row check (module ``ofb_tb_bank_rows``), bound to every
+       ``ofb_bank`` instance
    * - ``tb/ofb_tb_pkg.sv``
      - flit type, the failure report, and the classes below
    * - ``tb/ofb_model.svh``
@@ -115,7 +130,8 @@ Checks in every cycle
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_ack`` only with a request, for one cycle, low while the register
        reset is in effect and after the first three ``clk_reg`` cycles of a
-       core reset; read data equals the model's register
+       core reset. Read data is compared with the model where a run reads a
+       register against an expected value and at the end of every run.
    * - core reset
      - from the fourth edge after ``rst_core_n`` falls, ``arr_x_ready``,
        ``arr_x_done`` and ``drn_valid`` stay low until the release; no answer
@@ -124,6 +140,16 @@ Checks in every cycle
      - a flit answered without ``hit`` or ``refuse`` must find every parked
        flit of its queue already accepted at the drain port, so nothing the
        pipeline delivers itself overtakes a parked flit
+   * - each bank's ``al_valid``, ``al_row_0``, ``al_row_1``, ``al_free``
+     - equal to the bank row check's own copy of the bank's free rows, kept
+       from ``al_take``, ``rd_valid``, ``fr_valid`` and the bank's reset. The
+       bank pushes the lowest free even and odd rows, as many as the top's
+       queue has places for (*Bank partition*, section *Free-slot map*). A
+       row returned while it is free fails, and so does an ``al_take`` larger
+       than the rows in the queue. The check arms at the first bank reset
+       after the bench's checks start, because a random start can leave the
+       bank's reset copy low and then high before the bench's reset reaches
+       it.
 
 At the end of every run the bench waits until every context has closed and
 compares all thirteen registers with the model: CONTROL, STATUS (free slots
@@ -146,7 +172,9 @@ order with a drain limit; a drained flit must be the next one of its queue and
 lie below that limit. A context closes once it is resolved, has no open packet
 and every parked flit has been accepted. Injected errors are applied to the
 next flit that parks and turn into corrected words, a poisoned flit, or a
-link error with its final flit and the dropped rest.
+link error with its final flit and the dropped rest. Three rules of the
+specification are missing from the model, and the runs that reach them set
+the model's state themselves, as listed under `What is not covered`_.
 
 Some outcomes hang on timing that the ports do not show. The model settles
 each as below, and a run that reaches a case it cannot settle fails with a
@@ -266,7 +294,10 @@ Runs
        ERROR_CLEAR, then the context closes. Sixteen contexts aimed at one
        bank with a resolve in the cycle after each faulting flit of two
        contexts, so that the resolve reaches the flit while it waits for a
-       credit: the flit parks as not faulting and drains.
+       credit: the flit parks as not faulting and drains. Last, contexts 9
+       and 1 are stopped by link errors in consecutive reads with the drain
+       credits spent, and ERROR_CLEAR is moved across the two stops in three
+       attempts (see `Mutants and code coverage`_).
      - R11, R14
    * - ``refusals``
      - Sixteen live contexts and a seventeenth faulting queue (refused with
@@ -339,15 +370,23 @@ Runs
        Every flit is checked at the drain port (corrected data, or poison),
        and CORRECTED, UNCORRECTABLE and INJECT after each bank.
      -
+   * - ``meet_cases``
+     - The ten cases of *Requests that meet* that no other run drives,
+       listed in `Coverage of requests that meet`_. Each of its 30 directed
+       checks has a name and prints it when it passes. Each case is counted
+       from the ports when it occurs, and the run fails at its end if a case
+       did not occur.
+     -
 
 Coverage of requests that meet
 ------------------------------
 
 The table follows the cases of *Requests that meet* in *Interface of the
 receive overflow buffer* and names the runs that drive each case. The runs
-were found by reading their sequences, and each was confirmed by counting the
-case's events inside the design during all eleven runs in the simulator, at
-commit 143bcdb.
+other than ``meet_cases`` were found by reading their sequences, and each was
+confirmed by counting the case's events inside the design during the eleven
+runs of commit 143bcdb in the simulator. ``meet_cases`` counts its own cases
+from the ports and fails when one did not occur.
 
 .. list-table::
    :header-rows: 1
@@ -528,10 +567,10 @@ lies in the window, and the drain rate flits accepted in the window.
 Run times
 ---------
 
-Measured in Verilator 5.046 by the sign-off command's bench check, one thread
-a run. The ``bank_sweep`` row comes from its own bench check, the others from
-the check that added ``injection_sweep``; the cycle counts are those of ``make
-sim`` with all eleven runs.
+Measured in Verilator 5.046 at commit 68d9418, built with the command under
+`Running the bench`_ and one thread a run. The seconds are the CPU time that
+Verilator prints at the end of each run, taken while the machine ran other
+jobs. ``third_refusal`` takes 886 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -542,40 +581,43 @@ sim`` with all eleven runs.
      - seconds
    * - ``workload``
      - 4,540
-     - 0.64
+     - 0.66
    * - ``latency``
      - 1,209
-     - 0.17
+     - 0.18
    * - ``ordering``
      - 2,934
-     - 0.39
+     - 0.44
    * - ``bank_stress``
      - 3,091
-     - 0.40
+     - 0.46
    * - ``errors_and_waits``
-     - 4,168
-     - 0.56
+     - 5,424
+     - 0.76
    * - ``refusals``
      - 6,619
-     - 0.89
+     - 0.95
    * - ``wrap``
      - 5,424
-     - 0.69
+     - 0.79
    * - ``resets``
      - 3,892
-     - 0.39
+     - 0.59
    * - ``registers``
      - 3,997
-     - 0.51
+     - 0.57
    * - ``bank_sweep``
      - 29,187
-     - 2.55
+     - 4.32
    * - ``injection_sweep``
      - 18,851
-     - 2.42
-   * - all eleven
-     - 83,912
-     - 9.6
+     - 2.78
+   * - ``meet_cases``
+     - 8,706
+     - 1.36
+   * - all twelve
+     - 93,874
+     - 13.9
 
 Readings of the specification
 -----------------------------
@@ -600,7 +642,10 @@ below.
        rest at the offsets that the context expects, so that both readings
        give the same count
    * - "Each port remembers two such queues"
-     - runs never leave a third refused packet open on one port
+     - the model remembers every refused packet and fails a third one on a
+       port as a stimulus fault. Only ``meet_cases`` and ``third_refusal``
+       send a third, and they drop the forgotten queue from the model
+       themselves.
    * - "A single bit error in a word is corrected and counted"
      - an error in a check column counts as a corrected word
    * - INJECT fields
@@ -625,6 +670,30 @@ Every case of *Requests that meet* is driven by a run. Where a run meets a
 case without checking its whole outcome, the table in `Coverage of requests
 that meet`_ says so.
 
+The reference model does not know three rules of the specification, and in
+one case it cannot know the outcome. In these places the run sets the model's
+state itself. This is a weakness, because the model is then only as right as
+the run's patch, and an error in the design that the patch takes over, or
+that the run's named checks do not look at, would pass.
+
+* A third refused packet on a port forgets the older remembered queue.
+  ``meet_cases`` and ``third_refusal`` delete that queue from the model at
+  the third refusal.
+* Port A's flit refused as the rest of a refused packet counts for port B's
+  lookup as if it parked. For case 3 of *Requests that meet*, ``meet_cases``
+  holds A's reservation in the model's free-slot reading until A's flit is
+  answered, and runs the write-credit part with the timing checks off.
+* ERROR_CLEAR written while a stopped context's final flit waits at the
+  drain port releases the context. The model takes ERROR_CLEAR only for a
+  context whose final flit has been accepted. ``meet_cases`` (case 7)
+  applies the write to the model once the final flit is accepted, and the
+  link-stop sequence of ``errors_and_waits`` leaves its writes out of the
+  model and releases both contexts there after their final flits drain.
+* For INJECT written as an armed injection is taken (case 9), the write's
+  cycle in the core is not seen at the ports. After each flit ``meet_cases``
+  checks that the outcome is one of the three that the specification allows
+  and then copies CORRECTED and INJECT from the design into the model.
+
 ``WB_DEPTH`` is not varied, because the bench never overrides a parameter;
 the write buffer's own overflow assertion lives in the bank. A packet longer
 than its reservation is never sent. The scan ports are held at 0 and
@@ -632,32 +701,42 @@ than its reservation is never sent. The scan ports are held at 0 and
 
 A row lost from a bank's free map cannot be seen at the top's ports. The top
 takes its rows from the next bank that has them, and admission holds back at
-least 32 slots, so the buffer never needs its last row. A checker bound to the
-bank module (``ofb_tb_bank_rows`` in ``tb/ofb_tb_checks.svh``) therefore
-watches the pins of every bank, the only check that reaches below the top's
-ports. It runs wherever the bank stays a module of its own, which includes the
-bank's mutant check but not the top's, because that one flattens the banks
-into the top. It keeps its own copy of each bank's free rows from ``al_take``,
-``rd_valid``, ``fr_valid`` and the bank's reset, and in every cycle compares
-``al_valid``, ``al_row_0``, ``al_row_1`` and ``al_free`` with the rows that
-*Bank partition*, section *Free-slot map*, says the bank pushes, which are the
-lowest free even and odd rows, as many as the top's queue has places for. It
-also fails a returned row that is already free and an ``al_take`` larger than
-the rows in the queue. ``refusals`` takes all 256 rows of bank 0 out of its
-map and ``bank_sweep`` more than 192, so a row dropped from the map shows as a
-wrong ``al_row_*`` once the search passes it. The two bank mutants that
-survived without this check (the push of odd row 229 also clearing row 231,
-and every odd push clearing row 135) are caught by ``refusals`` and
-``workload``.
+least 32 slots, so the buffer never needs its last row. Only the bank row
+check sees it. That check is bound to the bank module, so it runs wherever
+the bank stays a module of its own, the bank's mutant check included. It does
+not run inside the top's mutant check, which flattens the banks into the top,
+so there a bank's free map is judged only through the top's ports.
+``refusals`` takes all 256 rows of bank 0 out of its map and ``bank_sweep``
+more than 192, so a row dropped from the map shows as a wrong ``al_row_*``
+once the search passes it.
 
-Every injection column is swept only in banks 5 and 6; the other banks see
-the random columns of ``errors_and_waits``.
+Every injection column is flipped alone in banks 0 and 5 and as the second
+column of a double error in bank 6. Bank 0 sees double errors on every ninth
+column only, and the other banks see only the random columns of
+``errors_and_waits`` and ``meet_cases``.
 
 When the simulator starts every register from a random value
 (``+verilator+rand+reset+2``), the top's assertion that at most one bank
 returns in a cycle fires at 1 ns, before the first reset, because its disable
 condition reads registers that are not reset yet. The runs start from zeros,
 so this is a known miss of the assertion's guard, not of the design.
+
+Mutants and code coverage
+-------------------------
+
+In the sign-off's mutant check of the bench at commit 62e5f78, which is the
+bench of b66aed7 and has no ``meet_cases`` yet, the bank partition's bench
+catches 30 of 30 drawn mutants and 20 of 20 in control logic. Without the
+bank row check it caught 28. The two that survived then (the push of odd row
+229 also clearing row 231, and every odd push clearing row 135) are caught by
+``refusals`` and ``workload``. The top's bench catches 28 of 30 and 20 of 20
+in control logic, where one more was set aside by the sign-off's rule for RAM
+pins. It caught 27 before the link-stop sequence of ``errors_and_waits``. The
+two survivors and the mutant that the sequence catches are described below.
+
+The sign-off's coverage check of the bench at commit 5b84752 reports 99.613%
+of lines and 98.693% of branches for the top, and 100% of both for the bank.
+The top's uncovered lines and branches are not analysed here.
 
 Two of the top's drawn mutants survive every run, and no test at the ports
 can tell them from the design.
@@ -704,9 +783,3 @@ both stops, between them (releasing context 9) and after both (releasing
 context 1), and in each CONTEXTS must show both contexts live while their
 final flits wait. The run fails if no attempt lands between the stops. The
 mutant closes context 9 in the middle attempt and is caught there.
-
-In the sign-off's mutant check of the bench at commit b66aed7, the bank
-partition's bench catches 30 of 30 drawn mutants (28 without these checks)
-and 20 of 20 in control logic. The top's catches 28 of 30 (27 without them)
-and 20 of 20 in control logic, where one more was set aside by the sign-off's
-rule for RAM pins, and the two survivors are the ones above.
