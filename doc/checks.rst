@@ -55,8 +55,9 @@ bank's RTL stands for the bank), the kit's sequential cell models
 keeps it), the bench files and the include folders. A run passes when the
 simulator ends without an error and the last line of the bench's output is
 ``BENCH PASS``. The logs are ``build/sim/test=NAME.log``, with the
-simulator's own messages beside them in ``.log.err``. The eleven runs take
-about 9 s together. The bench itself is described in *Verification*.
+simulator's own messages beside them in ``.log.err``. There are twelve runs.
+The bench itself, with the cycles and times of its runs, is described in
+*Verification*.
 
 Four-state check
 ----------------
