@@ -761,7 +761,13 @@ can tell them from the design.
   ``rst_core_n`` shorter than a cycle reaches the banks for two edges. Only a
   glitch on ``test_mode`` around a single ``clk_core`` edge while
   ``rst_core_n`` is low could give a one-edge bank reset, and the bench
-  drives none.
+  drives none. The bank row check holds the claim in every run: it fails a
+  bank reset of fewer than two edges (``+bank_reset_edges=N`` sets the
+  bound). At commit ``21ab355`` all twelve runs pass with the bound at 11
+  edges, and ``resets`` with ``+bank_reset_edges=13`` fails at its first
+  reset (``bank reset lasted 12 edges, fewer than 13``). The runs drive no
+  core reset pulse shorter than a cycle, so the two-edge bound itself is
+  reached by reading the synchronizer, not by a run.
 
 A third top mutant survived without the sequence below. It counts context
 9's final flit as sent where the drain sequencer reports a stopped context's
