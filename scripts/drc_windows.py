@@ -1,25 +1,20 @@
 #!/usr/bin/env python3
-"""Count the distinct DRC windows that several sign-off draws covered.
-
-Sign-off's DRC of a large die runs its deck on a drawn set of 10 um windows,
-each cut into a file drc/windowN.gds of the run's folder. This script reads the
-layers of every such clip with KLayout, finds the window it was cut for on the
-die's grid of equal windows, and prints for each run folder how many windows it drew and
-how many of them are new, then the union. A clip of a window with next to
-nothing drawn can't be placed and is counted apart. It fails when a folder has
-no window clips, a clip can't be read, or two clips of one draw land on one
-window.
-
-Usage: drc_windows.py [--size 10] RUN_FOLDER...
-Run it with the Python that has the klayout module ($PYTHON_EXE).
-"""
+"""Distinct DRC windows of sign-off draws."""
 import argparse
+import collections
 import glob
 import math
 import os
 import sys
 
 import klayout.db as db
+
+# Whole cells end up to a few tenths of a micron past the halo, and at a macro edge they can
+# end near the halo edge of the next column. Only the layer edges within 0.05 um of a cut box
+# edge count, which the cut routing layers meet and the whole cells mostly don't.
+HALO = 0.6
+EDGE_TOLERANCE = 0.05
+EDGE_VOTES = 3
 
 
 def median(values):
@@ -28,15 +23,7 @@ def median(values):
     return values[middle] if len(values) % 2 else (values[middle - 1] + values[middle]) / 2
 
 
-def window_of(path, size):
-    """Return the window (column, row) of one clip, and the grid's column and row counts.
-
-    A clip keeps the die's box, whole cells and the straps that cross its window, so its own
-    box is no guide. The die is split into ceil(side / size) equal windows each way, and most
-    layers are cut to the window and a small halo; the median centre of the layers whose box
-    spans half a window to two windows each way lies in the window. A clip with no such layer,
-    a window with next to nothing drawn (in the notch, say), is returned as None.
-    """
+def read_clip(path, size):
     layout = db.Layout()
     layout.read(path)
     tops = layout.top_cells()
@@ -45,45 +32,90 @@ def window_of(path, size):
     die = tops[0].dbbox()
     if die.empty():
         raise ValueError(f"{path}: empty clip")
-    columns = math.ceil(die.width() / size - 1e-9)
-    rows = math.ceil(die.height() / size - 1e-9)
-    pitch_x = die.width() / columns
-    pitch_y = die.height() / rows
-    xs, ys = [], []
+    grid = (math.ceil(die.width() / size - 1e-9), math.ceil(die.height() / size - 1e-9))
+    boxes = []
     for layer in layout.layer_indexes():
         region = db.Region(tops[0].begin_shapes_rec(layer))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        if not (pitch_x / 2 <= box.width() <= 2 * pitch_x and pitch_y / 2 <= box.height() <= 2 * pitch_y):
-            continue
-        xs.append(box.center().x)
-        ys.append(box.center().y)
-    if not xs:
-        return None, (columns, rows)
-    column = math.floor((median(xs) - die.left) / pitch_x)
-    row = math.floor((median(ys) - die.bottom) / pitch_y)
-    return (column, row), (columns, rows)
+        if not region.is_empty():
+            boxes.append(region.bbox().to_dtype(layout.dbu).moved(-die.left, -die.bottom))
+    return boxes, grid, (die.width() / grid[0], die.height() / grid[1])
+
+
+def centre_index(spans, pitch):
+    """Window index on one axis from the median centre of the window-sized layer boxes."""
+    centres = [(low + high) / 2 for low, high in spans if pitch / 2 <= high - low <= 2 * pitch]
+    return math.floor(median(centres) / pitch) if centres else None
+
+
+def edge_index(spans, pitch):
+    """Window index on one axis from the cut box edges that the layer boxes share."""
+    votes = collections.Counter()
+    for low, high in spans:
+        index = round((low + HALO) / pitch)
+        if abs(low - (index * pitch - HALO)) <= EDGE_TOLERANCE:
+            votes[index] += 1
+        index = round((high - HALO) / pitch) - 1
+        if abs(high - ((index + 1) * pitch + HALO)) <= EDGE_TOLERANCE:
+            votes[index] += 1
+    ranked = votes.most_common(2)
+    if not ranked or ranked[0][1] < EDGE_VOTES:
+        return None
+    if len(ranked) > 1 and ranked[0][1] < 2 * ranked[1][1]:
+        return None
+    return ranked[0][0]
+
+
+def place(boxes, pitches):
+    """Return the windows (column, row) that a clip can be, and why when it isn't exactly one.
+
+    A clip holds every shape that touches its window and a 0.6 um halo, kept whole, so long
+    wires, rails and whole cells reach far past the cut box. Each axis is placed twice: by the
+    edges of the cut box that most layer boxes end on, and by the median centre of the layers
+    whose box is about a window wide. A clip near a notch can hold only halo shapes, whose
+    edges give one window and whose long wires give the next, so it is not placed. A clip with
+    neither on both axes (in the notch, say) returns None.
+    """
+    options = []
+    reasons = []
+    for name, pitch, spans in (("column", pitches[0], [(box.left, box.right) for box in boxes]),
+                               ("row", pitches[1], [(box.bottom, box.top) for box in boxes])):
+        by_centre = centre_index(spans, pitch)
+        by_edges = edge_index(spans, pitch)
+        if by_centre is None and by_edges is None:
+            options.append([])
+            reasons.append(f"no {name}")
+        elif by_centre is not None and by_edges is not None and by_centre != by_edges:
+            options.append([by_centre, by_edges])
+            reasons.append(f"{name} {by_centre} by centres, {by_edges} by cut edges")
+        else:
+            options.append([by_edges if by_edges is not None else by_centre])
+    if not options[0] and not options[1]:
+        return None, "next to nothing drawn"
+    return {(column, row) for column in options[0] for row in options[1]}, ", ".join(reasons)
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("folders", nargs="+")
+    parser = argparse.ArgumentParser(description="Count the distinct DRC windows of sign-off draws.")
+    parser.add_argument("folders", nargs="+", help="sign-off run folders holding drc/windowN.gds")
     parser.add_argument("--size", type=float, default=10.0, help="nominal window side in um")
     args = parser.parse_args()
     grid = None
     seen = set()
-    empties = []
+    empties = 0
+    apart = 0
     for folder in args.folders:
         clips = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
         if not clips:
             print(f"drc windows: FAIL, no window clips in {folder}/drc")
             return 1
-        windows = set()
+
+        # place every clip of the draw
+        owners = {}
         empty = 0
+        unplaced = []
         for clip in clips:
             try:
-                window, clip_grid = window_of(clip, args.size)
+                boxes, clip_grid, pitches = read_clip(clip, args.size)
             except (ValueError, RuntimeError) as error:
                 print(f"drc windows: FAIL, {error}")
                 return 1
@@ -92,25 +124,47 @@ def main():
             elif clip_grid != grid:
                 print(f"drc windows: FAIL, {clip} has a {clip_grid} grid, not {grid}")
                 return 1
-            if window is None:
+            windows, reason = place(boxes, pitches)
+            if windows is None:
                 empty += 1
+            elif len(windows) != 1:
+                unplaced.append((clip, windows))
+                print(f"drc windows: {clip}: not placed ({reason}), counted apart")
             else:
-                windows.add(window)
-        if len(windows) + empty != len(clips):
-            print(f"drc windows: FAIL, {folder}: {len(clips) - empty} clips map to {len(windows)} windows")
-            return 1
+                window = windows.pop()
+                if window in owners:
+                    print(f"drc windows: FAIL, {clip} and {owners[window]} land on window {window}")
+                    return 1
+                owners[window] = clip
+
+        # fail when the clips not placed have fewer free windows than clips
+        by_windows = collections.defaultdict(list)
+        for clip, windows in unplaced:
+            if windows:
+                by_windows[frozenset(windows)].append(clip)
+        for windows, group in by_windows.items():
+            free = windows - set(owners)
+            if len(free) < len(group):
+                print(f"drc windows: FAIL, {', '.join(group)} can only be windows {sorted(windows)},"
+                      f" {len(free)} of them free")
+                return 1
+
+        # check the draw against the grid
+        windows = set(owners)
         outside = [w for w in windows if not (0 <= w[0] < grid[0] and 0 <= w[1] < grid[1])]
         if outside:
             print(f"drc windows: FAIL, {folder}: {len(outside)} windows off the {grid[0]} x {grid[1]} grid")
             return 1
         new = windows - seen
         seen |= windows
-        empties.append(empty)
+        empties += empty
+        apart += len(unplaced)
         print(f"drc windows: {folder}: {len(clips)} clips, {len(windows)} windows placed, {len(new)} not drawn"
-              f" before, {empty} with next to nothing drawn and not placed")
+              f" before, {len(unplaced)} not placed, {empty} with next to nothing drawn")
+
     total = grid[0] * grid[1]
     print(f"drc windows: {len(seen)} distinct placed windows of {total} ({100.0 * len(seen) / total:.1f}%)"
-          f" in {len(args.folders)} draws, besides {sum(empties)} clips with next to nothing drawn")
+          f" in {len(args.folders)} draws, besides {apart} clips not placed and {empties} with next to nothing drawn")
     return 0
 
 
