@@ -138,10 +138,54 @@ windows, the same draw as the release run's, on the same layout.
 
 A fourth draw ran beside the clean run on the same layout (``make drc-seeds
 DRC_SEEDS=4``, ``-j 3``, 7,280 s): ``PASS drc``, with 614,327 markers in 16
-rules that stock blocks break too, not judged. ``make drc-windows`` could not
-count its windows: it failed with ``389 clips map to 388 windows``, because
-the clip ``window364``, which holds only a few small shapes near the boundary
-of rows 17 and 18, is placed by one 5.8 um box in the same window as
-``window296``. The script was not changed, so the count of distinct windows
-stays at 615 of 1,980 from the three earlier draws, and the fourth draw's
-new windows are not counted.
+rules that stock blocks break too, not judged. ``make drc-windows`` at first
+could not count its windows and failed with ``389 clips map to 388 windows``.
+As the layer boxes of the clips show, a clip holds every shape that touches
+its window and a 0.6 um halo, kept whole. The clip ``window364`` holds only
+shapes below the notch that end near the lower halo edge of window (39, 18),
+and one long wire among them runs down to 171.3 um. The script placed each
+clip by the median centre of its layer boxes of about a window's size, and
+that wire's layer was the only one, so the clip was placed in window (39, 17),
+which ``window296`` holds.
+
+Since commit ``fccf520`` the script also places each axis by the edges of the
+cut box (window and halo) on which three or more layer boxes end within
+0.05 um. A clip whose centres and cut edges give different windows is listed
+and counted apart, and the script still fails when two clips of a draw land on
+one window, when such clips have fewer free windows left than clips, when a
+clip can't be read, or when a folder has no clips. The default draw and seeds
+2, 3 and 4 were counted together with ``scripts/drc_windows.py``:
+
+.. code-block:: text
+
+   drc windows: .../ofb_top-drc-seed4/drc/window361.gds: not placed (no row), counted apart
+   drc windows: .../ofb_top-drc-seed4/drc/window364.gds: not placed (row 17 by centres, 18 by cut edges), counted apart
+   drc windows: .../ofb_top-drc-seed4: 396 clips, 388 windows placed, 55 not drawn before, 2 not placed, 6 with next to nothing drawn
+   drc windows: 670 distinct placed windows of 1980 (33.8%) in 4 draws, besides 2 clips not placed and 39 with next to nothing drawn
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - draws
+     - before ``fccf520``
+     - from ``fccf520``
+   * - default, seeds 2 and 3
+     - 615 of 1,980 placed, 33 clips with next to nothing drawn
+     - the same, and every clip in the same window
+   * - default, seeds 2, 3 and 4
+     - fails, ``389 clips map to 388 windows``
+     - 670 of 1,980 placed, 2 clips not placed, 39 with next to nothing drawn
+
+The two clips of seed 4 that are not placed are left out of the count, so a
+window that only they drew is not counted. ``window361`` holds a like strip
+with no layer box of a window's height and too few layer edges on a row's halo
+edge, so it has no row. It was counted with the clips with next to nothing
+drawn before. The 0.05 um limit was set on these draws. At 0.15 um the cells
+that end at a macro edge near the halo of the next column outvote the centres
+in seven clips (three each of seeds 2 and 3, one of seed 4), and the three
+earlier draws then give 609 windows. For two of the seven the other window is
+held by another clip of the same draw, so their centres were right. The
+failures were each seen once on inputs made for the purpose: two copies of one
+clip, a file that is not a layout, a folder without clips, and two copies of
+``window364`` beside ``window296``.
