@@ -15,14 +15,15 @@ sim_run = timeout $(SIM_TIMEOUT) $(POPPY_SIM) -f $(1) --top $(2) --seed 1 --thre
 sim_netlist = timeout $(SIM_TIMEOUT) $(POPPY_SIM) -nospecify --seed 1 --threads $(SIM_THREADS) --cache $(1) \
   -f {files} --top {top}
 
-# One run of the design's bench: $(call bench_run,DESIGN_JSON,PLUSARGS,BUILD_DIR), the plusargs joined by commas
+# One run of the design's bench: $(call bench_run,DESIGN_JSON,PLUSARGS,BUILD_DIR[,FILES AFTER THE BENCH]),
+# the plusargs joined by commas
 # A run passes when the simulator ends without an error and the bench's last line is BENCH PASS.
 bench_run = ( \
   name=$$(echo $(2) | tr -d +); \
   plusargs=$$(echo $(2) | tr ',' ' '); \
   mkdir -p $(3) || exit 1; \
-  design=$$(python3 $(SIM_ROOT)/scripts/bench_files.py $(1) --bench --extra $(SIM_ICG_MODEL) -o $(3)/bench.f) \
-    || exit 1; \
+  design=$$(python3 $(SIM_ROOT)/scripts/bench_files.py $(1) --bench --extra $(SIM_ICG_MODEL) \
+    $(if $(4),--after $(4)) -o $(3)/bench.f) || exit 1; \
   set -- $$design; \
   start=$$(date +%s); \
   $(call sim_run,$(3)/bench.f,$$1,$$plusargs +period_ns=$$2,$(3)/$$name.log,$(3)/cache); \
