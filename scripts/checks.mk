@@ -226,3 +226,27 @@ flat-interfaces-bad:
 	else \
 	  echo "flat-interfaces-bad: the interface check did not fail every path on a 2 ns slack floor"; exit 1; \
 	fi
+
+# Bank row check: every bench run with the bank row checker bound to each bank
+# The checker reaches inside the design, so it stays out of the sign-off bench.
+BANK_ROWS = $(CHECKS_BUILD)/bank_rows
+BANK_ROWS_FILE = $(CHECKS_ROOT)/tb/ofb_bank_rows.sv
+BANK_ROWS_RUNS = $(shell python3 -c 'import json; [print(p.replace(" ", ",")) for p in json.load(open("$(CHECKS_ROOT)/designs/ofb_top.json"))["bench"]["plusargs"]]')
+.PHONY: bank-rows bank-rows-bad
+bank-rows:
+	@for run in $(BANK_ROWS_RUNS); do \
+	  $(call bench_run,$(CHECKS_ROOT)/designs/ofb_top.json,$$run,$(BANK_ROWS),$(BANK_ROWS_FILE)) || exit 1; \
+	  if ! grep -q "bank rows: checking" $(BANK_ROWS)/$$(echo $$run | tr -d +).log; then \
+	    echo "bank-rows: the checker did not arm in $$run"; exit 1; \
+	  fi; \
+	done; \
+	echo "bank-rows: PASS, every bench run with each bank's rows checked"
+
+# Show the check failing: a bound of 13 edges on the bank reset, which the first reset (12 edges) misses
+bank-rows-bad:
+	@if $(call bench_run,$(CHECKS_ROOT)/designs/ofb_top.json,+test=resets$(COMMA)+bank_reset_edges=13,$(BANK_ROWS)-bad,$(BANK_ROWS_FILE)) \
+	  > $(BANK_ROWS)-bad.txt 2>&1; then \
+	  echo "bank-rows-bad: the check passed a 13-edge bound on a 12-edge reset"; exit 1; \
+	fi; \
+	grep -m 1 "bank reset lasted" $(BANK_ROWS)-bad/test=resets,bank_reset_edges=13.log || exit 1; \
+	echo "bank-rows-bad: the check failed on the 13-edge bound, as it must"

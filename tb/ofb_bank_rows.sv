@@ -1,11 +1,14 @@
-// Bank port checks of the top-level testbench
+// Bank row check, bound to every bank beside the bench
+`timescale 1ns / 1ps
 
 // Free rows of one bank, kept from its own ports
 // The bank partition fixes which rows a bank pushes (the lowest free even and
 // odd rows, as many as the top's queue has places for), so a row that drops
 // out of the free map shows at al_row_* long before the top could miss it.
 // The checker is bound to the bank module rather than reached through the
-// top, so it runs wherever the bank stays a module of its own.
+// top, so it runs wherever the bank stays a module of its own. It looks inside
+// the design, which the sign-off bench must not, so it runs as a check of its
+// own beside the bench (make bank-rows).
 module ofb_tb_bank_rows (
   input logic       clk_core,
   input logic       rst_core_n,

@@ -1,8 +1,6 @@
 // Top-level testbench of the overflow buffer
 `timescale 1ns / 1ps
 
-`include "ofb_tb_checks.svh"
-
 module ofb_tb;
 
   import ofb_tb_pkg::*;
