@@ -55,7 +55,7 @@ ci-function:
 	$(call signoff_only,ofb_top,lock$(COMMA)design$(COMMA)bench$(COMMA)mutants$(COMMA)coverage,function)
 	$(call signoff_only,ofb_bank,lock$(COMMA)design$(COMMA)bench$(COMMA)mutants$(COMMA)coverage,function)
 
-ci-layout: bank-place bank-check bank-check-bad bank-equiv bank-equiv-bad xcheck xcheck-bad
+ci-layout: bank-place bank-check bank-check-bad bank-equiv bank-equiv-bad xcheck xcheck-bad bank-rows bank-rows-bad
 
 ci-early: bank-place top-synth
 	$(SIGNOFF) run $(ROOT)/signoff/ofb_bank.toml -j $(JOBS) --early $(BANK_BUILD)/place.def --out $(SIGNOFF_OUT)/ofb_bank-early
