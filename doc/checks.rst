@@ -4,10 +4,11 @@ Project checks
 The receive overflow buffer is built as eight copies of the bank partition
 around a top level, with scan flops swapped in after the floorplan and chains
 stitched after global placement. Sign-off covers its function, timing and
-layout. Three properties lie outside it, and the project checks them with
+layout. Some properties lie outside it, and the project checks them with
 short scripts of its own: no control output of ``ofb_top`` is unknown once
-the resets have acted, SLVT cells stay within their share, and every scan
-chain shifts. Each check runs from make, prints its progress as it goes, ends
+the resets have acted, SLVT cells stay within their share, every scan chain
+shifts, flat timing meets across both levels, and each bank's free rows are
+those its ports show. Each check runs from make, prints its progress as it goes, ends
 with a line that says PASS or FAIL, and fails when it cannot run (a missing
 netlist, a compile error or a time-out). Each has a second target that feeds
 it a known bad input and succeeds only when the check fails.
@@ -41,6 +42,9 @@ work files go to ``build/checks/``. The simulator's commands stand in
        at SS and FF in ``func`` and ``shift``
      - ``make flat-timing-bad``, ``make flat-budgets-bad``, ``make
        flat-interfaces-bad``
+   * - ``make bank-rows``
+     - every bench run with the bank row check bound to each bank
+     - ``make bank-rows-bad``: a reset bound of 13 edges
 
 Bench runs
 ----------
@@ -58,6 +62,21 @@ simulator ends without an error and the last line of the bench's output is
 simulator's own messages beside them in ``.log.err``. There are twelve runs.
 The bench itself, with the cycles and times of its runs, is described in
 *Verification*.
+
+Bank row check
+--------------
+
+A row lost from a bank's free map cannot be seen at the top's ports, and the
+sign-off bench may watch nothing else. ``make bank-rows`` runs every bench run
+of ``make sim`` with ``tb/ofb_bank_rows.sv`` added after the bench. The file
+binds a checker to every ``ofb_bank`` instance that keeps its own copy of the
+bank's free rows from the bank's ports and checks the rows and the free count
+that the bank pushes in every cycle (*Verification*, Checks in every cycle),
+and that every bank reset lasts two edges or more. A run fails on any
+mismatch, and the target fails when a run does not show the checker armed.
+``make bank-rows-bad`` runs ``resets`` with the reset bound raised to 13
+edges, which the first reset (12 edges) misses, and succeeds only when the
+run fails. Both run in CI; the logs are in ``build/checks/bank_rows``.
 
 Four-state check
 ----------------

@@ -81,9 +81,10 @@ Structure
        ``resets`` call, included in ``ofb_tb``
    * - ``tb/ofb_tb_meet_tests.svh``
      - ``meet_cases`` and ``third_refusal``, included in ``ofb_tb``
-   * - ``tb/ofb_tb_checks.svh``
+   * - ``tb/ofb_bank_rows.sv``
      - the bank row check (module ``ofb_tb_bank_rows``), bound to every
-       ``ofb_bank`` instance
+       ``ofb_bank`` instance; not part of the sign-off bench, and run by
+       ``make bank-rows``
    * - ``tb/ofb_tb_pkg.sv``
      - flit type, the failure report, and the classes below
    * - ``tb/ofb_model.svh``
@@ -141,6 +142,7 @@ Checks in every cycle
        flit of its queue already accepted at the drain port, so nothing the
        pipeline delivers itself overtakes a parked flit
    * - each bank's ``al_valid``, ``al_row_0``, ``al_row_1``, ``al_free``
+       (``make bank-rows`` only)
      - equal to the bank row check's own copy of the bank's free rows, kept
        from ``al_take``, ``rd_valid``, ``fr_valid`` and the bank's reset. The
        bank pushes the lowest free even and odd rows, as many as the top's
@@ -149,7 +151,7 @@ Checks in every cycle
        than the rows in the queue. The check arms at the first bank reset
        after the bench's checks start, because a random start can leave the
        bank's reset copy low and then high before the bench's reset reaches
-       it.
+       it. Every bank reset must last two edges or more.
 
 At the end of every run the bench waits until every context has closed and
 compares all thirteen registers with the model: CONTROL, STATUS (free slots
@@ -702,10 +704,11 @@ than its reservation is never sent. The scan ports are held at 0 and
 A row lost from a bank's free map cannot be seen at the top's ports. The top
 takes its rows from the next bank that has them, and admission holds back at
 least 32 slots, so the buffer never needs its last row. Only the bank row
-check sees it. That check is bound to the bank module, so it runs wherever
-the bank stays a module of its own, the bank's mutant check included. It does
-not run inside the top's mutant check, which flattens the banks into the top,
-so there a bank's free map is judged only through the top's ports.
+check sees it. That check is bound to the bank module, which means it looks
+inside the design, and the sign-off's design check fails a bench that does
+(``bench/inside``, seen on the release run of ``68d9418``). So it is not part
+of the sign-off bench: ``make bank-rows`` runs all twelve bench runs with it,
+in CI, and the sign-off's mutant checks never see it.
 ``refusals`` takes all 256 rows of bank 0 out of its map and ``bank_sweep``
 more than 192, so a row dropped from the map shows as a wrong ``al_row_*``
 once the search passes it.
@@ -724,14 +727,22 @@ so this is a known miss of the assertion's guard, not of the design.
 Mutants and code coverage
 -------------------------
 
-In the sign-off's mutant check of the bench at commit 62e5f78, which is the
-bench of b66aed7 and has no ``meet_cases`` yet, the bank partition's bench
-catches 30 of 30 drawn mutants and 20 of 20 in control logic. Without the
-bank row check it caught 28. The two that survived then (the push of odd row
-229 also clearing row 231, and every odd push clearing row 135) are caught by
-``refusals`` and ``workload``. The top's bench catches 28 of 30 and 20 of 20
-in control logic, where one more was set aside by the sign-off's rule for RAM
-pins. It caught 27 before the link-stop sequence of ``errors_and_waits``. The
+The sign-off's mutant check of the bank partition's bench catches 28 of 30
+drawn mutants and 20 of 20 in control logic (release run of ``4f7e632``).
+The two survivors are in the free map's clear mask: the push of odd row 229
+also clearing row 231, and every odd push clearing row 135. A row lost so
+cannot be seen at the top's ports, which are the only ports the sign-off
+bench may watch. The bank row check catches both: with each mutation written
+into a copy of ``rtl/ofb_bank_free_map.sv`` at commit ``4f7e632``,
+``make bank-rows`` failed in ``refusals`` (``al_row_0 233, expected row 231,
+the lowest free row of its parity``) and in ``workload`` (``al_row_0 137,
+expected row 135``). With the check bound into the sign-off bench, the
+sign-off's mutant check caught 30 of 30 (commit ``62e5f78``), before the
+design check showed that a bench may not bind into the design.
+
+In the sign-off's mutant check of the bench at commit 62e5f78, the top's
+bench catches 28 of 30 and 20 of 20 in control logic, where one more was set
+aside by the sign-off's rule for RAM pins. It caught 27 before the link-stop sequence of ``errors_and_waits``. The
 two survivors and the mutant that the sequence catches are described below.
 
 The sign-off's coverage check of the bench at commit 5b84752 reports 99.613%
@@ -761,9 +772,9 @@ can tell them from the design.
   ``rst_core_n`` shorter than a cycle reaches the banks for two edges. Only a
   glitch on ``test_mode`` around a single ``clk_core`` edge while
   ``rst_core_n`` is low could give a one-edge bank reset, and the bench
-  drives none. The bank row check holds the claim in every run: it fails a
-  bank reset of fewer than two edges (``+bank_reset_edges=N`` sets the
-  bound). At commit ``21ab355`` all twelve runs pass with the bound at 11
+  drives none. The bank row check (``make bank-rows``) holds the claim in
+  every run: it fails a bank reset of fewer than two edges
+  (``+bank_reset_edges=N`` sets the bound). At commit ``21ab355`` all twelve runs pass with the bound at 11
   edges, and ``resets`` with ``+bank_reset_edges=13`` fails at its first
   reset (``bank reset lasted 12 edges, fewer than 13``). The runs drive no
   core reset pulse shorter than a cycle, so the two-edge bound itself is
