@@ -534,11 +534,12 @@ Known limits
   budgets against flat timing*).
 * The SRAM macros have typical-only timing views, derated by 10%, so setup and
   hold on SRAM paths, the bank's power and the IR drop are estimates.
-* DRC ran on three draws of 396 of the top's 1,980 windows, 615 distinct
-  windows besides 33 in the notch with next to nothing drawn; the rest of
-  the die was not checked. The bank's
-  equivalence check rests on 20,000 random cycles, not a proof, for 308 of
-  11,225 compare points (the read path's return data).
+* DRC ran on four draws of 396 of the top's 1,980 windows, 670 distinct
+  windows placed, besides 39 clips in the notch with next to nothing drawn
+  and 2 that could not be placed (*Clean sign-off run*, fourth draw); the
+  rest of the die was not checked. The bank's equivalence check rests on
+  20,000 random cycles, not a proof, for 308 of 11,225 compare points (the
+  read path's return data).
 * Each arrival port remembers two refused packets. If the receive pipeline
   leaves a third open on one port, the oldest is forgotten and the rest of it
   is looked up like any other flit, so it can open a context in mid-packet.
@@ -547,11 +548,18 @@ Known limits
   packet that outgrows its reservation is refused from that flit on.
 * After a link error, the slots of dropped flits that were not read stay lost
   until the core reset.
-* Ten cases of *Interface of the receive overflow buffer*, Requests that meet,
-  are driven by no bench run (*Verification*, What is not covered), among them
-  both ports opening a context with one free and a third refused packet. The
-  bench holds the scan ports at 0 and does not check ``scan_out``. The scan
-  check shifts every chain but does not check capture.
+* Every case of *Interface of the receive overflow buffer*, Requests that
+  meet, is driven by a bench run, but for four of them (a third refused
+  packet, port A's refused flit counted for port B, ERROR_CLEAR before the
+  final flit is accepted, and INJECT written as an armed injection is taken)
+  the run sets the reference model's state from the test, because the model
+  does not know the rule (*Verification*, What is not covered). The bench
+  holds the scan ports at 0 and does not check ``scan_out``. The scan check
+  shifts every chain but does not check capture.
+* A row lost from a bank's free map is seen only by the bank row check
+  (``make bank-rows``), which binds into the bank and so stands outside the
+  sign-off bench; the sign-off's mutant check of the bank counts its two
+  free-map mutants as survivors.
 * The hand-off check fails the bank's setup on ``rst_core_n`` at SS by 5.3 ps
   over its 2 ps tolerance, a difference between the layout tool's timer,
   which wrote the view, and OpenSTA on one cell (*Hand-off views*, Arcs
