@@ -20,13 +20,13 @@ buffer*.
      - run
    * - park and drain rate
      - 2.000 and 1.000 flits a cycle
-     - bench ``workload``, release run of commit ``e4c1eb3``
+     - bench ``workload``, release run of commit ``4f7e632``
    * - drain latency, every bank
      - 6 cycles, spread 0 (limit 8)
      - bench ``latency``, release run
    * - bank sign-off
-     - ``SIGNOFF PASS``; setup +34.7 ps (SS), hold +17.7 ps (FF)
-     - release run (*Release 1.0 sign-off run*)
+     - ``SIGNOFF PASS``; setup +4.7 ps (SS), hold +17.7 ps (FF)
+     - release run (*Release 1.1 sign-off run*)
    * - top sign-off
      - ``SIGNOFF PASS``; setup +36.6 ps (SS), hold +3.2 ps (FF)
      - release run
@@ -44,8 +44,8 @@ buffer*.
      - 315.9 mW (each bank 33.5 mW)
      - release run, sign-off ``power``
 
-Both levels are signed off: the release run gave ``SIGNOFF PASS`` at each.
-The bank's port budgets do not all hold in flat timing (`Known limits`_).
+Both levels are signed off: the release run gave ``SIGNOFF PASS`` at each,
+and the bank's port budgets hold in all eight copies in flat timing.
 
 Outline and placement
 ---------------------
@@ -560,8 +560,8 @@ Known limits
   (``make bank-rows``), which binds into the bank and so stands outside the
   sign-off bench; the sign-off's mutant check of the bank counts its two
   free-map mutants as survivors.
-* The hand-off check fails the bank's setup on ``rst_core_n`` at SS by 5.3 ps
-  over its 2 ps tolerance, a difference between the layout tool's timer,
+* The hand-off check fails the bank's setup on ``rst_core_n`` at SS, 5.26 ps
+  apart against its 2 ps tolerance, a difference between the layout tool's timer,
   which wrote the view, and OpenSTA on one cell (*Hand-off views*, Arcs
   against the timer).
 * When the simulator starts every register from a random value, the top's

@@ -62,3 +62,5 @@ ofb_top_budget_split6,2026-12-24,ofb_top,flat timing FF func,0.2311,0.0,0.0030,,
 ofb_clean_signoff,2026-12-24,ofb_bank,sign-off,0.0047,0.0,0.0177,,,11566,,eff5407: make signoff SIGNOFF_FLAGS=--record in a fresh clone; SIGNOFF PASS (27 passed)
 ofb_clean_signoff,2026-12-24,ofb_top,sign-off,0.0366,0.0,0.0032,,,188500,,eff5407: SIGNOFF PASS (28 passed); every project check passed; make signoff took 13576 s
 ofb_top_drc_seed4,2026-12-24,ofb_top,sign-off drc,,,,,0,,,eff5407: --seed 4 draw passed (7280 s); make drc-windows failed on it (389 clips map to 388 windows)
+ofb_release_1_1,2026-12-25,ofb_bank,sign-off,0.0047,0.0,0.0177,,,11566,,4f7e632: make signoff SIGNOFF_FLAGS=--release in a fresh clone with the lock beside it; SIGNOFF PASS (29 passed)
+ofb_release_1_1,2026-12-25,ofb_top,sign-off,0.0366,0.0,0.0032,,,188500,,4f7e632: SIGNOFF PASS (30 passed); every project check passed; make signoff took 10583 s
