@@ -81,7 +81,7 @@ set_input_delay {*}$core_clock -max $write_input_max $write_inputs
 set_input_delay {*}$core_clock -min $budget_write_min $write_inputs
 
 # Read, free, allocation take and injection, from registers at the elbow
-set elbow_inputs [get_ports {rd_valid rd_row* fr_valid fr_row* al_take* ij_column_0* ij_column_1* ij_double}]
+set elbow_inputs [get_ports {rd_valid rd_row* fr_valid fr_row* fr_read al_take* ij_column_0* ij_column_1* ij_double}]
 set_input_delay {*}$core_clock -max $elbow_input_max $elbow_inputs
 set_input_delay {*}$core_clock -min $budget_elbow_in_min $elbow_inputs
 

@@ -114,8 +114,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # Bound the asynchronous resets
-# Both resets assert asynchronously into their own reset synchronizer, so they get a bound and
-# no hold check.
+# Each reset pin drives only the asynchronous clears of its own synchronizer's two stages. Every
+# synchronous reset sits behind the clocked resample flop that follows them, so the pins get a
+# bound and no hold check.
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 set reset_inputs [get_ports {rst_core_n rst_reg_n}]

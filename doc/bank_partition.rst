@@ -71,6 +71,11 @@ except ``scan_out`` comes straight from a register.
      - in
      - 1, 8
      - free a row that was taken and never read
+   * - ``fr_read``
+     - in
+     - 1
+     - free the row of the read presented five cycles before, once the top
+       has checked its link entry
    * - ``al_take``
      - in
      - 3
@@ -141,7 +146,7 @@ flit in cycle *r* + 4, from the SRAMs or from the write buffer alike.
    * - *r* + 2
      - The SRAM outputs arrive. A buffered copy replaces them, the link
        parity is computed, and all 320 bits go into the SRAM output
-       register. The row goes back to the free map at the end of the cycle.
+       register.
    * - *r* + 3
      - ``rt_link_*`` come straight from the SRAM output register. The four
        words are taken out of the interleave, decoded and corrected into the
@@ -215,8 +220,10 @@ overflows. After reset the bank pushes rows 0 and 1, 2 and 3, 4 and 5, 6 and
 
 Rows come back to the map in two ways:
 
-* A read returns its row at the end of cycle *r* + 2, after the SRAM read, and
-  ``al_free`` counts it from cycle *r* + 3.
+* ``fr_read`` in cycle *r* + 5 returns the row of the read presented in
+  cycle *r* at the end of cycle *r* + 6, and ``al_free`` counts it from cycle
+  *r* + 7. The top raises it only when the row's own link entry passed the
+  parity and sequence checks, so a read at a damaged next slot frees nothing.
 * ``fr_valid`` in cycle *f* frees a row that was taken but never written or
   read, and ``al_free`` counts it from cycle *f* + 2.
 
@@ -416,7 +423,7 @@ is possible, the whole array.
 The package ``ofb_bank_hsiao_pkg`` is referred to by its full name, so it
 needs no place of its own in a file list.
 
-At ``WB_DEPTH`` 6 the bank has 3,513 flip-flops:
+At ``WB_DEPTH`` 6 the bank has 3,546 flip-flops:
 
 .. list-table::
    :header-rows: 1
@@ -427,13 +434,15 @@ At ``WB_DEPTH`` 6 the bank has 3,513 flip-flops:
    * - write input registers (two ports) and injection columns
      - 611
    * - read, free and take input registers
-     - 21
+     - 22
+   * - rows of reads waiting for the top's check, 5 x 8
+     - 40
    * - write buffer entries, 6 x (8 + 320)
      - 1,968
    * - write buffer control
      - 29
    * - request held in cycle *r* + 2, SRAM output register, link fields
-     - 329
+     - 321
    * - bank output register
      - 268
    * - free map, queue count and ``al_`` outputs

@@ -261,7 +261,7 @@ A reset of one domain alone does this at the ports:
        ready outputs rise after the fifth edge, so the first flit can be
        transferred at the sixth.
    * - ``rst_reg_n`` alone
-     - ``reg_ack`` is 0 from the first ``clk_reg`` edge after the pin falls,
+     - ``reg_ack`` is 0 from the second ``clk_reg`` edge after the pin falls,
        and parking and draining go on. An access that had reached the core is
        performed there but not acknowledged. A request presented in the first
        ``clk_reg`` cycle after the release is served.

@@ -403,9 +403,9 @@ and the write is released instead if its number is lower, so read STATUS
 again after the write. A write with no context shown has no effect. Other
 contexts, parking and draining are never affected.
 
-The slots of the dropped flits that were not read before the stop stay lost
-until the core is reset. Up to 8 dropped flits can already have been read,
-and their slots return.
+The slot read at the damaged entry and the slots of the dropped flits that
+were not read before the stop stay lost until the core is reset. Dropped
+flits that were already read behind the damaged entry return their slots.
 
 Offset errors
 -------------
@@ -526,8 +526,9 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_reg_n`` each reset one domain. Both are synchronized
-in their own domain. In the core domain two more flops follow the synchronizer,
-so that assertion is timed like release: the core reset takes effect at the
+in their own domain, and in each a clocked flop resamples the synchronizer's
+output, so that assertion is timed like release. In the core domain one more
+flop distributes the reset: the core reset takes effect at the
 third ``clk_core`` edge after ``rst_core_n`` falls, and after it rises the
 fifth edge is the first normal one.
 
@@ -554,7 +555,7 @@ context, 2,048 free slots and the reset register values:
   edge, so a request presented during or right after the reset is served
   after them.
 
-While ``rst_reg_n`` alone is asserted, ``reg_ack`` is 0 from the first
+While ``rst_reg_n`` alone is asserted, ``reg_ack`` is 0 from the second
 ``clk_reg`` edge after ``rst_reg_n`` falls, and parking and draining go on. An
 access whose request had reached the core domain is completed there (a write
 takes effect) but is not acknowledged. After the

@@ -29,6 +29,7 @@ module ofb_bank #(
 
   input  logic         fr_valid,
   input  logic [7:0]   fr_row,
+  input  logic         fr_read,
 
   input  logic [2:0]   al_take,
   output logic [1:0]   al_valid,
@@ -70,6 +71,8 @@ module ofb_bank #(
   logic [7:0]   rd_row_q;
   logic         fr_valid_q;
   logic [7:0]   fr_row_q;
+  logic         fr_read_q;
+  logic [7:0]   read_rows [5];
   logic [2:0]   al_take_q;
 
   logic [319:0] flip;
@@ -83,8 +86,6 @@ module ofb_bank #(
   logic         sram_enable;
   logic [7:0]   sram_row;
   logic [319:0] sram_word;
-  logic         release_valid;
-  logic [7:0]   release_row;
   logic         unused_scan;
 
   // Tie off scan until the chains are stitched
@@ -98,12 +99,14 @@ module ofb_bank #(
       wb_valid_q <= 1'b0;
       rd_valid_q <= 1'b0;
       fr_valid_q <= 1'b0;
+      fr_read_q <= 1'b0;
       al_take_q <= 3'd0;
     end else begin
       wa_valid_q <= wa_valid;
       wb_valid_q <= wb_valid;
       rd_valid_q <= rd_valid;
       fr_valid_q <= fr_valid;
+      fr_read_q <= fr_read;
       al_take_q <= al_take;
     end
   end
@@ -122,6 +125,14 @@ module ofb_bank #(
     ij_double_q <= ij_double;
     rd_row_q <= rd_row;
     fr_row_q <= fr_row;
+  end
+
+  // Hold each read's row until the top has checked its link entry
+  always_ff @(posedge clk_core) begin
+    read_rows[0] <= rd_row_q;
+    for (int s = 1; s < 5; s++) begin
+      read_rows[s] <= read_rows[s-1];
+    end
   end
 
   // Decode the injected columns
@@ -214,12 +225,9 @@ module ofb_bank #(
     .clk              (clk_core),
     .rst_n            (rst_core_n),
     .request_valid    (rd_valid_q),
-    .request_row      (rd_row_q),
     .sram_word        (sram_word),
     .forward_hit      (forward_hit),
     .forward_word     (forward_word),
-    .release_valid    (release_valid),
-    .release_row      (release_row),
     .rt_link_valid    (rt_link_valid),
     .rt_link_next     (rt_link_next),
     .rt_link_seq      (rt_link_seq),
@@ -237,8 +245,8 @@ module ofb_bank #(
   ofb_bank_free_map u_free_map (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
-    .release_valid (release_valid),
-    .release_row   (release_row),
+    .release_valid (fr_read_q),
+    .release_row   (read_rows[4]),
     .free_valid    (fr_valid_q),
     .free_row      (fr_row_q),
     .take          (al_take_q),

@@ -4,13 +4,9 @@ module ofb_bank_read_path (
   input  logic         rst_n,
 
   input  logic         request_valid,
-  input  logic [7:0]   request_row,
   input  logic [319:0] sram_word,
   input  logic         forward_hit,
   input  logic [319:0] forward_word,
-
-  output logic         release_valid,
-  output logic [7:0]   release_row,
 
   output logic         rt_link_valid,
   output logic [10:0]  rt_link_next,
@@ -27,7 +23,6 @@ module ofb_bank_read_path (
 );
 
   logic         read_valid;
-  logic [7:0]   read_row;
   logic [319:0] read_word;
   logic         parity_error;
   logic         check_valid;
@@ -47,14 +42,6 @@ module ofb_bank_read_path (
       read_valid <= request_valid;
     end
   end
-
-  always_ff @(posedge clk) begin
-    read_row <= request_row;
-  end
-
-  // Free the row once its read has passed the SRAMs
-  assign release_valid = read_valid;
-  assign release_row = read_row;
 
   // Take the buffered copy over the SRAM output
   assign read_word = forward_hit ? forward_word : sram_word;

@@ -10,21 +10,15 @@ module ofb_core_reset #(
   output logic [TOP_COPIES-1:0] rst_top_n
 );
 
-  logic released_n;
   logic resampled_n;
 
+  // The synchronizer's output is already resampled by a clocked flop
   ofb_reset_sync u_sync (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
     .test_mode  (test_mode),
-    .rst_sync_n (released_n)
+    .rst_sync_n (resampled_n)
   );
-
-  // The synchronizer asserts asynchronously. Resample it here so that the
-  // assertion, like the release, reaches the core through clocked flops.
-  always_ff @(posedge clk_core) begin
-    resampled_n <= released_n;
-  end
 
   // Drive each bank and each top cluster from a copy of its own
   always_ff @(posedge clk_core) begin

@@ -34,6 +34,7 @@ module ofb_drain_sequencer #(
   output logic [7:0]    read_row,
   output logic [7:0]    free_valid,
   output logic [7:0]    free_row,
+  output logic [7:0]    read_free,
   input  logic [7:0]    link_valid,
   input  logic [87:0]   link_next,
   input  logic [95:0]   link_seq,
@@ -84,9 +85,7 @@ module ofb_drain_sequencer #(
   // Reads issued per context, and the order of drainable contexts
   logic [11:0]            issued [CONTEXTS];
   logic [15:0]            queued;
-  logic [3:0]             order [CONTEXTS];
-  logic [3:0]             order_read;
-  logic [4:0]             order_count;
+  logic [15:0]            ahead [CONTEXTS];
   logic [15:0]            final_pending;
   logic [15:0]            final_sent;
   logic [CREDIT_BITS-1:0] in_flight [CONTEXTS];
@@ -103,11 +102,13 @@ module ofb_drain_sequencer #(
   logic [11:0]            issue_seq;
   logic [7:0]             issue_bank;
   logic [7:0]             issue_row;
+  logic [2:0]             issue_slot_bank;
   logic [3:0]             pipe_read;
   logic [3:0]             pipe_final;
   logic [3:0]             pipe_context [4];
   logic [2:0]             pipe_lane [4];
   logic [11:0]            pipe_seq [4];
+  logic [2:0]             pipe_bank [4];
 
   // Link back register
   logic [10:0]            merged_next;
@@ -122,10 +123,13 @@ module ofb_drain_sequencer #(
   logic [15:0]            push_first;
   logic [15:0]            push_second;
   logic [15:0]            push_any;
-  logic [1:0]             push_count;
   logic                   head_valid;
   logic [15:0]            head_one_hot;
   logic [15:0]            head_next;
+  logic                   head_leaves;
+  logic [15:0]            order_rest;
+  logic [15:0]            rest_oldest;
+  logic [15:0]            queued_next;
   logic [15:0]            select;
   logic                   select_valid;
   logic [11:0]            select_issued;
@@ -145,6 +149,7 @@ module ofb_drain_sequencer #(
   logic                   do_read;
   logic                   pop;
   logic                   error_now;
+  logic                   release_now;
 
   // Cleaning of closed contexts
   logic                   clean_active;
@@ -163,10 +168,9 @@ module ofb_drain_sequencer #(
   assign push_first  = lowest(pending);
   assign push_second = lowest(pending & ~push_first);
   assign push_any    = push_first | push_second;
-  assign push_count  = 2'(|push_first) + 2'(|push_second);
 
   // Serve the head of the order, or the first new context when the order is empty
-  assign head_valid   = order_count != 5'd0;
+  assign head_valid   = |queued;
   assign select       = head_valid ? head_one_hot : push_first;
   assign select_valid = head_valid | (|pending);
 
@@ -212,36 +216,55 @@ module ofb_drain_sequencer #(
   assign do_read      = ~do_final & select_valid & ~select_stopped & select_more & select_ready & credit_ok;
   assign pop          = select_valid & (select_stopped | ~select_more | (do_read & select_last));
 
-  // Keep the order of drainable contexts, and its head as one hot
+  // Keep the order of drainable contexts as an age matrix: ahead[c] marks
+  // the queued contexts that became drainable before context c. A context
+  // leaves the order when it is popped or when it closes, wherever it waits,
+  // so a later context with its number joins at the back in its own turn.
+  function automatic logic [15:0] oldest(input logic [15:0] members);
+    logic [15:0] first;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      first[c] = members[c] & ~|(members & ahead[c]);
+    end
+    return first;
+  endfunction
+
+  assign head_leaves = pop | (|(head_one_hot & context_close));
+  assign order_rest  = queued & ~head_one_hot & ~context_close;
+  assign rest_oldest = oldest(order_rest);
+  assign queued_next = (queued | push_any) & ~(select & {16{pop}}) & ~context_close;
+
+  // The head is the oldest queued context, or the first new one
   always_comb begin
-    if (pop && order_count >= 5'd2) begin
-      head_next = 16'(1) << order[order_read + 4'd1];
-    end else if (pop && order_count == 5'd0) begin
-      head_next = push_second;
-    end else if (pop || order_count == 5'd0) begin
-      head_next = push_first;
-    end else begin
+    if (head_valid && !head_leaves) begin
       head_next = head_one_hot;
+    end else if (head_valid && |order_rest) begin
+      head_next = rest_oldest;
+    end else if (!head_valid && pop) begin
+      head_next = push_second;
+    end else begin
+      head_next = push_first;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      order_read   <= 4'd0;
-      order_count  <= 5'd0;
       queued       <= '0;
       head_one_hot <= '0;
     end else begin
       head_one_hot <= head_next;
-      if (|push_first) begin
-        order[order_read + order_count[3:0]] <= encode(push_first);
+      queued       <= queued_next;
+    end
+  end
+
+  // A new context is behind every queued one, and the second of two new
+  // ones behind the first
+  always_ff @(posedge clk_core) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (push_any[c]) begin
+        ahead[c] <= queued | ({16{push_second[c]}} & push_first);
+      end else begin
+        ahead[c] <= ahead[c] & ~push_any;
       end
-      if (|push_second) begin
-        order[order_read + order_count[3:0] + 4'd1] <= encode(push_second);
-      end
-      order_read  <= order_read + 4'(pop);
-      order_count <= order_count + 5'(push_count) - 5'(pop);
-      queued      <= (queued | push_any) & ~(select & {16{pop}});
     end
   end
 
@@ -319,6 +342,7 @@ module ofb_drain_sequencer #(
       issue_seq     <= '0;
       issue_bank    <= '0;
       issue_row     <= '0;
+      issue_slot_bank <= '0;
     end else begin
       issue_read    <= do_read;
       issue_final   <= do_final;
@@ -327,6 +351,7 @@ module ofb_drain_sequencer #(
       issue_seq     <= select_issued;
       issue_bank    <= 8'(1) << select_slot[10:8];
       issue_row     <= select_slot[7:0];
+      issue_slot_bank <= select_slot[10:8];
     end
   end
 
@@ -342,6 +367,7 @@ module ofb_drain_sequencer #(
         pipe_context[s] <= '0;
         pipe_lane[s]    <= '0;
         pipe_seq[s]     <= '0;
+        pipe_bank[s]    <= '0;
       end
     end else begin
       pipe_read       <= {pipe_read[2:0], issue_read};
@@ -349,10 +375,12 @@ module ofb_drain_sequencer #(
       pipe_context[0] <= issue_context;
       pipe_lane[0]    <= issue_lane;
       pipe_seq[0]     <= issue_seq;
+      pipe_bank[0]    <= issue_slot_bank;
       for (int s = 1; s < 4; s++) begin
         pipe_context[s] <= pipe_context[s-1];
         pipe_lane[s]    <= pipe_lane[s-1];
         pipe_seq[s]     <= pipe_seq[s-1];
+        pipe_bank[s]    <= pipe_bank[s-1];
       end
     end
   end
@@ -391,6 +419,21 @@ module ofb_drain_sequencer #(
   assign head_slot    = back_next;
   assign stop_valid   = error_now;
   assign stop_context = pipe_context[3];
+
+  // Let the bank free a read's row only once the row's own link entry has
+  // passed the parity and sequence checks. A next slot whose entry passed
+  // parity with an even number of flipped bits can name a row that the
+  // context does not own, and the read of that row must not free it. The
+  // reads of a context that stopped after their issue are judged alike.
+  assign release_now = pipe_read[3] & ~back_error & (back_seq == pipe_seq[3]);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      read_free <= '0;
+    end else begin
+      read_free <= (8'(1) << pipe_bank[3]) & {8{release_now}};
+    end
+  end
 
   // Tag the return; drop the flits of a stopped context
   always_ff @(posedge clk_core) begin
@@ -447,8 +490,15 @@ module ofb_drain_sequencer #(
   assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     credits <= CREDIT_BITS'(OUTPUT_DEPTH));
 
+  // The order holds live contexts only, and its head is the oldest of them
   assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
-    (context_close & queued) == 16'd0);
+    (queued & ~context_live) == 16'd0);
+
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
+    queued == 16'd0 || head_one_hot == oldest(queued));
+
+  assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
+    (push_any & context_close) == 16'd0);
 
   assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)
     $onehot0(link_valid));

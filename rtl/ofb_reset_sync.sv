@@ -9,6 +9,7 @@ module ofb_reset_sync (
   logic clear_n;
   logic stage_1;
   logic stage_2;
+  logic released_n;
 
   // Hold released in test mode
   assign clear_n = rst_n | test_mode;
@@ -24,7 +25,14 @@ module ofb_reset_sync (
     end
   end
 
-  // These flops have no scan equivalent, so test mode overrides the output.
-  assign rst_sync_n = stage_2 | test_mode;
+  // These flops have no scan equivalent, so test mode overrides their output.
+  assign released_n = stage_2 | test_mode;
+
+  // The two stages assert asynchronously. Resample them, so that the
+  // assertion, like the release, reaches the domain through a clocked flop
+  // and never changes a synchronous reset inside its setup window.
+  always_ff @(posedge clk) begin
+    rst_sync_n <= released_n;
+  end
 
 endmodule

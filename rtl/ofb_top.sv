@@ -135,6 +135,7 @@ module ofb_top (
   logic [7:0]              read_row;
   logic [BANKS-1:0]        free_valid;
   logic [7:0]              free_row;
+  logic [BANKS-1:0]        read_free;
   logic [BANKS-1:0][2:0]   alloc_take;
   logic [BANKS-1:0][1:0]   alloc_valid;
   logic [BANKS-1:0][7:0]   alloc_row_0;
@@ -299,6 +300,7 @@ module ofb_top (
     .read_row                (read_row),
     .free_valid              (free_valid),
     .free_row                (free_row),
+    .read_free               (read_free),
     .link_valid              (link_valid),
     .link_next               (link_next),
     .link_seq                (link_seq),
@@ -498,6 +500,7 @@ module ofb_top (
     .rd_row           (read_row),
     .fr_valid         (free_valid[0]),
     .fr_row           (free_row),
+    .fr_read          (read_free[0]),
     .al_take          (alloc_take[0]),
     .al_valid         (alloc_valid[0]),
     .al_row_0         (alloc_row_0[0]),
@@ -540,6 +543,7 @@ module ofb_top (
     .rd_row           (read_row),
     .fr_valid         (free_valid[1]),
     .fr_row           (free_row),
+    .fr_read          (read_free[1]),
     .al_take          (alloc_take[1]),
     .al_valid         (alloc_valid[1]),
     .al_row_0         (alloc_row_0[1]),
@@ -582,6 +586,7 @@ module ofb_top (
     .rd_row           (read_row),
     .fr_valid         (free_valid[2]),
     .fr_row           (free_row),
+    .fr_read          (read_free[2]),
     .al_take          (alloc_take[2]),
     .al_valid         (alloc_valid[2]),
     .al_row_0         (alloc_row_0[2]),
@@ -624,6 +629,7 @@ module ofb_top (
     .rd_row           (read_row),
     .fr_valid         (free_valid[3]),
     .fr_row           (free_row),
+    .fr_read          (read_free[3]),
     .al_take          (alloc_take[3]),
     .al_valid         (alloc_valid[3]),
     .al_row_0         (alloc_row_0[3]),
@@ -666,6 +672,7 @@ module ofb_top (
     .rd_row           (read_row),
     .fr_valid         (free_valid[4]),
     .fr_row           (free_row),
+    .fr_read          (read_free[4]),
     .al_take          (alloc_take[4]),
     .al_valid         (alloc_valid[4]),
     .al_row_0         (alloc_row_0[4]),
@@ -708,6 +715,7 @@ module ofb_top (
     .rd_row           (read_row),
     .fr_valid         (free_valid[5]),
     .fr_row           (free_row),
+    .fr_read          (read_free[5]),
     .al_take          (alloc_take[5]),
     .al_valid         (alloc_valid[5]),
     .al_row_0         (alloc_row_0[5]),
@@ -750,6 +758,7 @@ module ofb_top (
     .rd_row           (read_row),
     .fr_valid         (free_valid[6]),
     .fr_row           (free_row),
+    .fr_read          (read_free[6]),
     .al_take          (alloc_take[6]),
     .al_valid         (alloc_valid[6]),
     .al_row_0         (alloc_row_0[6]),
@@ -792,6 +801,7 @@ module ofb_top (
     .rd_row           (read_row),
     .fr_valid         (free_valid[7]),
     .fr_row           (free_row),
+    .fr_read          (read_free[7]),
     .al_take          (alloc_take[7]),
     .al_valid         (alloc_valid[7]),
     .al_row_0         (alloc_row_0[7]),
