@@ -268,8 +268,19 @@ class ofb_model;
         return;
       end
       if (c.damaged >= 0 && c.limit > c.damaged) begin
-        bench_fail($sformatf("stimulus: %s looked up while the link error of its context may be under way",
-                             describe(f)));
+        if (!c.stop_uncertain) begin
+          bench_fail($sformatf("stimulus: %s looked up while the link error of its context may be under way",
+                               describe(f)));
+        end
+
+        // Park until the stop shows, then refuse every flit of the queue
+        if (seen == 2 || c.stop_refused) begin
+          expect_outcome(port, f, seen, 2, "context stopping on a link error");
+          c.stop_refused = 1;
+          refusals++;
+          refuse_rest(port, f);
+          return;
+        end
       end
       if (f.offset != c.next_park) begin
         expect_outcome(port, f, seen, 2, $sformatf("offset differs from the next park offset %h", c.next_park));
@@ -470,6 +481,11 @@ class ofb_model;
     if (f.damaged && c.damaged < 0) begin
       c.damaged = f.index;
     end
+
+    // A wrong next slot sends the read of the lane's next flit, 8 on, to another row
+    if (f.misdirected && (c.damaged < 0 || f.index + 8 < c.damaged)) begin
+      c.damaged = f.index + 8;
+    end
     c.flits.push_back(f);
     c.parked++;
     c.next_park = c.next_park + f.bytes;
@@ -527,10 +543,16 @@ class ofb_model;
     if (link_columns.size() == 1 || (link_columns.size() == 2 && link_columns[1] == 30 &&
                                      link_columns[0] >= 18 && link_columns[0] <= 29)) begin
       f.damaged = 1;
+    end else if (link_columns.size() == 2 && link_columns[0] <= 10 && link_columns[1] <= 10) begin
+      // Two next-slot bits pass the parity, so the lane's next flit is read
+      // from another row. The model expects that row's sequence number to
+      // differ, which the ports do not show. A row that matched would fail
+      // the run at the drain port.
+      f.misdirected = 1;
     end else if (link_columns.size() != 0) begin
       bench_fail("stimulus: link injection that parity and sequence checks may not see");
     end
-    if (f.damaged && columns.size() != link_columns.size()) begin
+    if ((f.damaged || f.misdirected) && columns.size() != link_columns.size()) begin
       bench_fail("stimulus: link and data injection on one flit");
     end
     inject[31] = 0;
@@ -624,8 +646,9 @@ class ofb_model;
         bench_fail($sformatf("drain port: final flit of a link error on queue %h seen as poison %0b end %0b bytes %0d offset %h, expected poison, end, 0 bytes, data 0, offset %h",
                              d.queue, d.poison, d.last, d.bytes, d.offset, c.flits[0].offset));
       end
+      // The slot read at the damaged entry never comes back
       lost_high += c.flits.size();
-      lost_low += c.flits.size() > 8 ? c.flits.size() - 8 : 0;
+      lost_low += c.flits.size() > 8 ? c.flits.size() - 8 : 1;
       c.flits.delete();
       c.accepted = c.parked;
       c.stopped = 1;

@@ -17,6 +17,7 @@ package ofb_tb_pkg;
     int           index;
     int           corrected;
     bit           damaged;
+    bit           misdirected;
   } flit_t;
 
   longint bench_cycle;
