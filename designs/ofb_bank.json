@@ -65,7 +65,8 @@
    "+test=registers",
    "+test=bank_sweep",
    "+test=injection_sweep",
-   "+test=meet_cases"
+   "+test=meet_cases",
+   "+test=drain_errors"
   ],
   "instance": "dut.u_bank_0"
  },

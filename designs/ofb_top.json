@@ -77,7 +77,8 @@
    "+test=registers",
    "+test=bank_sweep",
    "+test=injection_sweep",
-   "+test=meet_cases"
+   "+test=meet_cases",
+   "+test=drain_errors"
   ]
  },
  "spec": "doc/interface.rst",

@@ -22,9 +22,10 @@ module ofb_tb;
   localparam logic [31:0] INJECT_FIELDS  = 32'hC1FF_01FF;
   localparam logic [31:0] STATUS_FIELDS  = 32'h0FFF_00F1;
 
-  localparam int DRAIN_HIGH   = 0;
-  localparam int DRAIN_LOW    = 1;
-  localparam int DRAIN_RANDOM = 2;
+  localparam int DRAIN_HIGH    = 0;
+  localparam int DRAIN_LOW     = 1;
+  localparam int DRAIN_RANDOM  = 2;
+  localparam int DRAIN_QUARTER = 3;
 
   // Design under test
   logic         clk_core = 1'b0;
@@ -396,6 +397,7 @@ module ofb_tb;
     case (drain_mode)
       DRAIN_HIGH: drn_ready_driven = 1;
       DRAIN_LOW: drn_ready_driven = 0;
+      DRAIN_QUARTER: drn_ready_driven = cycle % 4 == 0;
       default: drn_ready_driven = rng.chance(drain_percent);
     endcase
     drn_ready = drn_ready_driven;
@@ -1042,6 +1044,7 @@ module ofb_tb;
   `include "ofb_tb_tests.svh"
   `include "ofb_tb_bank_tests.svh"
   `include "ofb_tb_meet_tests.svh"
+  `include "ofb_tb_drain_tests.svh"
 
   initial begin
     string test;
@@ -1071,6 +1074,7 @@ module ofb_tb;
       "injection_sweep": test_injection_sweep();
       "meet_cases": test_meet_cases();
       "third_refusal": test_third_refusal();
+      "drain_errors": test_drain_errors();
       default: bench_fail($sformatf("unknown test %s", test));
     endcase
     note("final register check");
