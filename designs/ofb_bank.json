@@ -65,8 +65,7 @@
    "+test=registers",
    "+test=bank_sweep",
    "+test=injection_sweep",
-   "+test=meet_cases",
-   "+test=drain_errors"
+   "+test=meet_cases"
   ],
   "instance": "dut.u_bank_0"
  },

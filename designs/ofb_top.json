@@ -77,8 +77,7 @@
    "+test=registers",
    "+test=bank_sweep",
    "+test=injection_sweep",
-   "+test=meet_cases",
-   "+test=drain_errors"
+   "+test=meet_cases"
   ]
  },
  "spec": "doc/interface.rst",

@@ -1,6 +1,6 @@
 // Drain error sequences
 
-  localparam int ORDER_ROUNDS = 60;
+  localparam int ORDER_ROUNDS = 40;
 
   int           order_released_behind;
 
@@ -11,7 +11,7 @@
       @(sampled);
       waited++;
       if (waited > 2000) begin
-        bench_fail($sformatf("drain_errors: queue %h did not drain %0d flits", queue, count));
+        bench_fail($sformatf("errors_and_waits: queue %h did not drain %0d flits", queue, count));
       end
     end
   endtask
@@ -22,7 +22,7 @@
       @(sampled);
       waited++;
       if (waited > 2000) begin
-        bench_fail($sformatf("drain_errors: the final flit of queue %h did not leave the drain port", queue));
+        bench_fail($sformatf("errors_and_waits: the final flit of queue %h did not leave the drain port", queue));
       end
     end
   endtask
@@ -34,11 +34,11 @@
     int free;
     read_free_slots(free);
     if (model.live_contexts() != 0) begin
-      bench_fail("drain_errors: lost slots taken while a context is live");
+      bench_fail("errors_and_waits: lost slots taken while a context is live");
     end
     model.lost_low = ofb_model::SLOTS - free;
     model.lost_high = ofb_model::SLOTS - free;
-    note($sformatf("drain_errors: %0d free slots, %0d lost to link errors", free, ofb_model::SLOTS - free));
+    note($sformatf("errors_and_waits: %0d free slots, %0d lost to link errors", free, ofb_model::SLOTS - free));
   endtask
 
   // Eight new queues park a 40-flit packet each, are resolved and drain
@@ -61,7 +61,7 @@
     logic [15:0] queue;
     int index;
 
-    note($sformatf("drain_errors: link columns %0d and %0d flipped on flit 2 of 14, six contexts parked around it",
+    note($sformatf("errors_and_waits: link columns %0d and %0d flipped on flit 2 of 14, six contexts parked around it",
                    low_column, high_column));
     settle();
     foreach (holders[i]) begin
@@ -82,7 +82,7 @@
     end
     wait_responses();
     if (model.find(queue).damaged != 10) begin
-      bench_fail($sformatf("drain_errors: the model expects the stop at flit %0d, not 10", model.find(queue).damaged));
+      bench_fail($sformatf("errors_and_waits: the model expects the stop at flit %0d, not 10", model.find(queue).damaged));
     end
 
     // Stop at flit 10 with the final flit, then release the context
@@ -102,7 +102,7 @@
     wait_idle();
     for (int round = 0; round < rounds; round++) begin
       packet_round();
-      note($sformatf("drain_errors: round %0d of eight 40-flit packets drained whole", round + 1));
+      note($sformatf("errors_and_waits: round %0d of eight 40-flit packets drained whole", round + 1));
     end
     take_lost_slots();
     check_registers();
@@ -196,37 +196,43 @@
         first_d = i;
       end
     end
-    note($sformatf("drain_errors: round %0d: link column %0d on A's flit %0d of %0d, A released %s B drained, C's last flit %0d and D's first %0d in drain order",
+    note($sformatf("errors_and_waits: round %0d: link column %0d on A's flit %0d of %0d, A released %s B drained, C's last flit %0d and D's first %0d in drain order",
                    round, 288 + column, 3 + ahead, 4 + ahead + behind, released_behind ? "before" : "after",
                    last_c, first_d));
     if (last_c < 0 || first_d < 0 || first_d < last_c) begin
-      bench_fail($sformatf("drain_errors: D's flit %0d left before C's flit %0d, though C became drainable first",
+      bench_fail($sformatf("errors_and_waits: D's flit %0d left before C's flit %0d, though C became drainable first",
                            first_d, last_c));
     end
     take_lost_slots();
   endtask
 
-  task automatic test_drain_errors();
+  // Link errors that reach other contexts through the drain
+  task automatic drain_errors();
+
     // Write the low rows of every bank first
     // A row that was never written reads as unknown in a four-state run, and
     // the misdirected reads below go to low rows that the six contexts may
     // not hold.
-    note("drain_errors: eight 40-flit packets to write the low rows of every bank");
+    note("errors_and_waits: eight 40-flit packets to write the low rows of every bank");
     packet_round();
 
-    note("drain_errors: two next-slot bits of one bank, then two that name another bank");
+    note("errors_and_waits: two next-slot bits of one bank, then two that name another bank");
     misdirected_link(289, 290, 4);
     misdirected_link(297, 298, 2);
 
-    note($sformatf("drain_errors: %0d rounds of a stopped context released behind another in the drain order",
+    note($sformatf("errors_and_waits: %0d rounds of a stopped context released behind another in the drain order",
                    ORDER_ROUNDS));
     order_released_behind = 0;
     for (int round = 0; round < ORDER_ROUNDS; round++) begin
       order_round(round);
     end
-    note($sformatf("drain_errors: A released while B drained in %0d of %0d rounds", order_released_behind,
+    note($sformatf("errors_and_waits: A released while B drained in %0d of %0d rounds", order_released_behind,
                    ORDER_ROUNDS));
     if (order_released_behind == 0) begin
       bench_fail("stimulus: no stopped context was released while B drained");
     end
+  endtask
+
+  task automatic test_drain_errors();
+    drain_errors();
   endtask

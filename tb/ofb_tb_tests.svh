@@ -867,6 +867,7 @@
     wait_idle();
     reg_write_value(CONTROL, 32'd128);
     clear_between_stops(4, 3);
+    drain_errors();
   endtask
 
   // Refusals for contexts and slots, offset errors, stray resolves
