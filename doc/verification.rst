@@ -41,8 +41,10 @@ raise (widths, timescales, specify blocks).
      - effect
    * - ``+test=NAME``
      - the run (default ``workload``). ``+test=third_refusal`` runs the
-       third-refusal sequence of ``meet_cases`` alone. It is not among the
-       twelve runs of the design descriptions.
+       third-refusal sequence of ``meet_cases`` alone, and
+       ``+test=drain_errors`` the drain sequences at the end of
+       ``errors_and_waits``. Neither is among the twelve runs of the design
+       descriptions.
    * - ``+period_ns=P``
      - period of ``clk_core`` in ns (0.914 in sign-off)
    * - ``+seed=N``
@@ -81,6 +83,9 @@ Structure
        ``resets`` call, included in ``ofb_tb``
    * - ``tb/ofb_tb_meet_tests.svh``
      - ``meet_cases`` and ``third_refusal``, included in ``ofb_tb``
+   * - ``tb/ofb_tb_drain_tests.svh``
+     - the drain sequences that end ``errors_and_waits``, included in
+       ``ofb_tb``
    * - ``tb/ofb_bank_rows.sv``
      - the bank row check (module ``ofb_tb_bank_rows``), bound to every
        ``ofb_bank`` instance; not part of the sign-off bench, and run by
@@ -175,8 +180,9 @@ lie below that limit. A context closes once it is resolved, has no open packet
 and every parked flit has been accepted. Injected errors are applied to the
 next flit that parks and turn into corrected words, a poisoned flit, or a
 link error with its final flit and the dropped rest. Three rules of the
-specification are missing from the model, and the runs that reach them set
-the model's state themselves, as listed under `What is not covered`_.
+specification are missing from the model, and three outcomes cannot be seen
+at the ports. The runs that reach them set the model's state themselves, as
+listed under `What is not covered`_.
 
 Some outcomes hang on timing that the ports do not show. The model settles
 each as below, and a run that reaches a case it cannot settle fails with a
@@ -217,8 +223,15 @@ certain.
        first ``clk_reg`` cycles of a core reset may carry the count from
        before it
    * - slots lost to a link error
-     - between the dropped flits less 8 and the dropped flits, since reads of
-       the lanes behind the damaged entry may already be issued
+     - between the dropped flits less 8 (at least one, the slot read at the
+       damaged entry) and the dropped flits, since reads of the lanes behind
+       the damaged entry may already be issued
+   * - two flipped next-slot bits in one link entry
+     - the parity passes, so the context stops at the lane's next flit, 8
+       after the injected one, with its final flit. The model takes the row
+       that the damaged entry names to hold another sequence number, which
+       the ports do not show. A row that matched would fail the run at the
+       drain port.
 
 Runs
 ----
@@ -299,7 +312,19 @@ Runs
        credit: the flit parks as not faulting and drains. Last, contexts 9
        and 1 are stopped by link errors in consecutive reads with the drain
        credits spent, and ERROR_CLEAR is moved across the two stops in three
-       attempts (see `Mutants and code coverage`_).
+       attempts (see `Mutants and code coverage`_). Then eight 40-flit
+       packets write the low rows of every bank, and two next-slot bits of
+       flit 2 of 14 are flipped (columns 289 and 290, then 297 and 298, which
+       name another bank) while six contexts hold 12 flits each: the context
+       stops at flit 10 with its final flit, LINK_ERRORS and STATUS show it,
+       and four (then two) rounds of eight new 40-flit packets drain whole.
+       Last, 40 rounds with *k*, the link column and the counts drawn at
+       random: queues B, C and A open contexts 0 to 2, A drains its first
+       flits, then takes flits on port B with a link error on the *k*-th, B
+       is resolved as the next one is sent, and ERROR_CLEAR releases A while
+       B drains at one flit in four. D then opens context 2 after C is
+       resolved, and every flit of C must leave before D's. STATUS is read
+       after each of these cases.
      - R11, R14
    * - ``refusals``
      - Sixteen live contexts and a seventeenth faulting queue (refused with
@@ -673,7 +698,7 @@ case without checking its whole outcome, the table in `Coverage of requests
 that meet`_ says so.
 
 The reference model does not know three rules of the specification, and in
-one case it cannot know the outcome. In these places the run sets the model's
+three cases it cannot know the outcome. In these places the run sets the model's
 state itself. This is a weakness, because the model is then only as right as
 the run's patch, and an error in the design that the patch takes over, or
 that the run's named checks do not look at, would pass.
@@ -695,6 +720,15 @@ that the run's named checks do not look at, would pass.
   cycle in the core is not seen at the ports. After each flit ``meet_cases``
   checks that the outcome is one of the three that the specification allows
   and then copies CORRECTED and INJECT from the design into the model.
+* The cycle in which a link error stops a context is not seen at the ports.
+  For a context whose damaged entry was released while its flits still
+  park, the rounds at the end of ``errors_and_waits`` mark the context in
+  the model, which then accepts parks up to the first refusal and refusals
+  only after it.
+* Which dropped flits were read before a stop is not seen either, so the
+  model's bounds on the lost slots widen with each link error. After each
+  drain sequence of ``errors_and_waits``, with no context live, the run
+  takes the lost slots from STATUS.
 
 ``WB_DEPTH`` is not varied, because the bench never overrides a parameter;
 the write buffer's own overflow assertion lives in the bank. A packet longer
