@@ -518,7 +518,10 @@ from the ports and fails when one did not occur.
      - releases only the context shown in STATUS
      - ``meet_cases`` at 5b84752: with contexts 0 and 1 stopped, three writes
        during traffic release context 0, then 1, then nothing (check
-       ``clear_in_traffic``)
+       ``clear_in_traffic``). ``errors_and_waits`` releases a stopped
+       context while it waits behind another in the drain order, and a new
+       context with its number must drain behind the context that became
+       drainable before it.
    * - write to INJECT as a flit takes an armed injection
      - the write stays, the flit gets the new columns
      - ``meet_cases`` at 5b84752: one flit sent 2 to 10 cycles into the write,
@@ -645,6 +648,11 @@ jobs. ``third_refusal`` takes 886 cycles.
    * - all twelve
      - 93,874
      - 13.9
+
+``errors_and_waits`` has since gained the drain sequences at its end. In the
+sign-off's bench group at commit 5f389bd (Verilator 5.046, one thread a run)
+it takes 28,636 cycles and 2.3 s of CPU time, of which the drain sequences
+(``+test=drain_errors`` alone) take 23,743 cycles.
 
 Readings of the specification
 -----------------------------
