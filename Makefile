@@ -20,6 +20,7 @@ help:
 	@echo "make model       the ordering models (outside CI)"
 	@echo "make xcheck      four-state run: no control output unknown after reset"
 	@echo "make slvt        SLVT share per level and overall"
+	@echo "make reset-paths no reset synchronizer asserts into a synchronous reset unclocked"
 	@echo "make scan-bank   scan shift through every chain of the bank;  make scan-top  the same at the top"
 	@echo "make bank-final  bank partition to GDS;  make top-final  top to GDS"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off and the project's checks"
@@ -60,6 +61,7 @@ ci-layout: bank-place bank-check bank-check-bad bank-equiv bank-equiv-bad xcheck
 ci-early: bank-place top-synth
 	$(SIGNOFF) run $(ROOT)/signoff/ofb_bank.toml -j $(JOBS) --early $(BANK_BUILD)/place.def --out $(SIGNOFF_OUT)/ofb_bank-early
 	$(SIGNOFF) run $(ROOT)/signoff/ofb_top.toml -j $(JOBS) --early $(TOP_BUILD)/synth.v --out $(SIGNOFF_OUT)/ofb_top-early
+	$(MAKE) -f $(ROOT)/Makefile reset-paths reset-paths-bad
 
 COMMA := ,
 
@@ -74,7 +76,7 @@ COMMA := ,
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
-SIGNOFF_PROJECT_CHECKS = xcheck slvt scan-bank scan-top flat-timing $(SIGNOFF_CHECKS)
+SIGNOFF_PROJECT_CHECKS = xcheck slvt scan-bank scan-top flat-timing reset-paths $(SIGNOFF_CHECKS)
 signoff_step = { $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 || { echo "signoff: $(1) failed, log in $(SIGNOFF_LOGS)/$(1).log"; false; }; }
 signoff_level = $(SIGNOFF) run $(ROOT)/signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1)
 .PHONY: signoff

@@ -1,4 +1,4 @@
-# Project checks: four-state reset, SLVT share, scan shift
+# Project checks: four-state reset, SLVT share, scan shift, reset paths
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 include $(CHECKS_ROOT)/tools/tools.mk
@@ -250,3 +250,33 @@ bank-rows-bad:
 	fi; \
 	grep -m 1 "bank reset lasted" $(BANK_ROWS)-bad/test=resets,bank_reset_edges=13.log || exit 1; \
 	echo "bank-rows-bad: the check failed on the 13-edge bound, as it must"
+
+# Reset assertion paths of the top, from its final netlist or else its synthesized one
+.PHONY: reset-paths reset-paths-bad
+RESET_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RESET_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(RESET_LIB_DIR)/asap7sc7p5t_$(group)))
+reset_paths_run = python3 $(CHECKS_SCRIPTS)/reset_paths.py --netlist $(1) --top ofb_top --liberty $(RESET_LIBS) \
+  --blackbox ofb_bank=$(CHECKS_ROOT)/rtl/ofb_bank.sv --static test_mode --scan-enable scan_en
+
+reset-paths:
+	@top=$(CHECKS_TOP)/final.v; \
+	if [ -f $$top ]; then \
+	  echo "reset-paths: reading the final netlist $$top"; \
+	else \
+	  top=$(CHECKS_TOP)/synth.v; echo "reset-paths: no final netlist, reading the synthesized $$top"; \
+	fi; \
+	$(call reset_paths_run,$$top)
+
+# Read a synchronizer whose output drives synchronous resets directly, and see the check fail
+reset-paths-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call reset_paths_run,$(CHECKS_CASES)/reset_paths_bad.v) > $(CHECKS_BUILD)/reset_paths_bad.txt; \
+	status=$$?; cat $(CHECKS_BUILD)/reset_paths_bad.txt; \
+	if [ $$status -ne 0 ] && tail -n 1 $(CHECKS_BUILD)/reset_paths_bad.txt | grep -q '^reset-paths: FAIL, 2 endpoints reached' && \
+	  grep -q '^reset-paths: violation: u_register_front.reg_ack.* pin D (data) from u_reg_reset.stage_2' \
+	  $(CHECKS_BUILD)/reset_paths_bad.txt; then \
+	  echo "reset-paths-bad: the check failed the unresampled register reset, as it must"; \
+	else \
+	  echo "reset-paths-bad: the check did not fail the unresampled register reset"; exit 1; \
+	fi
