@@ -7,8 +7,8 @@ stitched after global placement. Sign-off covers its function, timing and
 layout. Some properties lie outside it, and the project checks them with
 short scripts of its own: no control output of ``ofb_top`` is unknown once
 the resets have acted, SLVT cells stay within their share, every scan chain
-shifts, flat timing meets across both levels, and each bank's free rows are
-those its ports show. Each check runs from make, prints its progress as it goes, ends
+shifts, flat timing meets across both levels, each bank's free rows are
+those its ports show, and every reset asserts through a clocked flop. Each check runs from make, prints its progress as it goes, ends
 with a line that says PASS or FAIL, and fails when it cannot run (a missing
 netlist, a compile error or a time-out). Each has a second target that feeds
 it a known bad input and succeeds only when the check fails.
@@ -45,6 +45,10 @@ work files go to ``build/checks/``. The simulator's commands stand in
    * - ``make bank-rows``
      - every bench run with the bank row check bound to each bank
      - ``make bank-rows-bad``: a reset bound of 13 edges
+   * - ``make reset-paths``
+     - every reset synchronizer's asynchronous output reaches only a
+       resample flop
+     - ``make reset-paths-bad``: ``tests/cases/reset_paths_bad.v``
 
 Bench runs
 ----------
@@ -699,3 +703,90 @@ bank's constraints apply the same budgets in every mode. The scan groups use
 4,285 to 4,804 ps of their 4 ns, because the worst scan path into or out of
 each copy runs from or to a die scan port, whose own budget outside the die
 is 4 ns as well.
+
+Reset paths
+-----------
+
+Each reset input (``rst_core_n``, ``rst_reg_n``) is synchronized by
+``ofb_reset_sync``. Its two stages are cleared asynchronously, and a clocked
+flop resamples their output, so a reset's assertion reaches every synchronous
+reset one clock edge later and never inside a setup window (*Interface*,
+Resets). Static timing cannot show a path that bypasses the resample flop,
+because the constraints time the reset pins as if they were launched by their
+clock. ``scripts/reset_paths.py`` checks the structure instead.
+
+The script reads the top's gate-level netlist with the project's netlist
+reader and the kit's SS Liberty files (AO, INVBUF, OA, SIMPLE and SEQ, at
+every threshold). From the Liberty files it takes each sequential cell's
+clock, data, clear and preset pins, and each clock gate's enable. A scan
+flop's enable and scan input are found from its next-state function. The rule
+is:
+
+* Every flop whose clear or preset is driven, through combinational cells,
+  from a top-level input is an asynchronous flop.
+* The output of each asynchronous flop is followed through combinational
+  cells. Every pin that it reaches must be a data input (a flop's D or a
+  clock gate's enable).
+* The whole data-input cone of that flop may start only at asynchronous flops
+  and at the static input ``test_mode``. A flop that is not asynchronous and
+  passes is counted as a resample flop.
+* A scan flop is judged in capture, so its scan input is not followed and its
+  scan enable must be driven from ``scan_en`` alone.
+
+A bank instance is a black box at this level. Its outputs are start points,
+and an input reached by an asynchronous flop counts as a violation, because
+the bank's own logic behind it is not read. A top-level output reached the
+same way is a violation too. Each violation is printed with the flop, the pin
+and the start points of its cone. The check fails on a cell that is in no
+Liberty file, a netlist statement that the reader would pass over, a
+sequential pin of no known role, or when it finds no asynchronous flop or no
+reset input.
+
+``make reset-paths`` reads ``build/ofb_top/final.v`` when it exists and
+``build/ofb_top/synth.v`` otherwise, and says which. ``make reset-paths-bad``
+reads ``tests/cases/reset_paths_bad.v``, a hand-written netlist in the kit's
+cells with the structure that the register domain had before its resample
+flop was added: a two-stage synchronizer whose output drives the synchronous
+resets of ``req_port`` and ``reg_ack`` directly. It passes only when the check
+fails and names ``reg_ack``. Both targets take about 10 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 14 14 12
+
+   * - netlist read
+     - asynchronous flops
+     - resample flops
+     - endpoints
+     - violations
+     - result
+   * - synthesized top, commit ``2735260``
+     - 4
+     - 2
+     - 4
+     - 0
+     - PASS
+   * - synthesized top, commit ``c5e7840``
+     - 4
+     - 2
+     - 42
+     - 38
+     - FAIL
+   * - ``reset_paths_bad.v``
+     - 2
+     - 0
+     - 3
+     - 2
+     - FAIL
+
+At ``c5e7840`` the register domain's synchronizer reaches 39 flops of
+``ofb_register_front``. One of them (``settle[0]``) loads the reset alone and
+is itself a resample flop. The other 38 (``state``, ``cross_req``,
+``req_port``, ``settle[1]``, ``reg_ack`` and ``reg_rdata``) mix the reset with
+other flops and inputs, and fail. The core domain's synchronizer already
+passed there.
+
+What it does not check: the release of a reset (the second stage's
+synchronizing delay), resets inside the bank, which is a black box here, paths
+in scan shift, and glitches on the clear pins themselves. The routed top has
+not yet been read by this check.
