@@ -6,10 +6,11 @@ whose host page is not present and returns them in order to the DMA write
 engine once address translation reports the fault resolved. It holds 2,048
 slots of one 256-bit flit (64 KB) in eight copies of the bank partition
 (``ofb_bank``) and keeps 16 parking contexts. It runs at 1.09375 GHz (914 ps)
-in the ASAP7 kit, parks one flit per arrival port per cycle and drains one
-flit per cycle, 280 Gb/s each against a 200 Gb/s line. The behaviour at
-its ports and registers is specified in *Interface of the receive overflow
-buffer*.
+in the ASAP7 kit, parks one flit per arrival port per cycle while the two
+ports' writes spread over the banks (see *Interface of the receive overflow
+buffer*, Waiting) and drains one flit per cycle, 280 Gb/s each against a
+200 Gb/s line. The behaviour at its ports and registers is specified in
+*Interface of the receive overflow buffer*.
 
 .. list-table::
    :header-rows: 1

@@ -298,9 +298,14 @@ no flit already transferred is lost. A flit also waits in the rare case that
 no bank has a free row ready for it while free slots are in transit. Port B's
 flit also waits when its bank has exactly one credit left and port A's flit
 parks in the same cycle (see `Parking`_). While nothing waits,
-``arr_a_ready`` and ``arr_b_ready`` are high except in reset. Parking sustains
-one flit per port per cycle with both ports active, also while the drain port
-is busy.
+``arr_a_ready`` and ``arr_b_ready`` are high except in reset.
+
+Parking sustains one flit per port per cycle while the two ports' writes
+spread over the banks, also while the drain port is busy. A bank retires at
+most one write a cycle, and none in a cycle in which it is read, so writes
+that bunch on one bank wait once its ``WB_DEPTH`` credits are spent. Both
+ports writing one bank cycle after cycle park about one flit a cycle between
+them.
 
 Resolve
 -------
