@@ -209,14 +209,17 @@ In each cycle the bank finds the lowest free even row and the lowest free odd
 row, each with a seven-level tree over 128 bits. It pushes as many of them as
 the free places allow, at most two. With one free place it pushes the even
 row, or the odd row when no even row is free. A single push always uses
-``al_row_0``. Pushed rows leave the map in the same cycle, and ``al_valid``,
-``al_row_*`` and ``al_free`` show them in the next.
+``al_row_0``. With two pushes, ``al_row_0`` holds the even row and
+``al_row_1`` the odd row. Pushed rows leave the map in the same cycle, and
+``al_valid``, ``al_row_*`` and ``al_free`` show them in the next.
 
 The count of free places starts at 8, drops by each push when it is decided,
 and rises by ``al_take`` one cycle after the top's pop, because ``al_take`` is
-registered. The bank's count is never above the true one, so the queue never
-overflows. After reset the bank pushes rows 0 and 1, 2 and 3, 4 and 5, 6 and
-7 in its first four cycles out of reset, and then waits for ``al_take``.
+registered, so the places of a take presented in cycle *p* serve the pushes
+decided in cycle *p* + 1. The bank's count is never above the true one, so
+the queue never overflows. After reset the bank pushes rows 0 and 1, 2 and 3,
+4 and 5, 6 and 7 in its first four cycles out of reset, and then waits for
+``al_take``.
 
 Rows come back to the map in two ways:
 

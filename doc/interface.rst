@@ -205,7 +205,8 @@ is looked up against the live contexts by its queue:
      - the receive pipeline delivers the flit itself
    * - queue hits, offset differs from the next park offset
      - ``refuse``
-     - counted in OFFSET_ERRORS (see `Offset errors`_)
+     - counted in OFFSET_ERRORS (see `Offset errors`_), but not when the flit
+       is refused as the rest of a refused packet or for a stopped context
    * - admission fails (slots or contexts)
      - ``refuse``
      - the rest of the packet on that port is refused too
@@ -225,7 +226,7 @@ behind it are then delayed by the cycles waited. Neither ``hit`` nor
 
 A parked flit's queue and offset are its context's. The context's next park
 offset starts at the opening flit's offset and advances by ``bytes`` with
-each parked flit.
+each parked flit, modulo 2\ :sup:`25`.
 
 **Both ports on one queue.** Flits of both ports that name one queue in the
 same lookup cycle are handled as if port A's flit came first, and B's lookup
@@ -246,7 +247,8 @@ opens a context, a context is free. The reservation is used up by the packet's
 slot allocations and the rest is released when the packet's ``end`` flit
 parks. The released slots count for admission two cycles later. A parked
 flit never fails for lack of slots in mid-packet. A packet that would need
-more than its reservation is refused from that flit on (set
+more than its reservation is refused from that flit on, and is cut as after an
+offset error (see `Offset errors`_), without a count (set
 ``max_packet_flits`` to at least the fabric's longest packet). A write to
 CONTROL applies to every packet whose first flit is transferred after the
 write's ``reg_ack``. Packets already open keep the reservation they took.
@@ -254,8 +256,8 @@ write's ``reg_ack``. Packets already open keep the reservation they took.
 **Refused packets.** After any refusal of a flit without ``end``, every
 further flit of that queue on that port is refused up to and including the
 next flit with ``end``. Each port remembers two such queues. A third refusal
-of a flit without ``end`` on the same port replaces the older of the two, and
-the rest of the forgotten packet is then looked up like any other flit. In a
+of a flit without ``end`` on the same port replaces the one remembered first,
+and the rest of the forgotten packet is then looked up like any other flit. In a
 live context it is refused as an offset error, but with no context it is
 delivered directly, or opens a context in mid-packet when it carries
 ``fault``. The receive pipeline must therefore never leave more than two
@@ -274,8 +276,8 @@ the resource also serves it:
   the same cycle, otherwise it waits one cycle or more.
 
 For this decision A's flit counts as parking whenever it could park. A flit
-that hits its context at the next park offset counts even when it is then
-refused as part of a packet that port A is refusing.
+refused as the rest of a refused packet counts only when it hits its context
+at the next park offset.
 
 **Reuse of a closed context.** A closed context is free again once its unused
 tail slots are freed. When the close follows the last acceptance (see
@@ -352,7 +354,8 @@ the cycle in which the drain moves on from it. Contexts that become drainable
 in the same cycle are served in any order among themselves. Flits of one
 context leave in park order. Each drained flit carries its context's queue,
 its offset (the context's next drain offset, starting at the opening flit's
-offset and advancing by ``bytes``), ``bytes``, ``end`` and ``drn_poison``.
+offset and advancing by ``bytes`` modulo 2\ :sup:`25`), ``bytes``, ``end`` and
+``drn_poison``.
 
 The drain issues at most one read a cycle. For a resolve in cycle *c* of a
 context whose parked flits have all been written, with the drain idle and its
@@ -396,10 +399,12 @@ number. When a read finds a parity error or a sequence number other than the
 expected one, the drain of that context stops: no flit of it at or after the
 damaged entry leaves, and one final flit is sent for the queue with
 ``drn_poison`` and ``drn_end`` set, ``drn_bytes`` 0, data 0 and the offset the
-next flit would have had. LINK_ERRORS counts the event. Until the final flit
-is accepted and you write 1 to ERROR_CLEAR bit 0, the context stays live,
-every flit of its queue is refused and a resolve of it has no effect. The two
-can come in either order, and the context closes once both have happened.
+next flit would have had. The final flit is sent when the stop is found, and
+can leave among the flits of the context that the drain serves next.
+LINK_ERRORS counts the event. Until the final flit is accepted and you write 1
+to ERROR_CLEAR bit 0, the context stays live, every flit of its queue is
+refused and a resolve of it has no effect. The two can come in either order,
+and the context closes once both have happened.
 
 STATUS shows the lowest-numbered context that is stopped and not yet
 released, and a write to ERROR_CLEAR releases the context that STATUS shows
@@ -454,8 +459,9 @@ and ignores writes, and is acknowledged.
      - RO
      - 0x0800_0000
      - [0] a context is stopped by a link error and not yet released;
-       [7:4] the lowest-numbered such context; [27:16] slots neither owned
-       nor reserved (2048 after reset)
+       [7:4] the lowest-numbered such context, 0 when bit 0 is clear;
+       [27:16] slots neither owned nor reserved (2048 after reset), exact when
+       the block is idle and a few cycles late in traffic (see below)
    * - 0x0008
      - ERROR_CLEAR
      - WO
@@ -490,7 +496,8 @@ and ignores writes, and is acknowledged.
      - OFFSET_ERRORS
      - RO
      - 0
-     - flits refused for their offset
+     - flits refused for their offset, not counted when the flit is refused as
+       the rest of a refused packet or for a stopped context
    * - 0x0024
      - CORRECTED
      - RO
@@ -510,9 +517,20 @@ and ignores writes, and is acknowledged.
      - INJECT
      - RW
      - 0
-     - [8:0] first column; [24:16] second column; [30] flip both; [31] armed
+     - [8:0] first column; [24:16] second column; [30] flip both; [31] armed;
+       other bits read 0
 
 Counters are 32 bits wide, wrap, and are cleared only by the core reset.
+
+STATUS [27:16] follows the traffic a few cycles late. A reservation counts
+from one cycle before the response of the flit that takes it, and a release
+from the response of the flit that ends or cuts the packet. The slots of a
+parked flit leave its reservation with the response but count as owned only
+3 cycles later, so the field can read up to 12 slots high while flits park.
+The slot of a drained flit counts as free 11 cycles after the flit's read, and
+the unused tail slots of a closed context 6 cycles after they are freed, so
+the field reads low by those slots while contexts drain or close. Rows in
+transit to the allocator are missed for one cycle.
 
 Error injection. While INJECT bit 31 is set, the next flit that parks (port A
 first in a cycle) is stored with the chosen column flipped, and with both when
@@ -612,7 +630,7 @@ assume that nothing waits, and the sections above give the rules in full.
        context at the next park offset
      - B's flit is still judged as if A's parked, for admission and credits.
    * - third refused packet on one port
-     - the older remembered queue is forgotten. A later flit of that packet is
+     - the queue remembered first is forgotten. A later flit of that packet is
        an offset error in a live context, and with no context it is delivered
        directly or, with ``fault``, opens a context in mid-packet.
    * - resolve in cycle *c* and a park of its queue

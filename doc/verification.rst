@@ -432,7 +432,7 @@ from the ports and fails when one did not occur.
        The model does not count A's flit, so the run holds A's reservation in
        the model for B's lookup.
    * - third refused packet on one port
-     - the older remembered queue is forgotten
+     - the queue remembered first is forgotten
      - ``meet_cases`` at 5b84752, also alone as ``third_refusal``: the
        forgotten packet's next flit is counted as an offset error in a live
        context (on each port), is delivered directly, and with ``fault``
@@ -678,13 +678,14 @@ state itself. This is a weakness, because the model is then only as right as
 the run's patch, and an error in the design that the patch takes over, or
 that the run's named checks do not look at, would pass.
 
-* A third refused packet on a port forgets the older remembered queue.
+* A third refused packet on a port forgets the queue remembered first.
   ``meet_cases`` and ``third_refusal`` delete that queue from the model at
   the third refusal.
 * Port A's flit refused as the rest of a refused packet counts for port B's
-  lookup as if it parked. For case 3 of *Requests that meet*, ``meet_cases``
-  holds A's reservation in the model's free-slot reading until A's flit is
-  answered, and runs the write-credit part with the timing checks off.
+  lookup as if it parked when it hits its context at the next park offset.
+  For case 3 of *Requests that meet*, ``meet_cases`` holds A's reservation in
+  the model's free-slot reading until A's flit is answered, and runs the
+  write-credit part with the timing checks off.
 * ERROR_CLEAR written while a stopped context's final flit waits at the
   drain port releases the context. The model takes ERROR_CLEAR only for a
   context whose final flit has been accepted. ``meet_cases`` (case 7)
