@@ -306,8 +306,8 @@ Parking sustains one flit per port per cycle while the two ports' writes
 spread over the banks, also while the drain port is busy. A bank retires at
 most one write a cycle, and none in a cycle in which it is read, so writes
 that bunch on one bank wait once its ``WB_DEPTH`` credits are spent. Both
-ports writing one bank cycle after cycle park about one flit a cycle between
-them.
+ports writing one bank cycle after cycle park little more than one flit a
+cycle between them.
 
 Resolve
 -------
