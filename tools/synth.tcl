@@ -33,7 +33,7 @@ read_rtl -top $top {*}$box_options {*}$sources
 read_sdc -read_dir $::env(SDC_DIR) $sdc
 
 # Build and report
-synthesize -stages $work/stages
+synthesize -effort $::env(EFFORT) -stages $work/stages
 report_results > $work/results.txt
 report_cell_usage -flat > $work/cells.txt
 report_checks -path_count 20 > $work/paths.txt

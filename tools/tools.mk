@@ -24,13 +24,17 @@ SYNTH_TOOL_FILES = $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
 TOP_SYNTH_TOOL_FILES = $(SYNTH_TOOL_FILES)
 TOP_TOOL_FILES = $(TOOLS_DIR)/hooks/top_settings.tcl $(TOOLS_DIR)/tools.mk
 TOP_ECO_TOOL_FILES = $(TOOLS_DIR)/hooks/top_eco.tcl
+BANK_ECO_TOOL_FILES = $(TOOLS_DIR)/hooks/bank_eco.tcl
 
-# Synthesize: $(call synth_netlist,TOP,BLACKBOXES,SOURCES,SDC,NETLIST,WORK)
+# Synthesize: $(call synth_netlist,TOP,BLACKBOXES,SOURCES,SDC,NETLIST,WORK[,EFFORT])
 synth_netlist = mkdir -p $(6) && LIBERTY_FILES='$(SYNTH_LIBERTY)' DONT_USE='$(SYNTH_DONT_USE)' \
-  THREADS=$(SYNTH_THREADS) SDC_DIR=/opt/signoff \
+  THREADS=$(SYNTH_THREADS) EFFORT=$(or $(7),medium) SDC_DIR=/opt/signoff \
   $(GATESYN) --run-record $(6)/run.json $(TOOLS_DIR)/synth.tcl $(1) $(5) $(4) $(6) $(or $(2),-) $(3) \
   > $(6)/synth.log 2>&1 || { tail -30 $(6)/synth.log; exit 1; }
-synth_top = $(call synth_netlist,$(1),$(2),$(3),$(4),$(5),$(6))
+# The top's control misses the clock by some 5 to 8% at the default effort (FLOW-044), and the
+# high effort meets it by the estimate with 4% fewer cells (2 ps to spare and 55,899 cells against
+# 74 ps short and 58,441 at 2735260), in about two minutes.
+synth_top = $(call synth_netlist,$(1),$(2),$(3),$(4),$(5),$(6),high)
 
 # Place and route: the platform's make flow, run by laypnr
 PNR_FLOW_ARGS = OPENROAD_EXE=$(LAYPNR)
@@ -38,8 +42,9 @@ PNR_FLOW_ARGS = OPENROAD_EXE=$(LAYPNR)
 # The top's own settings: a hook after the floorplan, and the effort of every step
 TOP_PNR_FLOW_ARGS = $(PNR_FLOW_ARGS) TOP_TOOL_SETTINGS=$(TOOLS_DIR)/hooks/top_settings.tcl OR_ARGS='-effort high'
 
-# Timing repair on the routed top
+# Timing repair on the routed top and bank
 TOP_ECO_SCRIPT = $(TOOLS_DIR)/hooks/top_eco.tcl
+BANK_ECO_SCRIPT = $(TOOLS_DIR)/hooks/bank_eco.tcl
 
 # Simulation and equivalence
 POPPY_SIM = $(POPPY) sim
