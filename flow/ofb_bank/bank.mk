@@ -99,11 +99,24 @@ $(BANK_BUILD)/route.odb: $(BANK_BUILD)/route.inputs
 	$(call bank_report,5_route,route)
 	cp $(BANK_RESULTS)/5_route.odb $@
 
+# Timing repair on the routed database, as a stage of its own
+BANK_ECO_INPUTS = $(BANK_BUILD)/route.odb $(BANK_ECO_TOOL_FILES) $(BANK_ROOT)/constraints/ofb_bank.func.sdc $(BANK_SDC) \
+  $(addprefix $(BANK_SCRIPTS)/,bank_def.tcl bank_report.tcl)
+$(eval $(call bank_stamp,eco,$(BANK_ECO_INPUTS)))
+
+$(BANK_BUILD)/eco.odb: $(BANK_BUILD)/eco.inputs
+	cp $(BANK_BUILD)/route.odb $(BANK_RESULTS)/5_route.odb
+	$(BANK_FLOW) run RUN_SCRIPT=$(BANK_ECO_SCRIPT) RUN_LOG_NAME_STEM=eco
+	$(call bank_def,5_route,eco)
+	$(call bank_report,5_route,eco)
+	cp $(BANK_RESULTS)/5_route.odb $@
+
 # Fill, final database, netlist and GDS
-BANK_FINAL_INPUTS = $(BANK_BUILD)/route.odb $(addprefix $(BANK_SCRIPTS)/,bank_def.tcl bank_report.tcl)
+BANK_FINAL_INPUTS = $(BANK_BUILD)/eco.odb $(addprefix $(BANK_SCRIPTS)/,bank_def.tcl bank_report.tcl)
 $(eval $(call bank_stamp,final,$(BANK_FINAL_INPUTS)))
 
 $(BANK_BUILD)/final.odb: $(BANK_BUILD)/final.inputs
+	cp $(BANK_BUILD)/eco.odb $(BANK_RESULTS)/5_route.odb
 	$(BANK_FLOW) do-finish
 	$(BANK_FLOW) do-gds
 	$(call bank_def,6_final,final)
@@ -147,12 +160,13 @@ bank-check-bad:
 	fi
 
 # Stage targets
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-eco bank-final bank-abstract
 bank-synth: $(BANK_BUILD)/synth.v
 bank-floorplan: $(BANK_BUILD)/floorplan.odb
 bank-place: $(BANK_BUILD)/place.odb
 bank-cts: $(BANK_BUILD)/cts.odb
 bank-route: $(BANK_BUILD)/route.odb
+bank-eco: $(BANK_BUILD)/eco.odb
 bank-final: $(BANK_BUILD)/final.odb
 bank-abstract: $(BANK_ABSTRACT)/ofb_bank.lef
 

@@ -14,6 +14,7 @@ export WORK_HOME = $(BANK_BUILD)/flow
 export SYNTH_NETLIST_FILES = $(BANK_BUILD)/synth.v
 export SDC_FILE = $(BANK_ROOT)/constraints/ofb_bank.sdc
 export BANK_SDC = $(SDC_FILE)
+export BANK_FUNC_SDC = $(BANK_ROOT)/constraints/ofb_bank.func.sdc
 
 # Corners: setup at SS, hold at SS and FF
 export ASAP7_USE_VT = LVT RVT SLVT
