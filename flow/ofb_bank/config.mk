@@ -32,6 +32,7 @@ export ADDITIONAL_LIBS = $(BANK_SRAM_LIBS)
 
 # Floorplan: outline from the netlist, pins, macros, scan flops, grid
 export BANK_UTILIZATION = 53
+export BANK_FROZEN_OUTLINE = 82.104 146.880
 export BANK_NORTH_STRIP = 18
 export BANK_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(BANK_SCRIPTS)/bank_outline.tcl

@@ -71,6 +71,18 @@ if {$halves % 2 == 0} {
 set die_w [expr {$halves * $m5_pitch / 2}]
 set die_h [expr {$core_h + 2 * $margin}]
 
+# Keep the outline of the RTL freeze, and report the derived one beside it
+# The top's floorplan and the bank's die area goal rest on the frozen outline, while the
+# derivation moves with every netlist (82.392 um wide for the RTL of 2735260).
+if {[info exists ::env(BANK_FROZEN_OUTLINE)]} {
+  puts "bank outline: derived die [format %.3f $die_w] x [format %.3f $die_h] um"
+  lassign $::env(BANK_FROZEN_OUTLINE) die_w frozen_h
+  if {abs($frozen_h - $die_h) > 1e-3} {
+    error "bank outline: the frozen height $frozen_h differs from the derived $die_h"
+  }
+  set core_w [expr {floor(($die_w - 2 * $margin) / $site_width + 1e-6) * $site_width}]
+}
+
 # Hand the outline to the floorplan step
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_w $die_h]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_w}] [expr {$margin + $core_h}]]
