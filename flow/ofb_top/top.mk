@@ -97,7 +97,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
 # Routing
-TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_ROUTE_TOOL_FILES)
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.odb
 $(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS)))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
