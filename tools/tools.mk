@@ -24,7 +24,6 @@ SYNTH_TOOL_FILES = $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
 TOP_SYNTH_TOOL_FILES = $(SYNTH_TOOL_FILES)
 TOP_TOOL_FILES = $(TOOLS_DIR)/hooks/top_settings.tcl $(TOOLS_DIR)/tools.mk
 TOP_ECO_TOOL_FILES = $(TOOLS_DIR)/hooks/top_eco.tcl
-TOP_ROUTE_TOOL_FILES = $(TOOLS_DIR)/hooks/top_route.tcl
 BANK_ECO_TOOL_FILES = $(TOOLS_DIR)/hooks/bank_eco.tcl
 
 # Synthesize: $(call synth_netlist,TOP,BLACKBOXES,SOURCES,SDC,NETLIST,WORK[,EFFORT])
@@ -40,10 +39,8 @@ synth_top = $(call synth_netlist,$(1),$(2),$(3),$(4),$(5),$(6),high)
 # Place and route: the platform's make flow, run by laypnr
 PNR_FLOW_ARGS = OPENROAD_EXE=$(LAYPNR)
 
-# The top's own settings: a hook after the floorplan, one before global routing, and the effort of
-# every step
-TOP_PNR_FLOW_ARGS = $(PNR_FLOW_ARGS) TOP_TOOL_SETTINGS=$(TOOLS_DIR)/hooks/top_settings.tcl OR_ARGS='-effort high' \
-  PRE_GLOBAL_ROUTE_TCL=$(TOOLS_DIR)/hooks/top_route.tcl
+# The top's own settings: a hook after the floorplan, and the effort of every step
+TOP_PNR_FLOW_ARGS = $(PNR_FLOW_ARGS) TOP_TOOL_SETTINGS=$(TOOLS_DIR)/hooks/top_settings.tcl OR_ARGS='-effort high'
 
 # Timing repair on the routed top and bank
 TOP_ECO_SCRIPT = $(TOOLS_DIR)/hooks/top_eco.tcl
