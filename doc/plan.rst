@@ -328,3 +328,34 @@ that crossed the die after the lookup stage's decision.
 Both passed the bench, coverage and the mutant run (27 of 30 caught, as
 before). The outline stays as frozen, and from the freeze on the configuration
 names it (see *Top floorplan*).
+
+Three repairs followed Release 1.1, each for a fault shown at the ports of the
+released RTL and each with a test that fails without it (run record *Drain and
+reset repairs*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - change
+     - fault
+     - test
+   * - A read no longer frees its row in the bank. The bank holds each read's
+       row for five cycles, and the top frees it through ``fr_read`` only when
+       the row's own link entry passed the parity and sequence checks.
+     - Two flipped next-slot bits pass the link parity, and the read of the
+       named row freed a row that another context owned.
+     - ``errors_and_waits``, double next-slot flips by INJECT followed by
+       traffic on other queues
+   * - The drain order is an age matrix over the queued contexts, and a
+       context leaves it when it is popped or when it closes.
+     - A context released by ERROR_CLEAR while it waited behind another kept
+       its place, and a later context with its number was served there.
+     - ``errors_and_waits``, ERROR_CLEAR behind another context and a new
+       queue in the released number
+   * - The reset synchronizer ends in a clocked resample flop, in both
+       domains.
+     - The register domain's synchronizer drove 38 synchronous resets of the
+       register front end straight from its asynchronously cleared stages.
+     - ``make reset-paths`` on the top's netlist
+
