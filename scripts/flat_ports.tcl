@@ -39,7 +39,7 @@ set port_groups [list \
   write in [dict get $budgets write_max] [dict get $budgets write_min] 1 \
     {wa_valid wa_row* wa_data* wa_link* wa_inject wb_valid wb_row* wb_data* wb_link* wb_inject} \
   elbow_in in [dict get $budgets elbow_in_max] [dict get $budgets elbow_in_min] 1 \
-    {rd_valid rd_row* fr_valid fr_row* al_take* ij_column_0* ij_column_1* ij_double} \
+    {rd_valid rd_row* fr_valid fr_row* fr_read al_take* ij_column_0* ij_column_1* ij_double} \
   reset in [dict get $budgets reset_max] [dict get $budgets reset_min] 1 {rst_core_n} \
   elbow_out out [dict get $budgets elbow_out_max] 0 1 {rt_* cr_retire al_valid* al_row_0* al_row_1* al_free* st_*} \
   scan_in in [lindex $scan_budgets 0] 0 [expr {$mode eq "shift"}] {scan_en scan_in*} \
