@@ -258,7 +258,8 @@ Another netlist can be given with ``SCAN_BANK_NETLIST`` or
 the first links of chains 0 and 3, and succeeds only when the shift
 simulation itself ends with ``SCAN FAIL``.
 
-Results on the bank's final netlist, in 1.1 s for the whole target:
+Results on the bank's final netlist of commit ``ec5fa7e`` (run record *Drain
+and reset repairs*), in 1.7 s for the whole target:
 
 .. list-table::
    :header-rows: 1
@@ -270,27 +271,27 @@ Results on the bank's final netlist, in 1.1 s for the whole target:
      - clock
      - shift
    * - 0
-     - 879
+     - 887
      - inverting
      - ``clk_core``
-     - 943 bits, 65 checked, ok
+     - 951 bits, 65 checked, ok
    * - 1
-     - 879
+     - 887
      - inverting
      - ``clk_core``
-     - 943 bits, 65 checked, ok
+     - 951 bits, 65 checked, ok
    * - 2
-     - 879
+     - 887
      - inverting
      - ``clk_core``
-     - 943 bits, 65 checked, ok
+     - 951 bits, 65 checked, ok
    * - 3
-     - 876
-     - not inverting
+     - 885
+     - inverting
      - ``clk_core``
-     - 943 bits, 68 checked, ok
+     - 951 bits, 67 checked, ok
 
-All 3,513 scan flops of the bank lie on the chains, and the bank has no other
+All 3,546 scan flops of the bank lie on the chains, and the bank has no other
 flop. With the links swapped, chains 0 and 3 fail on bits 9 and 10 (the
 chain's number in the marker), and the trace reports that ``scan_out[0]`` is
 reached from ``scan_in[3]``.
@@ -554,8 +555,8 @@ derivation are in *Bank port budgets*.
      - ``wa_*``, ``wb_*``
      - 700 ps, 10 ps
    * - elbow_in
-     - ``rd_valid``, ``rd_row``, ``fr_valid``, ``fr_row``, ``al_take``,
-       ``ij_column_0``, ``ij_column_1``, ``ij_double``
+     - ``rd_valid``, ``rd_row``, ``fr_valid``, ``fr_row``, ``fr_read``,
+       ``al_take``, ``ij_column_0``, ``ij_column_1``, ``ij_double``
      - 620 ps, 25 ps
    * - reset
      - ``rst_core_n``
@@ -766,6 +767,12 @@ fails and names ``reg_ack``. Both targets take about 10 seconds.
      - 4
      - 0
      - PASS
+   * - routed top, commit ``ec5fa7e``
+     - 4
+     - 2
+     - 4
+     - 0
+     - PASS
    * - synthesized top, commit ``c5e7840``
      - 4
      - 2
@@ -788,5 +795,4 @@ passed there.
 
 What it does not check: the release of a reset (the second stage's
 synchronizing delay), resets inside the bank, which is a black box here, paths
-in scan shift, and glitches on the clear pins themselves. The routed top has
-not yet been read by this check.
+in scan shift, and glitches on the clear pins themselves.

@@ -149,7 +149,9 @@ Checks in every cycle
    * - each bank's ``al_valid``, ``al_row_0``, ``al_row_1``, ``al_free``
        (``make bank-rows`` only)
      - equal to the bank row check's own copy of the bank's free rows, kept
-       from ``al_take``, ``rd_valid``, ``fr_valid`` and the bank's reset. The
+       from ``al_take``, ``fr_valid``, ``fr_read`` with the row read five
+       cycles before it (a ``fr_read`` without that read fails), and the
+       bank's reset. The
        bank pushes the lowest free even and odd rows, as many as the top's
        queue has places for (*Bank partition*, section *Free-slot map*). A
        row returned while it is free fails, and so does an ``al_take`` larger

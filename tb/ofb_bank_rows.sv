@@ -17,6 +17,7 @@ module ofb_tb_bank_rows (
   input logic [7:0] rd_row,
   input logic       fr_valid,
   input logic [7:0] fr_row,
+  input logic       fr_read,
   input logic [1:0] al_valid,
   input logic [7:0] al_row_0,
   input logic [7:0] al_row_1,
@@ -34,8 +35,8 @@ module ofb_tb_bank_rows (
   bit [2:0]   take_q;
   bit         freed_q;
   bit [7:0]   freed_row_q;
-  bit         read_q;
-  bit [7:0]   read_row_q;
+  bit [7:0]   read_rows [$];
+  bit         read_valids [$];
   bit         released;
   bit [7:0]   released_row;
   bit [1:0]   valid_next;
@@ -78,7 +79,8 @@ module ofb_tb_bank_rows (
     queued = 0;
     take_q = 3'd0;
     freed_q = 0;
-    read_q = 0;
+    read_rows.delete();
+    read_valids.delete();
     released = 0;
     valid_next = 2'b00;
     row_0_next = 8'd0;
@@ -173,10 +175,18 @@ module ofb_tb_bank_rows (
       end
 
       // Register the commands as the bank does
-      released = read_q;
-      released_row = read_row_q;
-      read_q = rd_valid === 1'b1;
-      read_row_q = rd_row;
+      // fr_read frees the row of the read presented five cycles before it.
+      read_rows.push_front(rd_row);
+      read_valids.push_front(rd_valid === 1'b1);
+      if (read_rows.size() > 6) begin
+        void'(read_rows.pop_back());
+        void'(read_valids.pop_back());
+      end
+      released = fr_read === 1'b1;
+      released_row = read_rows.size() == 6 ? read_rows[5] : 8'd0;
+      if (released && !(read_rows.size() == 6 && read_valids[5])) begin
+        fail("fr_read without a read five cycles before");
+      end
       freed_q = fr_valid === 1'b1;
       freed_row_q = fr_row;
       take_q = al_take;
@@ -193,6 +203,7 @@ bind ofb_bank ofb_tb_bank_rows u_bank_rows (
   .rd_row     (rd_row),
   .fr_valid   (fr_valid),
   .fr_row     (fr_row),
+  .fr_read    (fr_read),
   .al_valid   (al_valid),
   .al_row_0   (al_row_0),
   .al_row_1   (al_row_1),
