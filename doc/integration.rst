@@ -291,19 +291,20 @@ synchronizers released so that scan controls every flop.
    * - ``scan_in[31:0]``, ``scan_out[31:0]``
      - 4 in each bank; bank *k*, chain *j* is bit 4\ *k* + *j*
      - ``clk_core``
-     - 876 to 879
+     - 885 to 887
    * - ``scan_in[46:32]``, ``scan_out[46:32]``
      - 15 of the top
      - ``clk_core``
-     - 1,057 to 1,058
+     - 1,071 to 1,072
    * - ``scan_in[47]``, ``scan_out[47]``
      - 1 of the top
      - ``clk_reg``
-     - 78
+     - 79
 
-In the release run (commit ``e4c1eb3``) ``make scan-top`` shifted all 48
-chains of the top, 44,044 flops, on the final netlists, which gave the chain
-lengths above, and ``make scan-bank`` the bank's 4 chains of 3,513 flops. The
+On the layouts of commit ``ec5fa7e`` (run record *Drain and reset repairs*)
+``make scan-top`` shifted all 48 chains of the top, 44,515 flops, on the final
+netlists, which gave the chain lengths above, and ``make scan-bank`` the bank's
+4 chains of 3,546 flops. The
 four flops
 of the two reset synchronizers have asynchronous resets and no scan twin, and
 are the only flops off the chains.
@@ -776,7 +777,7 @@ Every pin of both LEFs is checked against the layers of *Pins*: every pin of
 the bank on M5, supplies included; at the top ``arr_*`` on M4 and M6,
 ``drn_data`` on M4, the other ``drn_*`` and ``clk_core`` on M5, the south
 window's pins on M5 and M7, and ``VDD`` and ``VSS`` on M9. Both LEFs pass:
-967 pins of the bank and 1,131 of the top. The edges are checked by the LEF
+968 pins of the bank and 1,131 of the top. The edges are checked by the LEF
 item above.
 
 Bad views

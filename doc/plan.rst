@@ -183,8 +183,8 @@ host-interface block (a third of the width and half the height). The outline
 is fixed at RTL freeze and never grows. Plain channels between partitions are
 at most 12 um wide.
 
-* Bank. A rectangle at 53% starting utilization (cells, taps and macros over
-  the core). Signal pins on the north edge on M5. ``u_data_0`` and ``u_check``
+* Bank. A rectangle sized at 53% starting utilization (cells, taps and macros
+  over the core) and fixed at the RTL freeze. Signal pins on the north edge on M5. ``u_data_0`` and ``u_check``
   stand on the west edge, mirrored (MY) so that their pins face east;
   ``u_data_1`` and ``u_link`` stand on the east edge (R0), pins facing west.
   The logic fills the middle column, write buffer and SEC-DED near the north

@@ -15,9 +15,10 @@ the bank abstract's size and the synthesized top netlist, and the outline
 script derives every dimension below from them. The outline is fixed at the RTL
 freeze (commit ``6210d0d``): a die of 543.024 x 354.240 um with an arrival
 column of 12.528 um, and banks of 82.104 x 146.880 um. From the freeze on, the
-configuration names these figures (``TOP_FROZEN_OUTLINE``), and the outline
-step keeps them and reports the derived outline beside them, in
-``build/ofb_top/outline.txt``.
+configurations name these figures (``TOP_FROZEN_OUTLINE``,
+``BANK_FROZEN_OUTLINE``), and the outline steps keep them and report the
+derived outlines beside them, in ``build/ofb_top/outline.txt`` and the bank's
+floorplan log.
 
 Outline
 -------
