@@ -562,10 +562,10 @@ Known limits
   (``make bank-rows``), which binds into the bank and so stands outside the
   sign-off bench; the sign-off's mutant check of the bank counts its two
   free-map mutants as survivors.
-* The hand-off check fails the bank's setup on ``rst_core_n`` at SS, 5.26 ps
-  apart against its 2 ps tolerance, a difference between the layout tool's timer,
-  which wrote the view, and OpenSTA on one cell (*Hand-off views*, Arcs
-  against the timer).
+* The hand-off check fails three arcs against its 2 ps tolerance, each more
+  pessimistic in the view than in OpenSTA: the bank's ``rst_core_n`` setup at
+  SS (4.02 ps) and hold at FF (2.54 ps), and the top's ``reg_wdata`` hold at
+  FF (8.32 ps) (*Hand-off views*, Arcs against the timer).
 * When the simulator starts every register from a random value, the top's
   assertion that at most one bank returns a cycle fires before the first
   reset. Start the RTL from zeros or ignore it before reset.
@@ -676,9 +676,9 @@ the kit's output buffers. The views are written by the layout tool's timer
 and read back by OpenSTA, and the two differ by more than this on one path
 (below).
 
-The figures are from ``make handoff`` at commit ``a6a4ef5``, on the layouts of
-the clean sign-off run of ``eff5407`` (the release layouts), with the top's
-views written without clock uncertainty. Each cell gives the view's worst
+The figures are from ``make handoff`` at commit ``ec5fa7e``, on the layouts
+of that commit (run record *Drain and reset repairs*), with the top's views
+written without clock uncertainty. Each cell gives the view's worst
 arc, the timer's, and the largest difference of one port from its own path,
 in ps:
 
@@ -692,78 +692,80 @@ in ps:
      - FF: hold or earliest output
    * - ``ofb_bank``
      - write
-     - -61.26, -61.33, +0.11
-     - 91.66, 91.65, +0.05
+     - -64.77, -64.77, +0.08
+     - 97.47, 97.43, -0.08
    * -
      - elbow inputs
-     - -62.98, -63.02, +0.10
-     - 105.00, 104.99, +0.04
+     - -84.27, -84.24, +0.07
+     - 109.99, 110.03, -0.08
    * -
      - reset
-     - 157.02, 151.76, **+5.26**
-     - 94.59, 94.58, +0.01
+     - 182.56, 178.54, **+4.02**
+     - 90.54, 88.00, **+2.54**
    * -
      - scan in
-     - 172.07, 172.07, +0.07
-     - 85.50, 85.51, -0.02
+     - 151.75, 151.73, +0.02
+     - 84.83, 84.85, -0.05
    * -
      - elbow outputs
-     - 416.53, 416.07, +0.62
-     - 161.03, 161.05, -0.15
+     - 400.52, 400.10, +0.65
+     - 166.81, 166.95, -0.22
    * -
      - scan out
-     - 494.42, 494.62, -0.21
-     - 202.43, 202.49, -0.18
+     - 423.04, 422.84, +0.20
+     - 198.87, 198.89, -0.20
    * - ``ofb_top``
      - ``arr_*`` in
-     - -105.99, -105.93, -0.06
-     - 240.20, 240.22, -0.02
+     - -187.82, -187.78, -0.04
+     - 294.37, 294.31, +0.06
    * -
      - ``arr_*`` out
-     - 821.01, 820.26, +1.28
-     - 359.53, 359.70, -0.25
+     - 794.25, 793.64, +0.81
+     - 384.11, 384.05, -0.16
    * -
      - ``drn_*`` in
-     - -58.50, -58.46, -0.04
-     - 225.53, 225.53, 0.00
+     - -66.84, -67.17, +0.33
+     - 296.59, 296.60, -0.01
    * -
      - ``drn_*`` out
-     - 816.81, 816.25, +1.35
-     - 360.89, 361.08, -0.47
+     - 858.13, 857.47, +1.51
+     - 393.41, 393.60, -0.50
    * -
      - ``res_*`` in
-     - -301.27, -301.13, -0.14
-     - 252.21, 252.14, +0.07
+     - -277.30, -277.29, -0.01
+     - 301.97, 301.93, +0.04
    * -
      - ``reg_*`` in
-     - 543.94, 543.86, +0.08
-     - -61.73, -61.74, +0.01
+     - 626.75, 626.72, +0.03
+     - -36.99, -45.31, **+8.32**
    * -
      - ``reg_*`` out
-     - 1081.89, 1080.81, +1.10
-     - 303.28, 303.49, -0.43
+     - 1088.68, 1087.98, +0.80
+     - 267.59, 267.73, -0.26
    * -
      - resets
-     - 121.50, 121.50, 0.00
+     - 293.44, 293.49, -0.05
      - no hold arc, no hold path
    * -
      - ``scan_*`` in
-     - 341.68, 341.75, -0.07
-     - 213.98, 213.91, +0.07
+     - 424.69, 424.66, +0.03
+     - 256.16, 256.13, +0.03
    * -
      - ``scan_*`` out
-     - 1216.98, 1216.17, +1.15
-     - 329.20, 329.49, -0.36
+     - 1215.96, 1215.49, +0.80
+     - 290.27, 290.45, -0.50
 
-The check fails on one group, so ``make handoff`` fails: the bank's setup on
-``rst_core_n`` at SS is 157.02 ps in the view and 151.76 ps in OpenSTA. The
-whole difference lies in one stage, an ``AO33x2_ASAP7_75t_R`` (``_22335_``)
+The check fails on three groups, so ``make handoff`` fails. The bank's
+``rst_core_n`` arcs are 4.02 ps (setup at SS) and 2.54 ps (hold at FF) more
+pessimistic in the views than in OpenSTA. On the layouts of Release 1.1 the
+whole setup difference (5.26 ps) lay in one stage, an ``AO33x2_ASAP7_75t_R``
 whose ``A1`` and ``B1`` inputs share a net, which the layout tool's timer
-gives 65.53 ps and OpenSTA 60.36 ps at the same input slew and load. The
-layout tool's timer reproduces the view's 157.02 ps, so the view is true to
-the timer that wrote it. It is 5.3 ps pessimistic against OpenSTA, and this
-difference between the two timers stays listed as a miss rather than
-widening the tolerance.
+gives 65.53 ps and OpenSTA 60.36 ps at the same input slew and load, and the
+layout tool's timer reproduced the view; the new layout has not been traced
+that far. The top's ``reg_wdata`` hold arc at FF is 8.32 ps more pessimistic
+in the view (-36.99 ps) than in OpenSTA (-45.31 ps); its cause has not been
+traced. All three differences lie on the pessimistic side of the views, and
+they stay listed as misses rather than widening the tolerance.
 
 ``scan_en`` and ``test_mode`` have setup and hold arcs in the top's views, but
 the top's constraints give them no input delay, so the timer has no path to

@@ -64,3 +64,13 @@ ofb_clean_signoff,2026-12-24,ofb_top,sign-off,0.0366,0.0,0.0032,,,188500,,eff540
 ofb_top_drc_seed4,2026-12-24,ofb_top,sign-off drc,,,,,0,,,eff5407: --seed 4 draw passed (7280 s); make drc-windows failed on it (389 clips map to 388 windows)
 ofb_release_1_1,2026-12-25,ofb_bank,sign-off,0.0047,0.0,0.0177,,,11566,,4f7e632: make signoff SIGNOFF_FLAGS=--release in a fresh clone with the lock beside it; SIGNOFF PASS (29 passed)
 ofb_release_1_1,2026-12-25,ofb_top,sign-off,0.0366,0.0,0.0032,,,188500,,4f7e632: SIGNOFF PASS (30 passed); every project check passed; make signoff took 10583 s
+ofb_drain_repairs_1,2026-12-25,ofb_top,route failed,,,,,,,,2735260: bank derived 82.392 um wide; top synthesis at the default effort; global routing overflowed (GRT-0232) after the repair sharpened 29219 nets
+ofb_drain_repairs_2,2026-12-25,ofb_top,route failed,,,,,,,,f28575b: top synthesis at high effort and the bank's repair stage; hold repair at its buffer limit; GRT-0232
+ofb_drain_repairs_3,2026-12-25,ofb_top,route failed,,,,,,,,d9a3f92: bank output paths on LVT cells; 28238 nets sharpened; GRT-0232
+ofb_drain_repairs_4,2026-12-25,ofb_top,place,-0.8000,-346.1063,0.0149,,,,,d9a3f92 with the register port fenced (not in the repository): placement worse than without the fence (-361.2 ps); stopped
+ofb_drain_repairs_5,2026-12-25,ofb_top,route failed,,,,,,,,e3e42bd: the aim without crosstalk terms from global routing on; 28998 nets sharpened; GRT-0232; taken back
+ofb_drain_repairs_6,2026-12-25,ofb_bank,final,0.0235,0.0,0.0129,0,0,11566.0,21438,a37e2a4: bank outline frozen at 82.104 x 146.880 um; repair stage left +5.4 ps setup by the sign-off reading
+ofb_drain_repairs_6,2026-12-25,ofb_top,final,0.0094,0.0,-0.0055,0,0,188503.3,,44085cc: routed; repair on the routed top +9.4 ps setup and +3.1 ps hold by its own reading
+ofb_drain_repairs_6,2026-12-25,ofb_bank,sign-off,0.0057,0.0,0.0124,,,11566,,a37e2a4 layouts: SIGNOFF PASS (28 passed; record written)
+ofb_drain_repairs_6,2026-12-25,ofb_top,flat timing SS func,0.0094,0.0,0.0005,,,,,ec5fa7e layouts: met; FLAT BUDGETS FAIL (7 groups over, u_bank_0 elbow inputs 706.5 ps of 620)
+ofb_drain_repairs_6,2026-12-25,ofb_top,flat timing FF func,0.2351,0.0,-0.0171,,,,,ec5fa7e layouts: hold missed at 183 endpoints (arr_b_queue[8] to u_control.u_arrival_b.port_queue[8])

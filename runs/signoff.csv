@@ -1,21 +1,21 @@
 name,figure,value
-ofb_bank,bench_cycles,4540
+ofb_bank,bench_cycles,4837
 ofb_bank,bench_drain_latency_max,6
 ofb_bank,bench_drain_latency_spread,0
-ofb_bank,bench_drain_rate,1
+ofb_bank,bench_drain_rate,0.778
 ofb_bank,bench_park_rate,2
-ofb_bank,cell_area_um2,3144.59
+ofb_bank,cell_area_um2,3168.12
 ofb_bank,core_area_um2,11566
 ofb_bank,die_area_um2,12059.4
 ofb_bank,excepted_endpoints,0
 ofb_bank,exceptions,2
-ofb_bank,hold_slack_ns,0.017661
+ofb_bank,hold_slack_ns,0.012384
 ofb_bank,period_ns,0.914
-ofb_bank,power_mw,33.4881
-ofb_bank,setup_slack_ns,0.004686
-ofb_bank,synth_cells,14684
-ofb_bank,timed_endpoints,15436
-ofb_bank,wire_length_um,178052
+ofb_bank,power_mw,33.3707
+ofb_bank,setup_slack_ns,0.005746
+ofb_bank,synth_cells,14795
+ofb_bank,timed_endpoints,15568
+ofb_bank,wire_length_um,178613
 ofb_top,bench_cycles,4540
 ofb_top,bench_drain_latency_max,6
 ofb_top,bench_drain_latency_spread,0
