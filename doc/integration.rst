@@ -20,33 +20,39 @@ buffer*, Waiting) and drains one flit per cycle, 280 Gb/s each against a
      - figure
      - run
    * - park and drain rate
-     - 2.000 and 1.000 flits a cycle
-     - bench ``workload``, release run of commit ``4f7e632``
+     - 2.000 and 0.778 flits a cycle (drain rate goal 1.0 open, see
+       ``signoff/pending``)
+     - bench ``workload`` on the RTL of commit ``ec5fa7e``
    * - drain latency, every bank
      - 6 cycles, spread 0 (limit 8)
-     - bench ``latency``, release run
+     - bench ``latency``
    * - bank sign-off
-     - ``SIGNOFF PASS``; setup +4.7 ps (SS), hold +17.7 ps (FF)
-     - release run (*Release 1.1 sign-off run*)
+     - ``SIGNOFF PASS``; setup +5.7 ps (SS), hold +12.4 ps (FF)
+     - bank sign-off run on the layouts of ``ec5fa7e`` (*Drain and reset
+       repairs*)
    * - top sign-off
-     - ``SIGNOFF PASS``; setup +36.6 ps (SS), hold +3.2 ps (FF)
-     - release run
+     - no whole run finished; ``slack`` passes with setup +15.5 ps (SS)
+       and hold +1.8 ps (FF)
+     - partial top sign-off run on the layouts of ``ec5fa7e``
    * - flat timing, both levels
-     - setup +29.3 ps (SS), hold +3.0 ps (FF), all four cases met
-     - release run, ``make flat-timing``
-   * - cells, synthesized and final
-     - top 57,634 (buffers and ties aside) and 117,054; bank 14,678 and
-       20,900
-     - release run, sign-off ``size`` and ``make slvt``
+     - setup met in all four cases (+9.4 ps SS ``func``); hold +0.5 ps at
+       SS, -17.1 ps at FF (183 endpoints); 7 bank budget groups over at SS
+       ``func``
+     - ``make flat-timing`` on the layouts of ``ec5fa7e``
+   * - cells, final
+     - top 115,319; bank 21,438
+     - ``make slvt`` on the layouts of ``ec5fa7e``
    * - SLVT share
-     - top 30.0%, bank 0.4%, whole 12.6%
-     - release run, ``make slvt``
-   * - power, banks included
-     - 315.9 mW (each bank 33.5 mW)
-     - release run, sign-off ``power``
+     - top 30.0%, bank 0.5%, whole 12.4%
+     - ``make slvt`` on the layouts of ``ec5fa7e``
+   * - power, bank
+     - 33.4 mW
+     - bank sign-off ``power``
 
-Both levels are signed off: the release run gave ``SIGNOFF PASS`` at each,
-and the bank's port budgets hold in all eight copies in flat timing.
+The bank is signed off. The top's and flat timing's open items are listed in
+the README's Sign-off section and in *Known limits* below. Release 1.1 (commit
+``4f7e632``) is the last layout signed off at both levels with the bank
+budgets met in flat timing.
 
 Outline and placement
 ---------------------

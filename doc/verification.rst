@@ -577,7 +577,7 @@ Figures
    * - ``drain_rate``
      - ``workload``
      - 1.0
-     - 1.000
+     - 0.778 (open, see below)
    * - ``drain_latency_max``
      - ``latency``
      - at most 8
@@ -589,12 +589,21 @@ Figures
    * - ``cycles``
      - every run
      -
-     - 4,540 in ``workload``
+     - 4,837 in ``workload``
 
 The drain latency of bank *k* is the cycle of the first ``drn_valid`` less the
 resolve's cycle less 4, the cycles before the first read issues. Every bank
 is measured. The park rate counts flits answered with ``hit`` whose transfer
 lies in the window, and the drain rate flits accepted in the window.
+
+The drain rate depends on when the traffic starts. The register domain's
+resampled reset starts it four core cycles later than on the RTL of Release
+1.1, and the window then finds the drain waiting while every queue with parked
+flits still waits for its resolve (40 to 160 cycles after its fault): 0.778.
+Started at core cycle 600, the RTL of Release 1.1 and this RTL both give
+0.867, and Release 1.1's own start gave 1.000. From cycle 1,210 to the end of
+the window the drain takes one flit every cycle. The goal stays open in
+``signoff/pending``; the run is left as it is.
 
 Run times
 ---------
