@@ -31,9 +31,9 @@ buffer*, Waiting) and drains one flit per cycle, 280 Gb/s each against a
      - bank sign-off run on the layouts of ``ec5fa7e`` (*Drain and reset
        repairs*)
    * - top sign-off
-     - no whole run finished; ``slack`` passes with setup +15.5 ps (SS)
-       and hold +1.8 ps (FF)
-     - partial top sign-off run on the layouts of ``ec5fa7e``
+     - ``SIGNOFF OPEN`` (28 checks passed, the drain rate goal open); setup
+       +15.5 ps (SS), hold +1.8 ps (FF)
+     - top sign-off run on the layouts of ``ec5fa7e``
    * - flat timing, both levels
      - setup met in all four cases (+9.4 ps SS ``func``); hold +0.5 ps at
        SS, -17.1 ps at FF (183 endpoints); 7 bank budget groups over at SS
@@ -45,9 +45,9 @@ buffer*, Waiting) and drains one flit per cycle, 280 Gb/s each against a
    * - SLVT share
      - top 30.0%, bank 0.5%, whole 12.4%
      - ``make slvt`` on the layouts of ``ec5fa7e``
-   * - power, bank
-     - 33.4 mW
-     - bank sign-off ``power``
+   * - power, banks included
+     - 308.8 mW (each bank 33.4 mW)
+     - sign-off ``power``
 
 The bank is signed off. The top's and flat timing's open items are listed in
 the README's Sign-off section and in *Known limits* below. Release 1.1 (commit

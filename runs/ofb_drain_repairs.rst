@@ -189,10 +189,24 @@ Top sign-off
 
 A first whole run of the top (``signoff run signoff/ofb_top.toml -j 4
 --record``, started at 14:45 UTC) was killed by the kernel's out-of-memory
-killer after its first five checks (lock, size, design, structure,
-placement, all passed), while a partial run, flat timing, the hand-off check
-and CI ran beside it. The partial run had passed ``slack`` (39 of 39 items;
-setup +15.5 ps at SS, hold +1.8 ps at FF in ``func``) and ``electrical``
-(13 of 13). CI on a fresh clone of ``36cc012`` passed the top's ``design``,
-``bench``, ``coverage`` and ``mutants`` checks. A second whole run started
-at 16:18 UTC with nothing else beside it.
+killer after its first five checks, while a partial run, flat timing, the
+hand-off check and CI ran beside it. A second whole run ran alone from 16:18 to
+18:54 UTC:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 1671 s
+   PASS  ir           2 of 2 items passed, 1909 s
+   PASS  gatesim      24 of 24 items passed, 3075 s
+   PASS  mutants      2 of 2 items passed, 6106 s
+   PASS  drc          3 of 3 items passed, 7941 s
+           fail bench_drain_rate: 0.778 (at least 1) [open: ...]
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ofb_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +15.5 ps at SS, hold +1.8 ps at FF, IR drop 1.16%, power 308.8 mW with
+the eight banks, 55,673 cells by the size count. The mutant check caught 29 of
+30 (control 20 of 20); the survivor is the mutant on ``cross_addr``'s load,
+which has a written argument. Coverage 99.8% of lines and 98.9% of branches.
+DRC found no marker beyond the 16 stock rules on the default draw of 396
+windows (601,307 markers there).

@@ -16,21 +16,21 @@ ofb_bank,setup_slack_ns,0.005746
 ofb_bank,synth_cells,14795
 ofb_bank,timed_endpoints,15568
 ofb_bank,wire_length_um,178613
-ofb_top,bench_cycles,4540
+ofb_top,bench_cycles,4837
 ofb_top,bench_drain_latency_max,6
 ofb_top,bench_drain_latency_spread,0
-ofb_top,bench_drain_rate,1
+ofb_top,bench_drain_rate,0.778
 ofb_top,bench_park_rate,2
-ofb_top,cell_area_um2,17865.1
+ofb_top,cell_area_um2,16128.7
 ofb_top,core_area_um2,188503
 ofb_top,die_area_um2,192361
 ofb_top,excepted_endpoints,296
 ofb_top,exceptions,10
-ofb_top,hold_slack_ns,0.003168
+ofb_top,hold_slack_ns,0.001789
 ofb_top,max_delays_ns,0.914
 ofb_top,period_ns,0.914
-ofb_top,power_mw,315.902
-ofb_top,setup_slack_ns,0.036613
-ofb_top,synth_cells,57865
-ofb_top,timed_endpoints,75308
-ofb_top,wire_length_um,2.09064e+06
+ofb_top,power_mw,308.777
+ofb_top,setup_slack_ns,0.015457
+ofb_top,synth_cells,55891
+ofb_top,timed_endpoints,76152
+ofb_top,wire_length_um,2.04037e+06
