@@ -42,6 +42,7 @@ foreach inst [get_cells -filter "ref_name == ofb_bank" *] {
   puts "top clock: $name pin at [format %.1f $arrival] ps after $added delay buffers"
 }
 
-# Repair setup and hold, then legalize
+# Bound the paths at the bank pins by the port budgets, then repair setup and hold, and legalize
+source $::env(TOP_SCRIPTS)/top_budgets.tcl
 repair_timing_helper
 detailed_placement
