@@ -10,7 +10,8 @@
 # where the scan ports take 4 ns outside, bounds the scan links by the part left inside the die,
 # counted from the scan ports' nominal delay of the flow. Only the flow reads these limits;
 # sign-off and flat timing read the constraints as they are.
-# Needs: bank_insertion (ps), the bank's slow view in BANK_SLOW_LIB, its constraints in BANK_SDC_FILE.
+# Needs: bank_insertion (ps), the bank's slow view in BANK_SLOW_LIB, and the bank's constraints beside
+# the top's.
 
 set budget_clock_slew 20.0
 set budget_data_slew 40.0
@@ -20,7 +21,8 @@ set budget_scan_nominal 10
 
 # Read the port budgets from the bank's constraints
 set budget {}
-set sdc_file [open $::env(BANK_SDC_FILE)]
+set bank_sdc [file join [file dirname $::env(TOP_SDC)] ofb_bank.sdc]
+set sdc_file [open $bank_sdc]
 foreach line [split [read $sdc_file] "\n"] {
   if {[regexp {^set budget_(\w+) (\d+)\s*$} $line - name value]} {
     dict set budget $name $value
@@ -29,7 +31,7 @@ foreach line [split [read $sdc_file] "\n"] {
 close $sdc_file
 foreach name {write_max elbow_in_max reset_max elbow_out_max scan_shift_max} {
   if {![dict exists $budget $name]} {
-    error "budgets: no budget_$name in $::env(BANK_SDC_FILE)"
+    error "budgets: no budget_$name in $bank_sdc"
   }
 }
 set scan_link [expr {[dict get $budget scan_shift_max] - $budget_scan_outside + $budget_scan_nominal}]
