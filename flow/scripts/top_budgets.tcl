@@ -6,7 +6,9 @@
 #   output pin: arrival at the capture, less its setup, <= bank register clock + budget
 # As a path limit with clock latencies, an input's bound is the budget plus the mean insertion
 # plus the view's setup time at the pin, and an output's is the budget plus the view's clock to
-# output less the mean insertion, both at the slow corner. A budget that counts only in shift,
+# output less the mean insertion, both at the slow corner. An output that ends at a top port
+# counts no capture latency in a path limit, so its bound adds the mean clock arrival at the
+# top's registers, against which the port's delay is given. A budget that counts only in shift,
 # where the scan ports take 4 ns outside, bounds the scan links by the part left inside the die,
 # counted from the scan ports' nominal delay of the flow. Only the flow reads these limits;
 # sign-off and flat timing read the constraints as they are.
@@ -35,13 +37,14 @@ foreach name {write_max elbow_in_max reset_max elbow_out_max scan_shift_max} {
   }
 }
 set scan_link [expr {[dict get $budget scan_shift_max] - $budget_scan_outside + $budget_scan_nominal}]
+set top_mean [mean_clock_arrival clk_core slow]
 set budget_groups [list \
   in [dict get $budget write_max] {wa_valid wa_row* wa_data* wa_link* wa_inject wb_valid wb_row* wb_data* wb_link* wb_inject} \
   in [dict get $budget elbow_in_max] {rd_valid rd_row* fr_valid fr_row* fr_read al_take* ij_column_0* ij_column_1* ij_double} \
   in [dict get $budget reset_max] {rst_core_n} \
   in $scan_link {scan_in*} \
   out [dict get $budget elbow_out_max] {rt_* cr_retire al_valid* al_row_0* al_row_1* al_free* st_*} \
-  out $scan_link {scan_out*}]
+  port [expr {$scan_link + $top_mean}] {scan_out*}]
 
 # Read the view: templates, then each pin's setup or clock to output
 proc budget_numbers {text} {
@@ -148,12 +151,13 @@ foreach inst [get_cells -filter "ref_name == ofb_bank" *] {
           }
           set bound [expr {$limit + $bank_insertion + [dict get $view_arcs $port setup_rising]}]
         } else {
+          # An output to registers or to a top port
           if {![dict exists $view_arcs $port rising_edge]} {
             continue
           }
           set bound [expr {$limit + [dict get $view_arcs $port rising_edge] - $bank_insertion}]
         }
-        dict lappend bounds [list $direction [expr {round($bound)}]] $pin
+        dict lappend bounds [list [expr {$direction eq "in" ? "in" : "out"}] [expr {round($bound)}]] $pin
         incr bank_pins
       }
     }
@@ -167,4 +171,4 @@ dict for {key pins} $bounds {
     set_max_delay $bound -through $pins
   }
 }
-puts "budgets: $bank_pins bank pins bounded by [dict size $bounds] path limits"
+puts "budgets: $bank_pins bank pins bounded by [dict size $bounds] path limits, top mean arrival [format %.1f $top_mean] ps"

@@ -10,7 +10,9 @@ set ::top_steer_grid 2.16
 
 # Bank pins behind a net, through buffers and inverters, as {x y} in dbu
 # Only the bank pins count: the registers' other loads, their own enable logic and INJECT's read
-# back, lie on paths with a whole cycle and no budget.
+# back, lie on paths with a whole cycle and no budget. The buffers and inverters on the way, such
+# as the inverter that turns the scan flop's QN back into the register's value, go with the
+# register; ::steer_cells collects them.
 proc steer_loads {net depth} {
   set points {}
   foreach iterm [$net getITerms] {
@@ -23,11 +25,21 @@ proc steer_loads {net depth} {
       set box [$iterm getBBox]
       lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     } elseif {$depth < 16 && [regexp {^(BUF|INV)} [$master getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend points {*}[steer_loads [$output getNet] [expr {$depth + 1}]]
-        }
+      set reached [steer_outputs $inst [expr {$depth + 1}]]
+      if {[llength $reached]} {
+        lappend ::steer_cells $inst
+        lappend points {*}$reached
       }
+    }
+  }
+  return $points
+}
+
+proc steer_outputs {inst depth} {
+  set points {}
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend points {*}[steer_loads [$output getNet] $depth]
     }
   }
   return $points
@@ -78,12 +90,8 @@ proc steer_registers {} {
     if {!$steered || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
       continue
     }
-    set points {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend points {*}[steer_loads [$iterm getNet] 0]
-      }
-    }
+    set ::steer_cells {}
+    set points [steer_outputs $inst 0]
     if {![llength $points]} {
       error "steer: [$inst getName] drives no bank pin"
     }
@@ -109,10 +117,14 @@ proc steer_registers {} {
     lassign [$inst getLocation] old_x old_y
     lassign $best x y
     $inst setLocation $x $y
+    foreach cell [lsort -unique $::steer_cells] {
+      $cell setLocation $x $y
+    }
     incr moved
-    puts "steer: $name to ([format %.1f [ord::dbu_to_microns $x]], [format %.1f [ord::dbu_to_microns $y]])\
+    puts "steer: $name and [llength [lsort -unique $::steer_cells]] buffers or inverters to\
+      ([format %.1f [ord::dbu_to_microns $x]], [format %.1f [ord::dbu_to_microns $y]])\
       from ([format %.1f [ord::dbu_to_microns $old_x]], [format %.1f [ord::dbu_to_microns $old_y]]),\
-      [llength $points] loads, farthest [format %.1f [ord::dbu_to_microns $best_reach]] um"
+      [llength $points] bank pins, farthest [format %.1f [ord::dbu_to_microns $best_reach]] um"
   }
   if {$moved == 0} {
     error "steer: no register matches $::top_steer_registers"
