@@ -60,3 +60,17 @@ foreach inst [bank_insts] {
   obstruct M5 $x [$box yMin] [$box xMax] $top_y
 }
 puts "banks obstructed on M1 to M5, below a pin strip of [microns $pin_depth] um"
+
+# Keep cells out of the channel where it passes the notch's corner above u_bank_4
+# Every net of u_bank_4, the register port's and the drain port's nets east of the notch pass
+# through the channel at the notch's corner, and u_bank_4's write port A pins end there. With
+# repair buffers placed in it as well, global routing counted 2,687 nets across the edge of the
+# 20 x 29 um area east of x = 360.8 um against 2,378 tracks (GRT-1285), with 587 cells inside.
+set plan [top_plan]
+lassign [dict get $plan notch] notch_x notch_y
+set channel_y [expr {$::top_margin + [dict get $plan bank_h]}]
+set keep_x0 [expr {$notch_x - 2.0}]
+set keep_x1 [expr {$notch_x + 22.0}]
+create_blockage -region [list $keep_x0 $channel_y $keep_x1 $notch_y]
+puts "channel kept free of cells from x [format %.1f $keep_x0] to [format %.1f $keep_x1] um,\
+  y [format %.1f $channel_y] to [format %.1f $notch_y] um"
