@@ -71,6 +71,30 @@ lassign [dict get $plan notch] notch_x notch_y
 set channel_y [expr {$::top_margin + [dict get $plan bank_h]}]
 set keep_x0 [expr {$notch_x - 2.0}]
 set keep_x1 [expr {$notch_x + 22.0}]
-create_blockage -region [list $keep_x0 $channel_y $keep_x1 $notch_y]
+# The tap cells in the area stay: the blockage leaves a column of 0.1 um on each side of them.
+set cuts {}
+foreach inst [$block getInsts] {
+  if {![string match TAP* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [microns [$box xMin]]
+  set x1 [microns [$box xMax]]
+  set y [microns [$box yMin]]
+  if {$x1 > $keep_x0 && $x0 < $keep_x1 && $y >= $channel_y && $y < $notch_y} {
+    lappend cuts [list [expr {$x0 - 0.1}] [expr {$x1 + 0.1}]]
+  }
+}
+set x $keep_x0
+foreach cut [lsort -real -index 0 -unique $cuts] {
+  lassign $cut cut_x0 cut_x1
+  if {$cut_x0 > $x} {
+    create_blockage -region [list $x $channel_y $cut_x0 $notch_y]
+  }
+  set x [expr {max($x, $cut_x1)}]
+}
+if {$x < $keep_x1} {
+  create_blockage -region [list $x $channel_y $keep_x1 $notch_y]
+}
 puts "channel kept free of cells from x [format %.1f $keep_x0] to [format %.1f $keep_x1] um,\
-  y [format %.1f $channel_y] to [format %.1f $notch_y] um"
+  y [format %.1f $channel_y] to [format %.1f $notch_y] um, beside [llength [lsort -unique $cuts]] tap columns"
