@@ -99,15 +99,14 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_BUILD)/cts.sdc
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
-# Routing, with a hook ahead of global routing
-TOP_ROUTE_HOOK ?= $(TOOLS_DIR)/hooks/top_route.tcl
-TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_ROUTE_HOOK)
+# Routing
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.odb
 $(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS)))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	cp $(TOP_BUILD)/cts.odb $(TOP_RESULTS)/4_cts.odb
 	cp $(TOP_BUILD)/cts.sdc $(TOP_RESULTS)/4_cts.sdc
-	$(TOP_FLOW) do-route PRE_GLOBAL_ROUTE_TCL=$(TOP_ROUTE_HOOK)
+	$(TOP_FLOW) do-route
 	$(call top_def,5_route,route)
 	$(call top_report,5_route,route)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/route.sdc
