@@ -45,6 +45,73 @@ proc steer_outputs {inst depth} {
   return $points
 }
 
+# The cell that holds the register's value, behind its D input through buffers and inverters
+# An enabled register's multiplexer takes the register's own output back; left behind, it made a
+# loop of some 600 um (INJECT's column 0 bit 5, -198.9 ps at the slow corner). The multiplexer and
+# the buffers and inverters between it and the D input go with the register.
+proc steer_feedback {inst} {
+  # The register's output nets, and those behind buffers and inverters on them
+  set own {}
+  set open {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend open [$iterm getNet]
+    }
+  }
+  while {[llength $open] && [llength $own] < 64} {
+    set net [lindex $open 0]
+    set open [lrange $open 1 end]
+    lappend own $net
+    foreach load [$net getITerms] {
+      set cell [$load getInst]
+      if {[$load isInputSignal] && [regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $own} {
+            lappend open [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set cells {}
+  set iterm [$inst findITerm D]
+  for {set depth 0} {$depth < 16 && $iterm ne "NULL"} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$driver getMaster] getName]]} {
+      return {}
+    }
+    lappend cells $driver
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      # The first logic cell: it goes along only if it reads the register's own output
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [$input getNet] in $own} {
+          return $cells
+        }
+      }
+      return {}
+    }
+    set iterm ""
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        set iterm $input
+      }
+    }
+    if {$iterm eq ""} {
+      set iterm "NULL"
+    }
+  }
+  return {}
+}
+
 # Areas where no cell may go: the banks and the placement blockages
 proc steer_keepouts {} {
   set block [ord::get_db_block]
@@ -92,6 +159,7 @@ proc steer_registers {} {
     }
     set ::steer_cells {}
     set points [steer_outputs $inst 0]
+    lappend ::steer_cells {*}[steer_feedback $inst]
     if {![llength $points]} {
       error "steer: [$inst getName] drives no bank pin"
     }
