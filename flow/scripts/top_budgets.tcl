@@ -6,11 +6,7 @@
 #   output pin: arrival at the capture, less its setup, <= bank register clock + budget
 # As a path limit with clock latencies, an input's bound is the budget plus the mean insertion
 # plus the view's setup time at the pin, and an output's is the budget plus the view's clock to
-# output less the mean insertion, both at the slow corner. An output that ends at a top port
-# counts no capture latency in a path limit, so its bound adds the mean clock arrival at the
-# top's registers, against which the port's delay is given. A budget that counts only in shift,
-# where the scan ports take 4 ns outside, bounds the scan links by the part left inside the die,
-# counted from the scan ports' nominal delay of the flow. Only the flow reads these limits;
+# output less the mean insertion, both at the slow corner. Only the flow reads these limits;
 # sign-off and flat timing read the constraints as they are.
 # Needs: bank_insertion (ps), the bank's slow view in BANK_SLOW_LIB, and the bank's constraints beside
 # the top's.
@@ -18,8 +14,6 @@
 set budget_clock_slew 20.0
 set budget_data_slew 40.0
 set budget_load 10.0
-set budget_scan_outside 4000
-set budget_scan_nominal 10
 
 # Read the port budgets from the bank's constraints
 set budget {}
@@ -31,20 +25,19 @@ foreach line [split [read $sdc_file] "\n"] {
   }
 }
 close $sdc_file
-foreach name {write_max elbow_in_max reset_max elbow_out_max scan_shift_max} {
+foreach name {write_max elbow_in_max reset_max elbow_out_max} {
   if {![dict exists $budget $name]} {
     error "budgets: no budget_$name in $bank_sdc"
   }
 }
-set scan_link [expr {[dict get $budget scan_shift_max] - $budget_scan_outside + $budget_scan_nominal}]
-set top_mean [mean_clock_arrival clk_core slow]
 set budget_groups [list \
   in [dict get $budget write_max] {wa_valid wa_row* wa_data* wa_link* wa_inject wb_valid wb_row* wb_data* wb_link* wb_inject} \
   in [dict get $budget elbow_in_max] {rd_valid rd_row* fr_valid fr_row* fr_read al_take* ij_column_0* ij_column_1* ij_double} \
   in [dict get $budget reset_max] {rst_core_n} \
-  in $scan_link {scan_in*} \
-  out [dict get $budget elbow_out_max] {rt_* cr_retire al_valid* al_row_0* al_row_1* al_free* st_*} \
-  port [expr {$scan_link + $top_mean}] {scan_out*}]
+  out [dict get $budget elbow_out_max] {rt_* cr_retire al_valid* al_row_0* al_row_1* al_free* st_*}]
+# The scan links are left to the core period of the flow's mode: bounded by their budget, the links
+# of the north banks to the south edge's ports (some 550 um) led the repair after the tree
+# (scan_out[25] at -597 ps, total -526 ns), and global routing overflowed after it.
 
 # Read the view: templates, then each pin's setup or clock to output
 proc budget_numbers {text} {
@@ -151,13 +144,12 @@ foreach inst [get_cells -filter "ref_name == ofb_bank" *] {
           }
           set bound [expr {$limit + $bank_insertion + [dict get $view_arcs $port setup_rising]}]
         } else {
-          # An output to registers or to a top port
           if {![dict exists $view_arcs $port rising_edge]} {
             continue
           }
           set bound [expr {$limit + [dict get $view_arcs $port rising_edge] - $bank_insertion}]
         }
-        dict lappend bounds [list [expr {$direction eq "in" ? "in" : "out"}] [expr {round($bound)}]] $pin
+        dict lappend bounds [list $direction [expr {round($bound)}]] $pin
         incr bank_pins
       }
     }
@@ -171,4 +163,4 @@ dict for {key pins} $bounds {
     set_max_delay $bound -through $pins
   }
 }
-puts "budgets: $bank_pins bank pins bounded by [dict size $bounds] path limits, top mean arrival [format %.1f $top_mean] ps"
+puts "budgets: $bank_pins bank pins bounded by [dict size $bounds] path limits"
