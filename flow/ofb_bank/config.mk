@@ -56,10 +56,6 @@ export BANK_SCAN_MAX = 1200
 export POST_GLOBAL_PLACE_TCL = $(BANK_SCRIPTS)/bank_scan_stitch.tcl
 
 # Clock tree: the SRAM clock pins go onto the register tree after it is built
-# The tree is built of SLVT buffers, as the top's is, so that the bank's insertion delay scales
-# from SS to FF as the top's does. An RVT tree took 0.55 of its SS delay at FF against about 0.72
-# for the top's, and clocked the bank's registers some 60 ps ahead of the top's at FF.
-export CTS_BUF_LIST = $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export PRE_CTS_TCL = $(BANK_SCRIPTS)/bank_clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_SCRIPTS)/bank_cts.tcl

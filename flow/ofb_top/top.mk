@@ -86,8 +86,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs
 # Clock tree
 # Each stage from here on starts from the saved database of the one before, since a floorplan
 # that is redone with the same result empties the flow's folder but leaves placement as it is.
-TOP_CTS_INPUTS = $(TOP_BUILD)/place.odb $(TOP_SCRIPTS)/top_clock.tcl $(TOP_SCRIPTS)/top_cts.tcl \
-  $(TOP_SCRIPTS)/top_budgets.tcl $(TOP_ROOT)/constraints/ofb_bank.sdc
+TOP_CTS_INPUTS = $(TOP_BUILD)/place.odb $(TOP_SCRIPTS)/top_clock.tcl $(TOP_SCRIPTS)/top_cts.tcl
 $(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS)))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs

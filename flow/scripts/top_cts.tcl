@@ -42,7 +42,6 @@ foreach inst [get_cells -filter "ref_name == ofb_bank" *] {
   puts "top clock: $name pin at [format %.1f $arrival] ps after $added delay buffers"
 }
 
-# Bound the paths at the bank pins by the port budgets, then repair setup and hold, and legalize
-source $::env(TOP_SCRIPTS)/top_budgets.tcl
+# Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement
