@@ -77,8 +77,7 @@ $(BANK_BUILD)/place.odb: $(BANK_BUILD)/place.inputs
 	cp $(BANK_RESULTS)/3_place.odb $@
 
 # Clock tree, with the SRAM clock pins on the register tree, and repair on it
-BANK_CTS_VARS = PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS CTS_BUF_LIST HOLD_SLACK_MARGIN \
-  SETUP_SLACK_MARGIN
+BANK_CTS_VARS = PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 BANK_CTS_INPUTS = $(BANK_BUILD)/place.odb $(BANK_SDC) $(addprefix $(BANK_SCRIPTS)/,bank_clock.tcl bank_cts.tcl \
   bank_def.tcl bank_report.tcl)
 $(eval $(call bank_stamp,cts,$(BANK_CTS_INPUTS),$(BANK_CTS_VARS)))
@@ -133,12 +132,12 @@ BANK_ABSTRACT_INPUTS = $(BANK_BUILD)/final.odb $(BANK_SDC) $(BANK_SCRIPTS)/bank_
 $(eval $(call bank_stamp,abstract,$(BANK_ABSTRACT_INPUTS)))
 
 # The timing views come with the LEF
-$(addprefix $(BANK_ABSTRACT)/ofb_bank_,slow.lib fast.lib typical.lib clock.txt): $(BANK_ABSTRACT)/ofb_bank.lef ;
+$(addprefix $(BANK_ABSTRACT)/ofb_bank_,slow.lib fast.lib typical.lib): $(BANK_ABSTRACT)/ofb_bank.lef ;
 
 $(BANK_ABSTRACT)/ofb_bank.lef: $(BANK_BUILD)/abstract.inputs
 	mkdir -p $(BANK_ABSTRACT)
 	$(BANK_FLOW) run RUN_SCRIPT=$(BANK_SCRIPTS)/bank_abstract.tcl CORNERS=slow BANK_VIEW=$(BANK_ABSTRACT)/ofb_bank_slow.lib \
-	  BANK_LEF=$(BANK_ABSTRACT)/ofb_bank.lef BANK_CLOCK=$(BANK_ABSTRACT)/ofb_bank_clock.txt RUN_LOG_NAME_STEM=abstract_slow
+	  BANK_LEF=$(BANK_ABSTRACT)/ofb_bank.lef RUN_LOG_NAME_STEM=abstract_slow
 	$(BANK_FLOW) run RUN_SCRIPT=$(BANK_SCRIPTS)/bank_abstract.tcl CORNERS=fast BANK_VIEW=$(BANK_ABSTRACT)/ofb_bank_fast.lib \
 	  RUN_LOG_NAME_STEM=abstract_fast
 	$(BANK_FLOW) run RUN_SCRIPT=$(BANK_SCRIPTS)/bank_abstract.tcl CORNERS=typical BANK_VIEW=$(BANK_ABSTRACT)/ofb_bank_typical.lib \

@@ -19,7 +19,6 @@ export BANK_VIEWS ?= $(TOP_ROOT)/build/ofb_bank/abstract
 export BANK_LEF ?= $(BANK_VIEWS)/ofb_bank.lef
 export BANK_SLOW_LIB ?= $(BANK_VIEWS)/ofb_bank_slow.lib
 export BANK_FAST_LIB ?= $(BANK_VIEWS)/ofb_bank_fast.lib
-export BANK_CLOCK_FILE ?= $(BANK_VIEWS)/ofb_bank_clock.txt
 export ADDITIONAL_LEFS = $(BANK_LEF)
 export BANK_GDS ?= $(TOP_BUILD)/bank_merge.gds
 export ADDITIONAL_GDS = $(BANK_GDS)

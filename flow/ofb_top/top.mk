@@ -11,8 +11,7 @@ include $(TOP_ROOT)/tools/tools.mk
 # Bank views, from the bank's abstract step
 TOP_BANK_VIEWS ?= $(TOP_ROOT)/build/ofb_bank/abstract
 # Listed by name, since a wildcard read before the bank is built would leave the views out of the stamp.
-TOP_BANK_FILES = $(TOP_BANK_VIEWS)/ofb_bank.lef $(addprefix $(TOP_BANK_VIEWS)/ofb_bank_,slow.lib fast.lib typical.lib \
-  clock.txt)
+TOP_BANK_FILES = $(TOP_BANK_VIEWS)/ofb_bank.lef $(addprefix $(TOP_BANK_VIEWS)/ofb_bank_,slow.lib fast.lib typical.lib)
 
 # Flow steps of the platform's make flow
 # DFFHQx4 has no scan twin, and the platform overwrites a DONT_USE_CELLS that the configuration sets.
@@ -70,8 +69,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 
 # Placement, with the scan chains stitched after global placement and setup repaired
 # The clock tree step reads 3_place.odb, so the repaired database takes its place.
-TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.odb $(addprefix $(TOP_SCRIPTS)/,top_scan.tcl top_steer.tcl top_repair.tcl \
-  top_report.tcl)
+TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.odb $(addprefix $(TOP_SCRIPTS)/,top_scan.tcl top_repair.tcl top_report.tcl)
 $(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS)))
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs

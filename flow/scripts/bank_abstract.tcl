@@ -24,19 +24,3 @@ write_timing_model -corner $corner $::env(BANK_VIEW)
 if {[info exists ::env(BANK_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(BANK_LEF)
 }
-
-# Write the mean clock arrival at the bank's registers, at the clock slew of 20 ps for which the
-# top reads the view's insertion delays
-# The view's largest insertion delay is an SRAM clock pin, which lands up to 20 ps after the
-# registers. The top balances its own registers against the bank's registers, and flat timing
-# counts port budgets from the mean over all of them.
-if {[info exists ::env(BANK_CLOCK)]} {
-  set_input_transition 20 [get_ports clk_core]
-  set mean [mean_clock_arrival clk_core]
-  set out [open $::env(BANK_CLOCK) w]
-  puts $out "corner $corner"
-  puts $out "clock_slew_ps 20"
-  puts $out "register_mean_insertion_ps [format %.2f $mean]"
-  close $out
-  puts "bank clock: mean register insertion [format %.2f $mean] ps at $corner"
-}

@@ -6,16 +6,14 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Read the mean clock arrival at the bank's registers, from the bank's slow corner at a clock
-# slew of 20 ps
-# The view's largest insertion delay is an SRAM clock pin; balancing against it clocked the
-# bank's registers ahead of the top's, which moved flat timing's reference earlier.
-set clock_file [open $::env(BANK_CLOCK_FILE)]
-set text [read $clock_file]
-close $clock_file
-if {![regexp {register_mean_insertion_ps\s+([0-9.]+)} $text - bank_insertion]} {
-  error "no register_mean_insertion_ps in $::env(BANK_CLOCK_FILE)"
+# Read the bank's insertion delay from its slow view, at a clock slew of 20 ps
+set view [open $::env(BANK_SLOW_LIB)]
+set text [read $view]
+close $view
+if {![regexp {max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([^"]+)"\)} $text - values]} {
+  error "no max_clock_tree_path in $::env(BANK_SLOW_LIB)"
 }
+set bank_insertion [lindex [split $values ,] 3]
 
 # Delay each early bank clock pin until the bank's registers meet the top's mean arrival
 # The tree builder gives the bank clock pins a tree of their own, which lands them up to 80 ps

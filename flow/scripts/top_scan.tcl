@@ -10,9 +10,6 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Move the registers that steer the banks to the middle of their loads, then stitch
-source $::env(TOP_SCRIPTS)/top_steer.tcl
-
 # Stitch the chains
 set core_chains 15
 set core_first_bit 32
