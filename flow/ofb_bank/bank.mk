@@ -132,12 +132,12 @@ BANK_ABSTRACT_INPUTS = $(BANK_BUILD)/final.odb $(BANK_SDC) $(BANK_SCRIPTS)/bank_
 $(eval $(call bank_stamp,abstract,$(BANK_ABSTRACT_INPUTS)))
 
 # The timing views come with the LEF
-$(addprefix $(BANK_ABSTRACT)/ofb_bank_,slow.lib fast.lib typical.lib): $(BANK_ABSTRACT)/ofb_bank.lef ;
+$(addprefix $(BANK_ABSTRACT)/ofb_bank_,slow.lib fast.lib typical.lib clock.txt): $(BANK_ABSTRACT)/ofb_bank.lef ;
 
 $(BANK_ABSTRACT)/ofb_bank.lef: $(BANK_BUILD)/abstract.inputs
 	mkdir -p $(BANK_ABSTRACT)
 	$(BANK_FLOW) run RUN_SCRIPT=$(BANK_SCRIPTS)/bank_abstract.tcl CORNERS=slow BANK_VIEW=$(BANK_ABSTRACT)/ofb_bank_slow.lib \
-	  BANK_LEF=$(BANK_ABSTRACT)/ofb_bank.lef RUN_LOG_NAME_STEM=abstract_slow
+	  BANK_LEF=$(BANK_ABSTRACT)/ofb_bank.lef BANK_CLOCK=$(BANK_ABSTRACT)/ofb_bank_clock.txt RUN_LOG_NAME_STEM=abstract_slow
 	$(BANK_FLOW) run RUN_SCRIPT=$(BANK_SCRIPTS)/bank_abstract.tcl CORNERS=fast BANK_VIEW=$(BANK_ABSTRACT)/ofb_bank_fast.lib \
 	  RUN_LOG_NAME_STEM=abstract_fast
 	$(BANK_FLOW) run RUN_SCRIPT=$(BANK_SCRIPTS)/bank_abstract.tcl CORNERS=typical BANK_VIEW=$(BANK_ABSTRACT)/ofb_bank_typical.lib \

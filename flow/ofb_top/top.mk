@@ -110,7 +110,8 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 # Timing repair on the routed database, as a stage of its own
-TOP_ECO_INPUTS = $(TOP_BUILD)/route.odb $(TOP_ECO_TOOL_FILES) $(TOP_ROOT)/constraints/ofb_top.func.sdc
+TOP_ECO_INPUTS = $(TOP_BUILD)/route.odb $(TOP_ECO_TOOL_FILES) $(TOP_ROOT)/constraints/ofb_top.func.sdc \
+  $(TOP_SCRIPTS)/top_budgets.tcl $(TOP_ROOT)/constraints/ofb_bank.sdc $(TOP_BANK_VIEWS)/ofb_bank_clock.txt
 $(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS)))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs

@@ -24,3 +24,18 @@ write_timing_model -corner $corner $::env(BANK_VIEW)
 if {[info exists ::env(BANK_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(BANK_LEF)
 }
+
+# Write the mean clock arrival at the bank's registers, at a clock slew of 20 ps
+# The port budgets count from this mean, and the view's insertion delays bound the SRAM clock
+# pins as well, the latest of which lands some 50 ps after it. The repair on the routed top reads
+# it to bound the bank ports' paths by their budgets.
+if {[info exists ::env(BANK_CLOCK)]} {
+  set_input_transition 20 [get_ports clk_core]
+  set mean [mean_clock_arrival clk_core]
+  set out [open $::env(BANK_CLOCK) w]
+  puts $out "corner $corner"
+  puts $out "clock_slew_ps 20"
+  puts $out "register_mean_insertion_ps [format %.2f $mean]"
+  close $out
+  puts "bank clock: mean register insertion [format %.2f $mean] ps at $corner"
+}
