@@ -27,6 +27,9 @@ for {set bit 0} {$bit < 47} {incr bit} {
 set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$input_hold_margin}] $core_inputs
 puts "input hold margin: [llength $core_inputs] core clock inputs at -$input_hold_margin ps"
 
+# Bound the paths at the bank pins by the port budgets that flat timing counts
+source $::env(TOP_SCRIPTS)/top_budgets.tcl
+
 # Free the rows of fillers, repair and route in rounds, then fill again
 # The setup margin covers flat timing, which read the drain port's input path 7 ps slower than
 # this reading (-2.7 ps against +4.2 ps, layout of 4f2ad74).
