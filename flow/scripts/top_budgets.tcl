@@ -174,12 +174,15 @@ foreach inst [get_cells -filter "ref_name == ofb_bank" *] {
     }
   }
 }
+# An output's limit ends at the registers' data pins and the output ports, so that it names
+# no other endpoint: a limit through a pin alone also ended paths at unloaded cell outputs.
+set data_ends [concat [all_registers -data_pins] [all_outputs]]
 dict for {key pins} $bounds {
   lassign $key direction bound
   if {$direction eq "in"} {
     set_max_delay $bound -to $pins
   } else {
-    set_max_delay $bound -through $pins
+    set_max_delay $bound -through $pins -to $data_ends
   }
 }
 puts "budgets: $bank_pins bank pins bounded by [dict size $bounds] path limits, bank register insertion [format %.1f $bank_insertion] ps, top mean arrival [format %.1f $top_mean] ps"
