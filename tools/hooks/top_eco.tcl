@@ -28,6 +28,13 @@ set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$input_hold_margin}] 
 puts "input hold margin: [llength $core_inputs] core clock inputs at -$input_hold_margin ps"
 
 # Bound the paths at the bank pins by the port budgets that flat timing counts
+# The limits count the clock tree's arrivals, so they are set on the routed wires; without them
+# the top's mean arrival read 287.3 ps against 510.7 ps.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_budgets.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_budgets.spef
+}
 source $::env(TOP_SCRIPTS)/top_budgets.tcl
 
 # Free the rows of fillers, repair and route in rounds, then fill again
