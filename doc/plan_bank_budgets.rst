@@ -164,6 +164,33 @@ of ``u_bank_5`` and ``u_bank_6``, SS shift, layout of ``d28a479``). With
 400 ps and 450 ps, since sign-off wants every budget above zero, and the
 elbow budgets time the same wires.
 
+How the top holds the budgets
+-----------------------------
+
+The bank's timing view grants the top the whole cycle less the bank's own side
+at each pin, which is more than the group's budget wherever the bank's side has
+slack, so the top's flow alone does not keep its side within the budget. The
+repair on the routed top (``tools/hooks/top_eco.tcl``) therefore bounds the
+paths at each bank pin by a path limit that ``flow/scripts/top_budgets.tcl``
+derives from the budget:
+
+* an input pin's limit is the budget plus the bank registers' mean insertion
+  delay plus the view's setup time at the pin;
+* an output pin's limit, from the pin to the registers' data pins and the
+  output ports, is the budget plus the view's clock to output less that mean
+  insertion, plus the top's mean register arrival where the path ends at a
+  port;
+* the scan groups bound their links by the 520 ps that the shift budget leaves
+  inside the die, counted from the scan ports' delay of 10 ps in the other
+  modes.
+
+The view's values are taken at the slow corner at a clock slew of 20 ps, a data
+slew of 40 ps and a load of 10 fF, and every limit adds back the constraints'
+30 ps setup uncertainty, which the budgets do not hold. The bank registers'
+mean insertion delay comes from the bank's abstract step, which writes it to
+``ofb_bank_clock.txt`` beside the timing views (222.4 ps at SS). Only the repair
+reads these limits; sign-off and flat timing read the constraints as they are.
+
 How the budgets are checked
 ---------------------------
 

@@ -11,7 +11,9 @@
 # top's registers, against which the port's delay is given. The scan budgets count only in
 # shift, where the scan ports take 4 ns outside: they bound the scan links by the part left
 # inside the die, counted from the scan ports' delay of 10 ps in the other modes. Every bound
-# adds back the setup uncertainty of the constraints, which the budgets do not hold. Only the
+# adds back the setup uncertainty of the constraints, which the budgets do not hold, less a
+# margin of 20 ps: flat timing read the elbow inputs of u_bank_5 12 ps later than the repair
+# did (627.7 ps of 620 where the repair's limits ended with 4.6 ps to spare). Only the
 # repair reads these limits; sign-off and flat timing read the constraints as they are.
 # Reads the bank's slow view (BANK_SLOW_LIB), the mean register insertion that the bank's
 # abstract step writes beside it, and the bank's constraints beside the top's.
@@ -22,6 +24,7 @@ set budget_load 10.0
 set budget_scan_outside 4000
 set budget_scan_nominal 10
 set budget_uncertainty 30
+set budget_margin 20
 
 # Read the mean clock arrival at the bank's registers
 set clock_path [file join [file dirname $::env(BANK_SLOW_LIB)] ofb_bank_clock.txt]
@@ -160,13 +163,13 @@ foreach inst [get_cells -filter "ref_name == ofb_bank" *] {
           if {![dict exists $view_arcs $port setup_rising]} {
             continue
           }
-          set bound [expr {$limit + $budget_uncertainty + $bank_insertion + [dict get $view_arcs $port setup_rising]}]
+          set bound [expr {$limit + $budget_uncertainty - $budget_margin + $bank_insertion + [dict get $view_arcs $port setup_rising]}]
         } else {
           # An output to registers or to a top port
           if {![dict exists $view_arcs $port rising_edge]} {
             continue
           }
-          set bound [expr {$limit + $budget_uncertainty + [dict get $view_arcs $port rising_edge] - $bank_insertion}]
+          set bound [expr {$limit + $budget_uncertainty - $budget_margin + [dict get $view_arcs $port rising_edge] - $bank_insertion}]
         }
         dict lappend bounds [list [expr {$direction eq "in" ? "in" : "out"}] [expr {round($bound)}]] $pin
         incr bank_pins
