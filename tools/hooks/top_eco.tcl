@@ -41,7 +41,7 @@ source $::env(TOP_SCRIPTS)/top_budgets.tcl
 # The setup margin covers flat timing, which read the drain port's input path 7 ps slower than
 # this reading (-2.7 ps against +4.2 ps, layout of 4f2ad74).
 remove_fillers
-repair_routed_timing -setup_margin 8 -hold_margin 3 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+repair_routed_timing -setup_margin 8 -hold_margin 3 -all_gains -more_rounds -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 # Give spare slack back by threshold voltage alone
 # The repair leaves the top's SLVT share over the limit of 35% (36.2% on 4f2ad74, 37.4% after
