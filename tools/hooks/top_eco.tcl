@@ -10,14 +10,15 @@ read_sdc $::env(TOP_FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_signoff_aim -off
 
-# Repair hold into the core clock's input ports against a 30 ps earlier arrival
+# Repair hold into the core clock's input ports against a 40 ps earlier arrival
 # Flat timing takes the ports' mean clock arrival over the banks' registers as well. The banks'
 # RVT trees take 0.55 of their SS insertion at FF against about 0.72 for the top's SLVT tree, so
 # at FF the banks' registers run ahead of the top's and that mean comes earlier than this
 # top-level reading: 9.4 ps on the layout of d28a479, and enough on the layouts of ec5fa7e that
-# the arrival port registers missed hold by 17.1 ps in flat timing with a margin of 10 ps. Only
-# this session sees the earlier arrival, and the written constraints keep their minimum delay of 0.
-set input_hold_margin 30
+# the arrival port registers missed hold by 17.1 ps in flat timing with a margin of 10 ps; with
+# 30 ps, flat timing still read arr_b_queue[7] at -0.0 ps at FF. Only this session sees the
+# earlier arrival, and the written constraints keep their minimum delay of 0.
+set input_hold_margin 40
 set core_inputs [get_ports {arr_a_valid arr_a_fault arr_a_data* arr_a_queue* arr_a_offset* arr_a_bytes* arr_a_end
                              arr_b_valid arr_b_fault arr_b_data* arr_b_queue* arr_b_offset* arr_b_bytes* arr_b_end
                              drn_ready res_valid res_queue*}]
