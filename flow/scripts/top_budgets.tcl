@@ -188,4 +188,17 @@ dict for {key pins} $bounds {
     set_max_delay $bound -through $pins -to $data_ends
   }
 }
+
+# Take the limits back, for a repair of the constraints alone
+proc budget_limits_reset {} {
+  dict for {key pins} $::bounds {
+    lassign $key direction bound
+    if {$direction eq "in"} {
+      unset_path_exceptions -setup -to $pins
+    } else {
+      unset_path_exceptions -setup -through $pins -to $::data_ends
+    }
+  }
+  puts "budgets: [dict size $::bounds] path limits taken back"
+}
 puts "budgets: $bank_pins bank pins bounded by [dict size $bounds] path limits, bank register insertion [format %.1f $bank_insertion] ps, top mean arrival [format %.1f $top_mean] ps"
