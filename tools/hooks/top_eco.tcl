@@ -41,7 +41,12 @@ source $::env(TOP_SCRIPTS)/top_budgets.tcl
 # Free the rows of fillers, repair and route in rounds, then fill again
 # The setup margin covers flat timing, which read the drain port's input path 7 ps slower than
 # this reading (-2.7 ps against +4.2 ps, layout of 4f2ad74).
+# A second repair reads the constraints alone: the first ends short on the limits and leaves
+# paths that only the constraints bound (the register file's counters at -5.6 ps in flat timing,
+# layout of f227dc1).
 remove_fillers
+repair_routed_timing -setup_margin 8 -hold_margin 3 -all_gains -more_rounds -extract_args [list -ext_model_file $::env(RCX_RULES)]
+budget_limits_reset
 repair_routed_timing -setup_margin 8 -hold_margin 3 -all_gains -more_rounds -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 # Give spare slack back by threshold voltage alone
