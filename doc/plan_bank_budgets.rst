@@ -185,8 +185,9 @@ derives from the budget:
   modes.
 
 The view's values are taken at the slow corner at a clock slew of 20 ps, a data
-slew of 40 ps and a load of 10 fF, and every limit adds back the constraints'
-30 ps setup uncertainty, which the budgets do not hold. The bank registers'
+slew of 40 ps and a load of 10 fF. Every limit adds back the constraints' 30 ps
+setup uncertainty, which the budgets do not hold, less a margin of 20 ps, since
+flat timing read one group 12 ps later than the repair did. The bank registers'
 mean insertion delay comes from the bank's abstract step, which writes it to
 ``ofb_bank_clock.txt`` beside the timing views (222.4 ps at SS). Only the repair
 reads these limits; sign-off and flat timing read the constraints as they are.
