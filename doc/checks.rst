@@ -532,6 +532,42 @@ the same layout then reads the same slacks, and ``FLAT BUDGETS PASS`` at SS
 and FF in ``func``: the worst groups are the write inputs of ``u_bank_7``,
 694.6 ps of 700, and the elbow inputs of ``u_bank_5``, 596.0 ps of 620.
 
+On the layouts of ``ec5fa7e`` (*Drain and reset repairs*) the flat runs met
+setup in all four cases but missed hold at FF by up to 17.1 ps on 183 of the
+top's arrival port registers, and put 7 counted budget groups over at SS in
+``func`` and 12 in ``shift``. The layouts of ``d342586`` keep those up to the
+routed top and repair it against the budgets as well (*Flat timing closure*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS
+     - failing endpoints
+     - hold WNS
+     - budget groups over
+   * - SS, ``func``
+     - +8.4 ps
+     - 0
+     - +5.1 ps
+     - 1 (``u_bank_5`` elbow inputs, 630.7 ps of 620)
+   * - SS, ``shift``
+     - +327.8 ps
+     - 0
+     - +5.1 ps
+     - 3 (the same, and the scan outputs of ``u_bank_5`` and ``u_bank_6``,
+       up to 4,529.7 ps of 4,520)
+   * - FF, ``func``
+     - +207.8 ps
+     - 0
+     - +3.1 ps
+     - 0
+   * - FF, ``shift``
+     - +601.6 ps
+     - 0
+     - +3.1 ps
+     - 0
+
 Bank port budgets
 ~~~~~~~~~~~~~~~~~
 
