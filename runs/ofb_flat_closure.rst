@@ -206,3 +206,11 @@ Project checks on this layout: ``make slvt`` (top 30.0%, whole 12.4%),
 ``make scan-top`` (48 chains, 44,515 flops) and ``make reset-paths`` pass;
 ``make xcheck``, ``make scan-bank`` (4 chains, 3,546 flops) and ``make
 bank-rows`` passed on the same bank and RTL earlier in the session.
+
+``make handoff`` on this layout: 23 items pass and the same three arcs fail as
+on ``ec5fa7e`` (bank ``rst_core_n`` setup at SS +4.02 ps and hold at FF
++2.54 ps, top ``reg_wdata[24]`` hold at FF +8.32 ps, each more pessimistic in
+the view), 190 s. The bank's sign-off (``signoff run signoff/ofb_bank.toml -j
+4``): ``SIGNOFF PASS``, 29 passed, the record compared; setup +5.7 ps, hold
++12.4 ps, 33.4 mW, as recorded. CI (``.ci/run``, empty ``HOME``, ``JOBS=4``)
+on a fresh clone of ``f227dc1``: ``CI PASS``.

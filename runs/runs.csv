@@ -74,3 +74,18 @@ ofb_drain_repairs_6,2026-12-25,ofb_top,final,0.0094,0.0,-0.0055,0,0,188503.3,,44
 ofb_drain_repairs_6,2026-12-25,ofb_bank,sign-off,0.0057,0.0,0.0124,,,11566,,a37e2a4 layouts: SIGNOFF PASS (28 passed; record written)
 ofb_drain_repairs_6,2026-12-25,ofb_top,flat timing SS func,0.0094,0.0,0.0005,,,,,ec5fa7e layouts: met; FLAT BUDGETS FAIL (7 groups over, u_bank_0 elbow inputs 706.5 ps of 620)
 ofb_drain_repairs_6,2026-12-25,ofb_top,flat timing FF func,0.2351,0.0,-0.0171,,,,,ec5fa7e layouts: hold missed at 183 endpoints (arr_b_queue[8] to u_control.u_arrival_b.port_queue[8])
+ofb_flat_closure_A,2026-12-25,ofb_bank,final,0.0272,0.0,0.0114,0,0,11566.0,21091,a642366: bank tree of SLVT buffers (dropped in 212c1dd)
+ofb_flat_closure_A,2026-12-25,ofb_top,global route,,,,,,188503.3,,a642366: GRT-0232 after 17055 repair buffers
+ofb_flat_closure_R1,2026-12-25,ofb_top,global route,,,,,,188503.3,,cadac62: GRT-0232 after 16472 repair buffers
+ofb_flat_closure_R2,2026-12-25,ofb_top,place,,,,,,188503.3,,db51330 less its last change: DPL-0033 on 45 tap cells under the keep-out
+ofb_flat_closure_R3,2026-12-25,ofb_top,global route,,,,,,188503.3,,db51330: GRT-0232 after 17000 repair buffers
+ofb_flat_closure_X1,2026-12-25,ofb_top,final,-0.1987,,,0,,188503.3,,4c32d77: routed; repair on the routed top stopped at -198.7 ps
+ofb_flat_closure_nb,2026-12-25,ofb_top,detail route,,,,,85,188503.3,,db51330 without limits on 7 threads: 85 shorts left
+ofb_flat_closure_Y,2026-12-25,ofb_top,detail route,-0.4977,,,,348,188503.3,,2a85215: -497 ps after global routing's repair; stopped
+ofb_flat_closure_pb,2026-12-25,ofb_top,eco,-0.1640,,-0.1247,,2338,188503.3,,1c9b40c on 7 threads: stopped
+ofb_flat_closure_F,2026-12-25,ofb_top,final,0.0084,0.0,0.0051,0,0,188503.3,115547,d342586: layouts of ec5fa7e to routing; repair with budget limits and a second pass
+ofb_flat_closure_F,2026-12-25,ofb_bank,sign-off,0.0057,0.0,0.0124,,,11566,,d342586 layouts: SIGNOFF PASS (29 passed; record compared)
+ofb_flat_closure_F,2026-12-25,ofb_top,flat timing SS func,0.0084,0.0,0.0051,,,,,d342586 layouts: met; FLAT BUDGETS FAIL (1 group over; u_bank_5 elbow inputs 630.7 ps of 620)
+ofb_flat_closure_F,2026-12-25,ofb_top,flat timing SS shift,0.3278,0.0,0.0051,,,,,d342586 layouts: met; FLAT BUDGETS FAIL (3 groups over)
+ofb_flat_closure_F,2026-12-25,ofb_top,flat timing FF func,0.2078,0.0,0.0031,,,,,d342586 layouts: met; budgets pass
+ofb_flat_closure_F,2026-12-25,ofb_top,flat timing FF shift,0.6016,0.0,0.0031,,,,,d342586 layouts: met; budgets pass
