@@ -214,3 +214,21 @@ the view), 190 s. The bank's sign-off (``signoff run signoff/ofb_bank.toml -j
 4``): ``SIGNOFF PASS``, 29 passed, the record compared; setup +5.7 ps, hold
 +12.4 ps, 33.4 mW, as recorded. CI (``.ci/run``, empty ``HOME``, ``JOBS=4``)
 on a fresh clone of ``f227dc1``: ``CI PASS``.
+
+Top sign-off (``signoff run signoff/ofb_top.toml -j 4 --record``, 22:29 to
+01:07 UTC, 9,520 s, the flat sessions and the hand-off check running one at a
+time beside it):
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 1198 s
+   PASS  mutants      2 of 2 items passed, 6373 s
+   PASS  drc          3 of 3 items passed, 8358 s
+   OPEN  goals        4 of 5 items passed, 0 s
+   SIGNOFF OPEN ofb_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +14.3 ps, hold +1.6 ps, IR drop 1.16%, power 308.8 mW; the open goal is
+the drain rate of ``signoff/pending`` (0.778). The mutant survivor is the
+``cross_addr`` mutant argued in *Verification*; DRC ran on the default draw of
+396 windows, with 601,802 markers only in the 16 stock rules. The figures are
+in ``runs/signoff.csv``.

@@ -89,3 +89,4 @@ ofb_flat_closure_F,2026-12-25,ofb_top,flat timing SS func,0.0084,0.0,0.0051,,,,,
 ofb_flat_closure_F,2026-12-25,ofb_top,flat timing SS shift,0.3278,0.0,0.0051,,,,,d342586 layouts: met; FLAT BUDGETS FAIL (3 groups over)
 ofb_flat_closure_F,2026-12-25,ofb_top,flat timing FF func,0.2078,0.0,0.0031,,,,,d342586 layouts: met; budgets pass
 ofb_flat_closure_F,2026-12-25,ofb_top,flat timing FF shift,0.6016,0.0,0.0031,,,,,d342586 layouts: met; budgets pass
+ofb_flat_closure_F,2026-12-25,ofb_top,sign-off,0.0143,0.0,0.0016,,,188503,,d342586 layouts: SIGNOFF OPEN (28 passed; open: goals, the drain rate)
