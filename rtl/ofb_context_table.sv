@@ -83,6 +83,7 @@ module ofb_context_table #(
   output logic [15:0]   context_close,
   output logic [15:0]   context_dirty,
   output logic [191:0]  context_limit,
+  output logic [191:0]  context_check_base,
   output logic [1407:0] lane_head,
   output logic [127:0]  lane_valid,
   output logic [10:0]   clean_slot,
@@ -231,6 +232,10 @@ module ofb_context_table #(
   logic          b_after_last_b;
   logic [24:0]   start_offset [CONTEXTS];
   logic [11:0]   count [CONTEXTS];
+  logic [11:0]   check_base [CONTEXTS];
+  logic [11:0]   check_now [CONTEXTS];
+  logic [11:0]   a_new_check;
+  logic [11:0]   b_new_check;
   logic [11:0]   limit [CONTEXTS];
   logic [11:0]   reserve [CONTEXTS];
   logic [1407:0] lane_tail;
@@ -353,6 +358,7 @@ module ofb_context_table #(
   logic          a_sel_open;
   logic          a_sel_primed;
   logic [11:0]   a_sel_count;
+  logic [11:0]   a_sel_check;
   logic [2:0]    a_sel_lane;
   logic [11:0]   a_sel_reserve;
   logic [7:0]    a_sel_home_now;
@@ -413,6 +419,7 @@ module ofb_context_table #(
   logic          b_sel_open;
   logic          b_sel_primed;
   logic [11:0]   b_sel_count;
+  logic [11:0]   b_sel_check;
   logic [2:0]    b_sel_lane;
   logic [11:0]   b_sel_reserve;
   logic [7:0]    b_sel_home_now;
@@ -673,6 +680,8 @@ module ofb_context_table #(
     a_sel_open       = 1'b0;
     a_sel_primed     = 1'b0;
     a_sel_count      = '0;
+    a_sel_check      = '0;
+    a_new_check      = '0;
     a_sel_lane       = '0;
     a_sel_reserve    = '0;
     a_sel_tail_now   = '0;
@@ -681,6 +690,8 @@ module ofb_context_table #(
       a_sel_open       = a_sel_open | (hit_a[c] & packet_open[c]);
       a_sel_primed     = a_sel_primed | (hit_a[c] & primed[c]);
       a_sel_count      = a_sel_count | ({12{hit_a[c]}} & count[c]);
+      a_sel_check      = a_sel_check | ({12{hit_a[c]}} & check_now[c]);
+      a_new_check      = a_new_check | ({12{free_first[c]}} & check_base[c]);
       a_sel_lane       = a_sel_lane | ({3{hit_a[c]}} & count[c][2:0]);
       a_sel_reserve    = a_sel_reserve | ({12{hit_a[c]}} & reserve[c]);
       a_sel_tail_now   = a_sel_tail_now | ({11{hit_a[c]}} & tail_now[c]);
@@ -701,7 +712,7 @@ module ofb_context_table #(
   assign a_home       = a_hit_any ? a_sel_home_now : home_of(free_first);
   assign a_bank       = a_own ? a_choice : a_sel_tail_bank_now;
   assign a_lane       = a_hit_any ? a_sel_lane : 3'd0;
-  assign a_seq        = a_hit_any ? a_sel_count : 12'd0;
+  assign a_seq        = a_hit_any ? a_sel_check : a_new_check;
   assign a_packet_new = ~(a_hit_any & a_sel_open);
   assign a_primes     = a_own & (a_lane == 3'd7);
 
@@ -801,6 +812,8 @@ module ofb_context_table #(
     b_sel_open     = 1'b0;
     b_sel_primed   = 1'b0;
     b_sel_count    = '0;
+    b_sel_check    = '0;
+    b_new_check    = '0;
     b_sel_lane     = '0;
     b_sel_reserve  = '0;
     b_sel_tail_now = '0;
@@ -808,6 +821,8 @@ module ofb_context_table #(
       b_sel_open     = b_sel_open | (hit_b[c] & packet_open[c]);
       b_sel_primed   = b_sel_primed | (hit_b[c] & primed[c]);
       b_sel_count    = b_sel_count | ({12{hit_b[c]}} & count[c]);
+      b_sel_check    = b_sel_check | ({12{hit_b[c]}} & check_now[c]);
+      b_new_check    = b_new_check | ({12{b_new_target[c]}} & check_base[c]);
       b_sel_lane     = b_sel_lane | ({3{hit_b[c]}} & count[c][2:0]);
       b_sel_reserve  = b_sel_reserve | ({12{hit_b[c]}} & reserve[c]);
       b_sel_tail_now = b_sel_tail_now | ({11{hit_b[c]}} & tail_now[c]);
@@ -832,7 +847,7 @@ module ofb_context_table #(
   assign b_choice     = b_follow ? follow_choice : (b_hit_any ? hit_choice : new_choice);
   assign b_bank       = b_follow ? follow_bank : (b_hit_any ? hit_bank : new_choice);
   assign b_lane       = b_follow ? a_lane + 3'd1 : (b_hit_any ? b_sel_lane : 3'd0);
-  assign b_seq        = b_follow ? a_seq + 12'd1 : (b_hit_any ? b_sel_count : 12'd0);
+  assign b_seq        = b_follow ? a_seq + 12'd1 : (b_hit_any ? b_sel_check : b_new_check);
   assign b_tail_row   = b_follow ? a_sel_tail_row_after : b_sel_tail_row_now;
   assign b_packet_new = b_follow ? ~follow_open : (b_after_cut | ~(b_hit_any & b_sel_open));
   assign b_primes     = b_own & (b_lane == 3'd7);
@@ -997,6 +1012,21 @@ module ofb_context_table #(
       end
     end
 
+    // Sequence number of the context's flit 0: 256 times the context number
+    // after a core reset, and for each later opening the number after the
+    // last flit that the opening before it parked. A flit's sequence number
+    // is this base plus its index, modulo 4,096, so the sequence numbers of
+    // a context number run on across its openings.
+    always_ff @(posedge clk_core) begin
+      if (!rst_core_n) begin
+        check_base[c] <= 12'(c) << 8;
+      end else if (clean_done & (clean_context == 4'(c))) begin
+        check_base[c] <= check_base[c] + count[c];
+      end
+    end
+
+    assign check_now[c] = check_base[c] + count[c];
+
     always_ff @(posedge clk_core) begin
       if (!rst_core_n) begin
         dirty[c] <= 1'b0;
@@ -1042,6 +1072,7 @@ module ofb_context_table #(
 
     assign start_offset[c]           = start_entry;
     assign context_limit[12*c +: 12] = limit[c];
+    assign context_check_base[12*c +: 12] = check_base[c];
 
     // Check that a resolved context's limit is its count
     assert property (@(posedge clk_core) disable iff (!checks_armed || rst_core_n !== 1'b1)

@@ -154,6 +154,7 @@ module ofb_control #(
   logic [15:0]   context_close;
   logic [15:0]   context_dirty;
   logic [191:0]  context_limit;
+  logic [191:0]  context_check_base;
   logic [1407:0] lane_head;
   logic [127:0]  lane_valid;
   logic [10:0]   clean_slot;
@@ -311,6 +312,7 @@ module ofb_control #(
     .context_close           (context_close),
     .context_dirty           (context_dirty),
     .context_limit           (context_limit),
+    .context_check_base      (context_check_base),
     .lane_head               (lane_head),
     .lane_valid              (lane_valid),
     .clean_slot              (clean_slot),
@@ -376,6 +378,7 @@ module ofb_control #(
     .context_close      (context_close),
     .context_dirty      (context_dirty),
     .context_limit      (context_limit),
+    .context_check_base (context_check_base),
     .lane_head          (lane_head),
     .lane_valid         (lane_valid),
     .clean_slot         (clean_slot),

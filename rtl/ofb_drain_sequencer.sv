@@ -12,6 +12,7 @@ module ofb_drain_sequencer #(
   input  logic [15:0]   context_close,
   input  logic [15:0]   context_dirty,
   input  logic [191:0]  context_limit,
+  input  logic [191:0]  context_check_base,
   input  logic [1407:0] lane_head,
   input  logic [127:0]  lane_valid,
   input  logic [10:0]   clean_slot,
@@ -133,6 +134,7 @@ module ofb_drain_sequencer #(
   logic [15:0]            select;
   logic                   select_valid;
   logic [11:0]            select_issued;
+  logic [11:0]            select_seq;
   logic [11:0]            select_issued_next;
   logic [11:0]            select_limit;
   logic                   select_stopped;
@@ -174,12 +176,16 @@ module ofb_drain_sequencer #(
   assign select       = head_valid ? head_one_hot : push_first;
   assign select_valid = head_valid | (|pending);
 
+  // The sequence number that the read's link entry must hold: the
+  // context's base for this opening plus the flit index
   always_comb begin
     select_issued  = '0;
+    select_seq     = '0;
     select_limit   = '0;
     select_stopped = 1'b0;
     for (int c = 0; c < CONTEXTS; c++) begin
       select_issued  = select_issued | ({12{select[c]}} & issued[c]);
+      select_seq     = select_seq | ({12{select[c]}} & (context_check_base[12*c +: 12] + issued[c]));
       select_limit   = select_limit | ({12{select[c]}} & context_limit[12*c +: 12]);
       select_stopped = select_stopped | (select[c] & context_stopped[c]);
     end
@@ -348,7 +354,7 @@ module ofb_drain_sequencer #(
       issue_final   <= do_final;
       issue_context <= do_final ? encode(final_select) : encode(select);
       issue_lane    <= select_lane;
-      issue_seq     <= select_issued;
+      issue_seq     <= select_seq;
       issue_bank    <= 8'(1) << select_slot[10:8];
       issue_row     <= select_slot[7:0];
       issue_slot_bank <= select_slot[10:8];
@@ -409,7 +415,7 @@ module ofb_drain_sequencer #(
     end
   end
 
-  // Check the link entry against the expected flit index
+  // Check the link entry against the expected sequence number
   assign error_now = pipe_read[3] & ~context_stopped[pipe_context[3]]
                      & (back_error | (back_seq != pipe_seq[3]));
 
@@ -423,8 +429,12 @@ module ofb_drain_sequencer #(
   // Let the bank free a read's row only once the row's own link entry has
   // passed the parity and sequence checks. A next slot whose entry passed
   // parity with an even number of flipped bits can name a row that the
-  // context does not own, and the read of that row must not free it. The
-  // reads of a context that stopped after their issue are judged alike.
+  // context does not own; the entry there was written by another context
+  // number or by an earlier opening of this one, and its sequence number
+  // differs from the expected one unless the two are a multiple of 4,096
+  // apart, so the read of that row neither frees it nor moves the lane
+  // head. The reads of a context that stopped after their issue are judged
+  // alike.
   assign release_now = pipe_read[3] & ~back_error & (back_seq == pipe_seq[3]);
 
   always_ff @(posedge clk_core) begin

@@ -206,6 +206,70 @@
     take_lost_slots();
   endtask
 
+  // A damaged next slot that names the row of an earlier opening's flit of the same index
+  // From a core reset, P opens context 0 and stores its flit 10 in bank 2,
+  // row 1; after P has drained and context 0 is cleaned, Q opens context 0
+  // again and stores its flit 10 in bank 2, row 4. Columns 288 and 290 (next
+  // slot bits 0 and 2) on Q's flit 2 turn row 4 into row 1, where P's link
+  // entry for the same flit index still stands; its parity passes. Q must
+  // stop at flit 10 with its final flit, and queues that took no injection
+  // must drain whole afterwards.
+  task automatic stale_link(int rounds);
+    logic [15:0] p;
+    logic [15:0] q;
+
+    note("errors_and_waits: core reset, then a damaged next slot that names an earlier opening's row of the same flit index");
+    settle();
+    core_reset_assert(0.31);
+    cycles(8);
+    core_reset_release(0.57);
+    cycles(16);
+    if (model.live_contexts() != 0) begin
+      bench_fail("stimulus: a context is live after the core reset");
+    end
+
+    p = fresh_queue();
+    push_packet(0, p, 16, 1);
+    wait_responses();
+    if (!model.find(p).index_known || model.find(p).index != 0) begin
+      bench_fail($sformatf("stimulus: queue %h opened context %0d, expected 0", p, model.find(p).index));
+    end
+    resolve_q.push_back(p);
+    wait_idle();
+    cycles(120);
+
+    q = fresh_queue();
+    push_packet(0, q, 2, 1, 0);
+    wait_responses();
+    if (!model.find(q).index_known || model.find(q).index != 0) begin
+      bench_fail($sformatf("stimulus: queue %h opened context %0d, expected 0", q, model.find(q).index));
+    end
+    reg_write_value(INJECT, 32'hC122_0120);
+    for (int i = 2; i < 16; i++) begin
+      send_q[0].push_back(make_flit(q, 0, i == 15));
+    end
+    wait_responses();
+    if (model.find(q).damaged != 10) begin
+      bench_fail($sformatf("errors_and_waits: the model expects the stop at flit %0d, not 10", model.find(q).damaged));
+    end
+
+    // Stop at flit 10 with the final flit, then release the context
+    resolve_q.push_back(q);
+    wait_stopped(q);
+    wait_quiet();
+    reg_expect(LINK_ERRORS, 32'd1, 32'hFFFF_FFFF, "LINK_ERRORS");
+    reg_expect(STATUS, 32'h0000_0001, 32'h0000_00F1, "STATUS");
+    reg_write_value(ERROR_CLEAR, 32'h1);
+    wait_closed(q);
+
+    for (int round = 0; round < rounds; round++) begin
+      packet_round();
+      note($sformatf("errors_and_waits: round %0d of eight 40-flit packets drained whole", round + 1));
+    end
+    take_lost_slots();
+    check_registers();
+  endtask
+
   // Link errors that reach other contexts through the drain
   task automatic drain_errors();
 
@@ -231,6 +295,8 @@
     if (order_released_behind == 0) begin
       bench_fail("stimulus: no stopped context was released while B drained");
     end
+
+    stale_link(4);
   endtask
 
   task automatic test_drain_errors();
