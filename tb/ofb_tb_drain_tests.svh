@@ -270,6 +270,77 @@
     check_registers();
   endtask
 
+  // A damaged next slot that names a live row of a context eight numbers away
+  // From a core reset, Q opens context 0 with flits 0 and 1, seven one-flit
+  // queues take contexts 1 to 7, and R parks 16 flits in context 8, whose
+  // flit 10 stands in bank 2, row 3, like Q's flit 10 in the home bank of
+  // the same lane. Q's flit 10 then goes to bank 2, row 6, and columns 288
+  // and 290 on Q's flit 2 turn row 6 into row 3. Q must stop at flit 10
+  // without taking R's flit or freeing its row, and R and the seven must
+  // drain whole.
+  task automatic cross_link(int rounds);
+    logic [15:0] q;
+    logic [15:0] r;
+    logic [15:0] fill [7];
+
+    note("errors_and_waits: core reset, then a damaged next slot that names a live row of context 8 for the same flit index");
+    settle();
+    core_reset_assert(0.31);
+    cycles(8);
+    core_reset_release(0.57);
+    cycles(16);
+    if (model.live_contexts() != 0) begin
+      bench_fail("stimulus: a context is live after the core reset");
+    end
+
+    q = fresh_queue();
+    push_packet(0, q, 2, 1, 0);
+    wait_responses();
+    foreach (fill[i]) begin
+      fill[i] = fresh_queue();
+      push_packet(0, fill[i], 1, 1);
+    end
+    wait_responses();
+    r = fresh_queue();
+    push_packet(0, r, 16, 1);
+    wait_responses();
+    if (!model.find(q).index_known || model.find(q).index != 0 || !model.find(r).index_known
+        || model.find(r).index != 8) begin
+      bench_fail($sformatf("stimulus: queues %h and %h opened contexts %0d and %0d, expected 0 and 8", q, r,
+                           model.find(q).index, model.find(r).index));
+    end
+    reg_write_value(INJECT, 32'hC122_0120);
+    for (int i = 2; i < 16; i++) begin
+      send_q[0].push_back(make_flit(q, 0, i == 15));
+    end
+    wait_responses();
+    if (model.find(q).damaged != 10) begin
+      bench_fail($sformatf("errors_and_waits: the model expects the stop at flit %0d, not 10", model.find(q).damaged));
+    end
+
+    // Stop at flit 10 with the final flit, then release the context
+    resolve_q.push_back(q);
+    wait_stopped(q);
+    wait_quiet();
+    reg_expect(LINK_ERRORS, 32'd1, 32'hFFFF_FFFF, "LINK_ERRORS");
+    reg_expect(STATUS, 32'h0000_0001, 32'h0000_00F1, "STATUS");
+    reg_write_value(ERROR_CLEAR, 32'h1);
+    wait_closed(q);
+
+    // R and the seven drain whole, then rounds of eight new packets
+    resolve_q.push_back(r);
+    foreach (fill[i]) begin
+      resolve_q.push_back(fill[i]);
+    end
+    wait_idle();
+    for (int round = 0; round < rounds; round++) begin
+      packet_round();
+      note($sformatf("errors_and_waits: round %0d of eight 40-flit packets drained whole", round + 1));
+    end
+    take_lost_slots();
+    check_registers();
+  endtask
+
   // Link errors that reach other contexts through the drain
   task automatic drain_errors();
 
@@ -297,6 +368,7 @@
     end
 
     stale_link(4);
+    cross_link(2);
   endtask
 
   task automatic test_drain_errors();
