@@ -226,7 +226,11 @@ Rows come back to the map in two ways:
 * ``fr_read`` in cycle *r* + 5 returns the row of the read presented in
   cycle *r* at the end of cycle *r* + 6, and ``al_free`` counts it from cycle
   *r* + 7. The top raises it only when the row's own link entry passed the
-  parity and sequence checks, so a read at a damaged next slot frees nothing.
+  parity and sequence checks. Sequence numbers run on across the openings of
+  a context number and start 256 apart for the 16 context numbers, so a read
+  at a damaged next slot frees nothing unless the row it names holds an entry
+  with the expected sequence number (*Interface of the receive overflow
+  buffer*, Link errors, gives these cases).
 * ``fr_valid`` in cycle *f* frees a row that was taken but never written or
   read, and ``al_free`` counts it from cycle *f* + 2.
 

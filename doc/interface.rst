@@ -395,7 +395,11 @@ Link errors
 -----------
 
 Each parked flit has a link entry with even parity and a 12-bit sequence
-number. When a read finds a parity error or a sequence number other than the
+number. The sequence numbers of a context number run on across its openings:
+after a core reset the first flit of context *n* takes 256 x *n*, each further
+flit the next number modulo 4,096, and a new opening of the context number
+starts at the number after the last flit that the opening before it parked.
+When a read finds a parity error or a sequence number other than the
 expected one, the drain of that context stops: no flit of it at or after the
 damaged entry leaves, and one final flit is sent for the queue with
 ``drn_poison`` and ``drn_end`` set, ``drn_bytes`` 0, data 0 and the offset the
@@ -411,11 +415,32 @@ released, and a write to ERROR_CLEAR releases the context that STATUS shows
 when the write is performed. A context that stops between your STATUS read
 and the write is released instead if its number is lower, so read STATUS
 again after the write. A write with no context shown has no effect. Other
-contexts, parking and draining are never affected.
+contexts, parking and draining are never affected by a link error that the
+drain finds.
 
 The slot read at the damaged entry and the slots of the dropped flits that
 were not read before the stop stay lost until the core is reset. Dropped
 flits that were already read behind the damaged entry return their slots.
+
+The parity finds an odd number of flipped bits in a link entry. These even
+numbers of flipped bits pass unseen:
+
+* Flips that stay within the byte count, the end flag, the parity bit and
+  bit 31: the flit leaves with the byte count and end flag that the entry
+  then holds.
+* Flips in the next slot, with or without flips among those bits, when the
+  row that the damaged next slot names holds a link entry with the sequence
+  number that the read there expects: an entry that the same
+  context number wrote for a flit 4,096 sequence numbers away, or a whole
+  multiple of that (an earlier opening, or one that parked more than 4,096
+  flits), or an entry of another context number whose sequence numbers have
+  run on to the same value. The read then takes that row's flit as the
+  context's, frees the row and follows its next slot. Every other row that a
+  damaged next slot names gives a sequence error, and its read frees
+  nothing.
+
+Flips that include a bit of the sequence number give a sequence error at the
+flit whose entry holds them.
 
 Offset errors
 -------------

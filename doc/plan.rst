@@ -91,8 +91,13 @@ for a first flit. When a context closes, the drain frees its unused tail
 slots.
 
 Link entry (32 bits): next slot (11), byte count 1 to 32 (6), end of packet
-(1), sequence number (12, the flit's index in its context modulo 4,096), even
-parity over these 30 bits (1), and a 0.
+(1), sequence number (12), even parity over these 30 bits (1), and a 0. The
+sequence number is the context's base plus the flit's index, modulo 4,096.
+Each context number keeps its base: 256 times the number after a core reset,
+raised by the opening's count of parked flits when the drain has cleaned the
+closed context. The drain expects the base plus its own count of issued
+reads, so an entry that an earlier opening of the number or another number
+wrote fails the check unless the two sequence numbers meet modulo 4,096.
 
 Free rows reach the top ahead of need. Each bank pushes up to two free rows a
 cycle into an eight-deep prefetch queue for it at the top, and counts the
@@ -299,63 +304,47 @@ across the die (-181.9 ps at sign-off into ``u_bank_4``). The outline is fixed
 with the freeze: a die of 543.024 x 354.240 um with the notch described in
 *Top floorplan*, and banks of 82.104 x 146.880 um.
 
-Two RTL changes followed the freeze, each for a path of the top's sign-off run
-that crossed the die after the lookup stage's decision.
+These RTL changes followed the freeze. Each commit names the report line or
+the failing test that asked for it, and the run records *Top timing closure*
+and *Drain and reset repairs* hold the runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 60 40
 
-   * - change
-     - report line
-     - effect
+   * - the RTL
+     - its test
    * - The context table reads the tail slot of the lane that the drain frees
-       through its own read, instead of through the lane that every context's
+       through a read of its own, apart from the lane that every context's
        park decision reads. Only closed contexts are cleaned, and the
-       decisions read only live ones, so the outcome is the same. An assertion
-       checks that no context is live and being cleaned at once.
-     - ``u_control.u_drain_sequencer.clean_lane[1]`` to
-       ``u_control.u_arrival_b.data_select``, -85.6 ps, 48 endpoints (layout
-       A of *Top timing closure*)
-     - the cleaning lane leaves the decision paths of both ports
-   * - The arrival stage's data selects load the read select every cycle
-       instead of when a flit leaves the lookup stage. A write command reads
-       them only in the cycle after a flit left, when both agree.
-     - ``u_control.u_context_table.count[5][0]`` to
-       ``u_control.u_arrival_b.data_select[7][4]``, -56.0 ps (layout B)
-     - the decision to leave no longer crosses the die to the west edge
-
-Both passed the bench, coverage and the mutant run (27 of 30 caught, as
-before). The outline stays as frozen, and from the freeze on the configuration
-names it (see *Top floorplan*).
-
-Three repairs followed Release 1.1, each for a fault shown at the ports of the
-released RTL and each with a test that fails without it (run record *Drain and
-reset repairs*).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 35 30
-
-   * - change
-     - fault
-     - test
-   * - A read no longer frees its row in the bank. The bank holds each read's
-       row for five cycles, and the top frees it through ``fr_read`` only when
-       the row's own link entry passed the parity and sequence checks.
-     - Two flipped next-slot bits pass the link parity, and the read of the
-       named row freed a row that another context owned.
-     - ``errors_and_waits``, double next-slot flips by INJECT followed by
+       decisions read only live ones. An assertion checks that no context is
+       live and being cleaned at once.
+     - the bench, coverage and the mutant run
+   * - The arrival stage's data selects load the read select every cycle. A
+       write command reads them only in the cycle after a flit left the
+       lookup stage, when both agree.
+     - the bench, coverage and the mutant run
+   * - The bank holds each read's row for five cycles and frees it only on
+       ``fr_read``, which the top raises when the row's own link entry passed
+       the parity and sequence checks.
+     - ``errors_and_waits``: double next-slot flips by INJECT followed by
        traffic on other queues
+   * - A link entry's sequence number is the context number's base plus the
+       flit's index; the bases start 256 apart after a core reset and run on
+       across the openings of each context number (see *Slots, contexts and
+       lanes* above).
+     - ``errors_and_waits``: a damaged next slot that names an earlier
+       opening's row of the same flit index, and one that names a live row of
+       context 8
    * - The drain order is an age matrix over the queued contexts, and a
        context leaves it when it is popped or when it closes.
-     - A context released by ERROR_CLEAR while it waited behind another kept
-       its place, and a later context with its number was served there.
-     - ``errors_and_waits``, ERROR_CLEAR behind another context and a new
-       queue in the released number
+     - ``errors_and_waits``: ERROR_CLEAR while the stopped context waits
+       behind another, then a new queue in its number
    * - The reset synchronizer ends in a clocked resample flop, in both
-       domains.
-     - The register domain's synchronizer drove 38 synchronous resets of the
-       register front end straight from its asynchronously cleared stages.
+       domains, so assertion reaches synchronous resets only through clocked
+       flops.
      - ``make reset-paths`` on the top's netlist
+
+The outline stays as frozen, and from the freeze on the configuration names
+it (see *Top floorplan*).
 

@@ -325,8 +325,15 @@ Runs
        flits, then takes flits on port B with a link error on the *k*-th, B
        is resolved as the next one is sent, and ERROR_CLEAR releases A while
        B drains at one flit in four. D then opens context 2 after C is
-       resolved, and every flit of C must leave before D's. STATUS is read
-       after each of these cases.
+       resolved, and every flit of C must leave before D's. Then, twice from
+       a core reset, columns 288 and 290 on flit 2 of a 16-flit queue in
+       context 0 send the read of its flit 10 to a row that holds a link
+       entry for flit 10 with the same parity: first the row of an earlier
+       queue in context 0, which has drained, then the live row of a queue
+       in context 8. The queue stops at flit 10 with its final flit,
+       LINK_ERRORS reads 1, the other queues drain whole, and four (then two)
+       rounds of eight 40-flit packets follow. STATUS is read after each of
+       these cases.
      - R11, R14
    * - ``refusals``
      - Sixteen live contexts and a seventeenth faulting queue (refused with
