@@ -125,7 +125,8 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
 
 # The drain output's buffer clock gates behind a delay buffer on each clock leaf, repaired again
 TOP_GATES_SCRIPT = $(TOOLS_DIR)/hooks/top_gates.tcl
-TOP_GATES_INPUTS = $(TOP_BUILD)/eco.odb $(TOP_GATES_SCRIPT) $(TOP_ROOT)/constraints/ofb_top.func.sdc
+TOP_GATES_INPUTS = $(TOP_BUILD)/eco.odb $(TOP_GATES_SCRIPT) $(TOP_ROOT)/constraints/ofb_top.func.sdc \
+  $(TOP_SCRIPTS)/top_budgets.tcl $(TOP_ROOT)/constraints/ofb_bank.sdc $(TOP_BANK_VIEWS)/ofb_bank_clock.txt
 $(eval $(call top_stamp,gates,$(TOP_GATES_INPUTS)))
 
 $(TOP_BUILD)/gates.odb: $(TOP_BUILD)/gates.inputs
