@@ -4,18 +4,18 @@ ofb_bank,bench_drain_latency_max,6
 ofb_bank,bench_drain_latency_spread,0
 ofb_bank,bench_drain_rate,0.778
 ofb_bank,bench_park_rate,2
-ofb_bank,cell_area_um2,3158.77
+ofb_bank,cell_area_um2,3168.12
 ofb_bank,core_area_um2,11566
 ofb_bank,die_area_um2,12059.4
 ofb_bank,excepted_endpoints,0
 ofb_bank,exceptions,2
-ofb_bank,hold_slack_ns,0.011196
+ofb_bank,hold_slack_ns,0.012384
 ofb_bank,period_ns,0.914
-ofb_bank,power_mw,33.399
-ofb_bank,setup_slack_ns,0.008373
+ofb_bank,power_mw,33.3763
+ofb_bank,setup_slack_ns,0.005746
 ofb_bank,synth_cells,14795
 ofb_bank,timed_endpoints,15568
-ofb_bank,wire_length_um,178138
+ofb_bank,wire_length_um,178613
 ofb_top,bench_cycles,4837
 ofb_top,bench_drain_latency_max,6
 ofb_top,bench_drain_latency_spread,0
