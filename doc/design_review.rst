@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each worked concrete cases through it and reported
 the faults that they could show. The plan was then changed. A second review
 of the plan, also from the requirements and the plan alone, added the cases
-R11 to R16. The table gives each failing case, its severity, the fix, and the
+R11 to R16, and a review of the link entry's sequence bases, from the
+requirements, the plan and the interface's link errors, added R17 to R21. The table gives each failing case, its severity, the fix, and the
 test or run that covers it. Bench runs are named as in *Verification*, model
 checks as in *Model checking of the parking protocol*.
 
@@ -137,3 +138,48 @@ checks as in *Model checking of the parking protocol*.
      - Two more ``clk_core`` flops after the reset synchronizer drive every
        synchronous reset, so assertion is timed like release.
      - timing of the reset tree in sign-off; bench ``resets``
+   * - R17
+     - A core reset sets every sequence base back to 256 times the context
+       number, and the link rows keep their entries, so the first opening of
+       a context number after a reset writes the numbers of the first
+       opening after the previous reset. A double next-slot flip that names
+       such a row passes.
+     - moderate
+     - None in the RTL: clearing the link rows after a reset would take a
+       sweep in every bank. The case is stated in *Interface of the receive
+       overflow buffer*, Link errors.
+     - not tested
+   * - R18
+     - Bases 256 apart separate two context numbers only while their flit
+       indices differ by less than 256 times the difference of the numbers:
+       flit 256 of context 0 carries the number of flit 0 of context 1.
+     - moderate
+     - None in the RTL. The interface states the exact rule and the effect
+       on the owner of the row.
+     - bench ``errors_and_waits`` (a live row of context 8 for the same
+       index, inside the separation)
+   * - R19
+     - A context number reopened before its cleaning is done would see its
+       base rise in mid-opening, and a healthy queue would stop with a link
+       error.
+     - minor
+     - A context number is free only when neither live nor being cleaned,
+       and the base rises in the cycle that ends the cleaning; the plan
+       states it.
+     - the context table's assertion that no context is live and being
+       cleaned at once; every bench run that reuses context numbers under
+       traffic (``workload``, ``wrap``) passes with the model's data checks
+   * - R20
+     - Next-slot flips in the last eight entries that the drain reads are
+       never followed, so they cause no link error, where the interface said
+       every damaged next slot did.
+     - minor
+     - The interface lists the case.
+     - not tested
+   * - R21
+     - The plan gave the parity over 30 bits and did not say whether the
+       check includes bit 31, so a single flip there could pass.
+     - minor
+     - The bank's check is the XOR of all 32 bits, as *Bank partition*
+       states; the plan says so too.
+     - not tested (INJECT has no column for bit 31)

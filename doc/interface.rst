@@ -395,10 +395,11 @@ Link errors
 -----------
 
 Each parked flit has a link entry with even parity and a 12-bit sequence
-number. The sequence numbers of a context number run on across its openings:
-after a core reset the first flit of context *n* takes 256 x *n*, each further
-flit the next number modulo 4,096, and a new opening of the context number
-starts at the number after the last flit that the opening before it parked.
+number. The sequence numbers of a context number run on across its openings.
+Flit *i* of an opening takes the context number's base plus *i*, modulo
+4,096. After a core reset the base of context *n* is 256 x *n*, and a new
+opening of the context number starts at the number after the last flit that
+the opening before it parked.
 When a read finds a parity error or a sequence number other than the
 expected one, the drain of that context stops: no flit of it at or after the
 damaged entry leaves, and one final flit is sent for the queue with
@@ -422,25 +423,37 @@ The slot read at the damaged entry and the slots of the dropped flits that
 were not read before the stop stay lost until the core is reset. Dropped
 flits that were already read behind the damaged entry return their slots.
 
-The parity finds an odd number of flipped bits in a link entry. These even
-numbers of flipped bits pass unseen:
+The parity check covers all 32 bits of a link entry and finds an odd number
+of flipped bits. These even numbers of flipped bits pass unseen:
 
 * Flips that stay within the byte count, the end flag, the parity bit and
-  bit 31: the flit leaves with the byte count and end flag that the entry
+  bit 31. The flit leaves with the byte count and end flag that the entry
   then holds.
-* Flips in the next slot, with or without flips among those bits, when the
-  row that the damaged next slot names holds a link entry with the sequence
-  number that the read there expects: an entry that the same
-  context number wrote for a flit 4,096 sequence numbers away, or a whole
-  multiple of that (an earlier opening, or one that parked more than 4,096
-  flits), or an entry of another context number whose sequence numbers have
-  run on to the same value. The read then takes that row's flit as the
-  context's, frees the row and follows its next slot. Every other row that a
-  damaged next slot names gives a sequence error, and its read frees
-  nothing.
+* Flips in the next slot of one of the last eight entries that a context's
+  drain reads. The drain never follows those next slots, and the tail slots
+  that they name are freed from the context's own state.
+* Flips in any other next slot, with or without flips among the bits above,
+  when the row that the damaged next slot names holds an entry with good
+  parity and the sequence number that the read there expects. Flit *i* of
+  context *n* expects its base plus *i*, modulo 4,096, and every entry holds
+  the number that its writer gave it. Such an entry can be one that the same
+  context number wrote a multiple of 4,096 numbers away (an earlier opening,
+  or an opening that parked more than 4,096 flits). It can be one of another
+  context number: after a core reset, flit *i* of context *n* and flit *j* of
+  context *m* carry the same number when *i* - *j* = 256 x (*m* - *n*)
+  modulo 4,096 (flit 256 of context 0 and flit 0 of context 1, say), and
+  later bases depend on the traffic. It can be one written before the last
+  core reset, since the reset sets every base back to 256 times the context
+  number and the rows keep their entries. And it can be a row never written
+  since power-up, or one whose own entry has flipped sequence bits that give
+  the expected number. The read then takes that row's flit as the context's,
+  frees the row and follows its next slot. A context that owned the row
+  later reads a row that was freed under it, and stops with a link error if
+  the row has been written since, or frees it a second time.
 
-Flips that include a bit of the sequence number give a sequence error at the
-flit whose entry holds them.
+Every other row that a damaged next slot names gives a parity or sequence
+error, and its read frees nothing. Flips that include a bit of the sequence
+number give a sequence error at the flit whose entry holds them.
 
 Offset errors
 -------------

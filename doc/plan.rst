@@ -97,7 +97,11 @@ Each context number keeps its base: 256 times the number after a core reset,
 raised by the opening's count of parked flits when the drain has cleaned the
 closed context. The drain expects the base plus its own count of issued
 reads, so an entry that an earlier opening of the number or another number
-wrote fails the check unless the two sequence numbers meet modulo 4,096.
+wrote fails the check unless the two sequence numbers meet modulo 4,096. A
+context number is allocated again only once its cleaning is done, and the
+base rises in the cycle that ends the cleaning, so the first park of the next
+opening reads the raised base. The bank's check covers all 32 bits of the
+entry, bit 31 included.
 
 Free rows reach the top ahead of need. Each bank pushes up to two free rows a
 cycle into an eight-deep prefetch queue for it at the top, and counts the

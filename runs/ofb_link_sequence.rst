@@ -1,0 +1,112 @@
+Link sequence repair
+====================
+
+A fault was shown at the ports of the RTL of ``f00dc22``: a damaged next slot
+that names a row whose stale link entry holds the sequence number the drain
+expects is taken as the context's flit. The mend (``9d62527``) gives each
+context number a sequence base that runs on across its openings, 256 times
+the number after a core reset (*Interface of the receive overflow buffer*,
+Link errors; *Receive overflow buffer: plan*, Slots, contexts and lanes).
+This record gives the tests, the layout runs that followed on top of the
+drain and reset repairs of *Drain and reset repairs*, and the sign-off of the
+result.
+
+The fault
+---------
+
+Flit *i* of a context carried the sequence number *i*, whatever the opening.
+From a core reset, queue P opens context 0 and stores its flit 10 in bank 2,
+row 1; after P drains, queue Q opens context 0 again and stores its flit 10 in
+bank 2, row 4. INJECT columns 288 and 290 (next-slot bits 0 and 2) on Q's
+flit 2 make its link entry name row 1, and the parity still passes. The
+drain read row 1 for Q's flit 10, found P's entry with sequence number 10,
+took it as Q's flit, freed the row (``fr_read``) and followed its next slot.
+The same held for a live row of the context eight numbers away, whose flit
+*i* shares the home bank.
+
+Tests
+-----
+
+Both sequences run at the end of ``errors_and_waits`` (and of
+``+test=drain_errors``), each from a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - test
+     - on the RTL of ``f00dc22``
+     - on the mended RTL
+   * - P drains 16 flits in context 0; Q opens context 0 again and takes
+       columns 288 and 290 on flit 2; then four rounds of eight 40-flit
+       packets
+     - ``drain port: final flit of a link error on queue f48e seen as poison
+       0 end 0 bytes 32 offset 01a62e0, expected poison, end, 0 bytes, data
+       0``: Q's flit 10 left with P's data and no stop
+     - passes: Q stops at flit 10 with its final flit, LINK_ERRORS 1, every
+       later queue drains whole, one slot lost
+   * - Q opens context 0, seven one-flit queues contexts 1 to 7, R parks 16
+       flits in context 8 (its flit 10 in bank 2, row 3); columns 288 and
+       290 on Q's flit 2 send Q's read of flit 10 from row 6 to row 3; then
+       two rounds
+     - fails alike; so does a copy of the mended RTL with every sequence base
+       0 after reset (``queue 2ff3 ... seen as poison 0 end 0 bytes 32``),
+       which the first sequence does not catch
+     - passes
+
+The rows were read once from a simulation that printed each write command
+(bank, row, link entry); the bench itself does not look inside the design.
+All thirteen bench runs pass in the simulator, and ``signoff run
+signoff/ofb_top.toml --only design,bench,coverage,mutants`` passed all four
+groups on ``9d62527`` (the mutant run keeps the one argued survivor on
+``cross_addr``).
+
+Layout runs
+-----------
+
+The bank's RTL did not change, so its build of ``ec5fa7e`` stands (LEF,
+views and GDS the same). The top was laid out again from synthesis with the
+flow of ``f00dc22``, on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - run
+     - change
+     - result
+   * - L1
+     - ``9d62527``, the flow as it was
+     - synthesis to final in about 19 minutes. Tree latency 289 to 573 ps
+       (skew 284 ps), mean register arrival 540.6 ps (bank pin target
+       267.3 ps, against 237.4 ps on ``ec5fa7e``). Routed without overflow.
+       The repair on the routed top started at -106.0 ps setup and -65.7 ps
+       hold; its pass with the budget limits ended 40.1 ps short of them on
+       ``u_bank_7/ij_column_0[1]``, and its pass on the constraints at
+       -20.5 ps, on the enables of five of the seven clock gates of the
+       drain output's buffer (``drn_ready`` through five cells; gate clocks
+       at 405 to 437 ps against a mean of about 590 ps); hold +3.2 ps
+   * - e1
+     - a scratch session on L1's repaired database: a BUFx2 before the
+       clock pins of the gates of each of their two clock leaves, then the
+       routed repair
+     - read again in a new session: setup +10.1 ps, hold +3.0 ps. Read in
+       the same session it showed -24.7 ps, since the port delays count
+       from the register nearest the mean arrival, which the constraints had
+       chosen among the buffer entries behind those gates
+   * - L2
+     - ``27d5cb4``/``425d696``: that step as a stage of its own
+       (``tools/hooks/top_gates.tcl``) between the repair and the final
+       stage, the buffers placed before the constraints are read
+     - the stage's reading +10.2 ps, hold +3.0 ps. Flat timing: SS ``func``
+       setup -1.4 ps on ``arr_b_offset[0]`` (many hold buffers from the
+       input hold margin, and a reference register 5.5 ps later than the
+       top's own reading), hold +5.8 ps; SS ``shift`` +464.2 / +5.8 ps; FF
+       ``func`` +186.1 / +2.9 ps; FF ``shift`` +673.0 / +2.9 ps; five budget
+       groups over at SS
+   * - L3
+     - ``a74dcc3``/``7963445``: the stage repairs against input delays 15 ps
+       later than the constraints', then again with the budget limits
+     - the limits' pass ended 39.9 ps short on ``u_bank_7/ij_column_0[1]``
+       (110 endpoints); the stage's reading +8.3 ps with the later inputs,
+       hold +3.0 ps. Flat timing below
