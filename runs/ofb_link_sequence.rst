@@ -110,3 +110,58 @@ flow of ``f00dc22``, on 8 threads.
      - the limits' pass ended 39.9 ps short on ``u_bank_7/ij_column_0[1]``
        (110 endpoints); the stage's reading +8.3 ps with the later inputs,
        hold +3.0 ps. Flat timing below
+   * - e2
+     - a scratch session on L3's database: the 19 INJECT registers and the
+       inverters behind them moved to x = 60 um in the central channel, the
+       427 buffers of their fanout trees removed, their clock pins hung on
+       the nearest clock leaf (7 um away), then the routed repair with and
+       without the budget limits
+     - the repair started at -1,641.4 ps with 773 pins at their slew and
+       load limits, and undid four of its rounds for routing violations (best
+       -402.6 ps); stopped. Such a move needs buffering before routing, that
+       is at placement, where each change gave the top a different tree
+       (*Flat timing closure*)
+
+Flat timing of L3
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS
+     - hold WNS
+     - budget groups over
+   * - SS, ``func``
+     - +10.0 ps
+     - +5.7 ps
+     - 5
+   * - SS, ``shift``
+     - +463.0 ps
+     - +5.7 ps
+     - 6
+   * - FF, ``func``
+     - +181.7 ps
+     - +3.0 ps
+     - 0
+   * - FF, ``shift``
+     - +672.3 ps
+     - +3.0 ps
+     - 0
+
+The interface table passes in every case. The groups over at SS::
+
+    u_bank_3  write         700    708.4     -8.4  wa_data[203]
+    u_bank_4  write         700    703.2     -3.2  wa_valid
+    u_bank_5  elbow_out     640    640.6     -0.6  rt_link_next[4]
+    u_bank_7  write         700    714.3    -14.3  wa_link[5]
+    u_bank_7  elbow_in      620    666.9    -46.9  ij_column_0[1]
+    u_bank_5  scan_in      4520   4521.1     -1.1  scan_in[0]      (shift only)
+
+``ij_column_0[1]`` runs from the INJECT register at x = 431 um west along the
+central channel to x = 64 um, north over ``u_bank_5`` to the north channel
+and east to ``u_bank_7``, about 690 um through 17 buffers; ``wa_link[5]``
+from port A's write register at x = 296 um takes the same way, about 550 um.
+The repair with the budget limits read ``u_bank_7/ij_column_0[1]`` 39.9 ps
+short and 110 endpoints over their limits, and changed nothing more. The
+budgets stay open.

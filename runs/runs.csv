@@ -90,3 +90,13 @@ ofb_flat_closure_F,2026-12-25,ofb_top,flat timing SS shift,0.3278,0.0,0.0051,,,,
 ofb_flat_closure_F,2026-12-25,ofb_top,flat timing FF func,0.2078,0.0,0.0031,,,,,d342586 layouts: met; budgets pass
 ofb_flat_closure_F,2026-12-25,ofb_top,flat timing FF shift,0.6016,0.0,0.0031,,,,,d342586 layouts: met; budgets pass
 ofb_flat_closure_F,2026-12-25,ofb_top,sign-off,0.0143,0.0,0.0016,,,188503,,d342586 layouts: SIGNOFF OPEN (28 passed; open: goals, the drain rate)
+ofb_link_sequence_L1,2026-12-26,ofb_top,eco,-0.0205,-0.0621,0.0032,0,,188503.3,120988,9d62527: repair on the routed top ends on the enables of the drain output's buffer clock gates (flow report)
+ofb_link_sequence_L2,2026-12-26,ofb_top,final,0.0102,0.0,0.0030,0,,188503.3,,425d696: delay buffers before the gates' clock pins and a repair (stage's own reading)
+ofb_link_sequence_L2,2026-12-26,ofb_top,flat timing SS func,-0.0014,-0.0014,0.0058,,,,,425d696 layouts: FLAT FAIL on arr_b_offset[0]; FLAT BUDGETS FAIL (5 groups over)
+ofb_link_sequence_L3,2026-12-26,ofb_top,final,0.0083,0.0,0.0030,0,,188503.3,121664,7963445: inputs repaired 15 ps later, then within the budget limits (stage's own reading with the later inputs)
+ofb_link_sequence_L3,2026-12-26,ofb_top,flat timing SS func,0.0100,0.0,0.0057,,,,,7963445 layouts: met; FLAT BUDGETS FAIL (5 groups over; u_bank_7 elbow inputs 666.9 ps of 620)
+ofb_link_sequence_L3,2026-12-26,ofb_top,flat timing SS shift,0.4630,0.0,0.0057,,,,,7963445 layouts: met; FLAT BUDGETS FAIL (6 groups over)
+ofb_link_sequence_L3,2026-12-26,ofb_top,flat timing FF func,0.1817,0.0,0.0030,,,,,7963445 layouts: met; budgets pass
+ofb_link_sequence_L3,2026-12-26,ofb_top,flat timing FF shift,0.6723,0.0,0.0030,,,,,7963445 layouts: met; budgets pass
+ofb_link_sequence_e2,2026-12-26,ofb_top,eco,-0.4026,,0.0031,,,188503.3,,scratch session on the L3 database: INJECT registers moved west and their 427 buffers removed; repair rounds undone for routing violations; stopped
+ofb_link_sequence_L3,2026-12-26,ofb_bank,sign-off,0.0057,0.0,0.0124,,,11566,,7963445 layouts (the bank of ec5fa7e): SIGNOFF PASS (28 passed; figures written by --record)
