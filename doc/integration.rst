@@ -301,19 +301,17 @@ synchronizers released so that scan controls every flop.
    * - ``scan_in[46:32]``, ``scan_out[46:32]``
      - 15 of the top
      - ``clk_core``
-     - 1,071 to 1,072
+     - 1,084
    * - ``scan_in[47]``, ``scan_out[47]``
      - 1 of the top
      - ``clk_reg``
      - 79
 
-On the layouts of commit ``ec5fa7e`` (run record *Drain and reset repairs*)
-``make scan-top`` shifted all 48 chains of the top, 44,515 flops, on the final
+On the layouts of commit ``7963445`` (run record *Link sequence repair*)
+``make scan-top`` shifted all 48 chains of the top, 44,707 flops, on the final
 netlists, which gave the chain lengths above, and ``make scan-bank`` the bank's
-4 chains of 3,546 flops. The
-four flops
-of the two reset synchronizers have asynchronous resets and no scan twin, and
-are the only flops off the chains.
+4 chains of 3,546 flops. The four flops of the two reset synchronizers have
+asynchronous resets and no scan twin, and are the only flops off the chains.
 
 Timing views and corners
 ------------------------
@@ -568,10 +566,10 @@ Known limits
   (``make bank-rows``), which binds into the bank and so stands outside the
   sign-off bench; the sign-off's mutant check of the bank counts its two
   free-map mutants as survivors.
-* The hand-off check fails three arcs against its 2 ps tolerance, each more
-  pessimistic in the view than in OpenSTA: the bank's ``rst_core_n`` setup at
-  SS (4.02 ps) and hold at FF (2.54 ps), and the top's ``reg_wdata`` hold at
-  FF (8.32 ps) (*Hand-off views*, Arcs against the timer).
+* The hand-off check fails the bank's ``rst_core_n`` arcs against its 2 ps
+  tolerance, each more pessimistic in the view than in OpenSTA: setup at SS
+  (4.02 ps) and hold at FF (2.54 ps) (*Hand-off views*, Arcs against the
+  timer).
 * When the simulator starts every register from a random value, the top's
   assertion that at most one bank returns a cycle fires before the first
   reset. Start the RTL from zeros or ignore it before reset.
@@ -682,9 +680,9 @@ the kit's output buffers. The views are written by the layout tool's timer
 and read back by OpenSTA, and the two differ by more than this on one path
 (below).
 
-The figures are from ``make handoff`` at commit ``ec5fa7e``, on the layouts
-of that commit (run record *Drain and reset repairs*), with the top's views
-written without clock uncertainty. Each cell gives the view's worst
+The figures are from ``make handoff`` on the layouts of commit ``7963445``
+(run record *Link sequence repair*; the bank is that of ``ec5fa7e``), with
+the top's views written without clock uncertainty. Each cell gives the view's worst
 arc, the timer's, and the largest difference of one port from its own path,
 in ps:
 
@@ -722,56 +720,55 @@ in ps:
      - 198.87, 198.89, -0.20
    * - ``ofb_top``
      - ``arr_*`` in
-     - -187.82, -187.78, -0.04
-     - 294.37, 294.31, +0.06
+     - -104.07, -103.96, -0.11
+     - 253.61, 253.60, +0.01
    * -
      - ``arr_*`` out
-     - 794.25, 793.64, +0.81
-     - 384.11, 384.05, -0.16
+     - 857.23, 856.21, +1.46
+     - 410.57, 410.62, -0.31
    * -
      - ``drn_*`` in
-     - -66.84, -67.17, +0.33
-     - 296.59, 296.60, -0.01
+     - -84.88, -85.14, +0.26
+     - 246.17, 244.49, +1.68
    * -
      - ``drn_*`` out
-     - 858.13, 857.47, +1.51
-     - 393.41, 393.60, -0.50
+     - 843.02, 841.62, +1.44
+     - 359.55, 359.73, -0.39
    * -
      - ``res_*`` in
-     - -277.30, -277.29, -0.01
-     - 301.97, 301.93, +0.04
+     - -235.98, -235.95, -0.03
+     - 251.32, 251.29, +0.03
    * -
      - ``reg_*`` in
-     - 626.75, 626.72, +0.03
-     - -36.99, -45.31, **+8.32**
+     - 768.25, 768.29, -0.04
+     - -91.16, -91.36, +0.20
    * -
      - ``reg_*`` out
-     - 1088.68, 1087.98, +0.80
-     - 267.59, 267.73, -0.26
+     - 1016.81, 1015.95, +1.02
+     - 383.96, 384.05, -0.21
    * -
      - resets
-     - 293.44, 293.49, -0.05
+     - -39.17, -39.39, +0.22
      - no hold arc, no hold path
    * -
      - ``scan_*`` in
-     - 424.69, 424.66, +0.03
-     - 256.16, 256.13, +0.03
+     - 343.05, 343.15, -0.10
+     - 244.14, 244.09, +0.05
    * -
      - ``scan_*`` out
-     - 1215.96, 1215.49, +0.80
-     - 290.27, 290.45, -0.50
+     - 1194.69, 1193.75, +1.03
+     - 445.84, 446.00, -0.39
 
-The check fails on three groups, so ``make handoff`` fails. The bank's
+The check fails on two groups, so ``make handoff`` fails. The bank's
 ``rst_core_n`` arcs are 4.02 ps (setup at SS) and 2.54 ps (hold at FF) more
 pessimistic in the views than in OpenSTA. On the layouts of Release 1.1 the
 whole setup difference (5.26 ps) lay in one stage, an ``AO33x2_ASAP7_75t_R``
 whose ``A1`` and ``B1`` inputs share a net, which the layout tool's timer
 gives 65.53 ps and OpenSTA 60.36 ps at the same input slew and load, and the
-layout tool's timer reproduced the view; the new layout has not been traced
-that far. The top's ``reg_wdata`` hold arc at FF is 8.32 ps more pessimistic
-in the view (-36.99 ps) than in OpenSTA (-45.31 ps); its cause has not been
-traced. All three differences lie on the pessimistic side of the views, and
-they stay listed as misses rather than widening the tolerance.
+layout tool's timer reproduced the view; the layout of ``ec5fa7e`` has not
+been traced that far. Both differences lie on the pessimistic side of the
+views, and they stay listed as misses rather than widening the tolerance.
+Every arc of the top is within the tolerance.
 
 ``scan_en`` and ``test_mode`` have setup and hold arcs in the top's views, but
 the top's constraints give them no input delay, so the timer has no path to
