@@ -45,36 +45,45 @@ set core_inputs [get_ports {arr_a_valid arr_a_fault arr_a_data* arr_a_queue* arr
 for {set bit 0} {$bit < 47} {incr bit} {
   lappend core_inputs [get_ports "scan_in\[$bit\]"]
 }
-set core_reference [at_mean_arrival clk_core]
-set_input_delay {*}$core_reference -min -40 $core_inputs
+set_input_delay {*}[at_mean_arrival clk_core] -min -40 $core_inputs
 
-# Repair setup from the core clock's inputs against a 15 ps later arrival
-# Flat timing counts the port delays from the register nearest the mean arrival over the banks'
-# registers as well: on the layout of 27d5cb4 it read arr_b_offset[0] at -1.4 ps at SS, where
-# this stage's own reading ended at +9.8 ps. Only this session sees the later arrival.
-set_input_delay {*}$core_reference -max [expr {410 + 15}] [get_ports {arr_a_valid arr_a_fault arr_a_data* arr_a_queue*
-  arr_a_offset* arr_a_bytes* arr_a_end arr_b_valid arr_b_fault arr_b_data* arr_b_queue* arr_b_offset* arr_b_bytes* arr_b_end}]
-set_input_delay {*}$core_reference -max [expr {370 + 15}] [get_ports drn_ready]
-set_input_delay {*}$core_reference -max [expr {500 + 15}] [get_ports {res_valid res_queue*}]
-
-# The new clock nets have no wires yet: the first repair routes them before it extracts
+# Route the new clock nets in a first repair
 estimate_parasitics -placement
 report_checks -corner slow -path_delay max -to [get_pins u_drain_output.g_buffer*.u_gate.u_icg/ENA] \
   -group_path_count 8 -endpoint_path_count 1 -digits 1 -format end
 repair_routed_timing -setup_margin 8 -hold_margin 3 -all_gains -more_rounds -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
-# Repair again within the bank port budgets
-# The repair before this stage takes its budget limits back for a last pass on the constraints
-# alone, and flat timing of the layout of 27d5cb4 then read five budget groups over their
-# maximum (u_bank_7's elbow inputs 46.9 ps over, its write inputs 14.3 ps, u_bank_3's 8.2 ps).
+# Read the constraints again on the extracted wires
+# The port delays count from the register nearest the mean arrival, which the constraints
+# choose when they are read. Chosen before any parasitics, it ran 23 ps ahead of the register
+# that sign-off chose on the layout of 7963445, and sign-off read arr_a_data[244] at -0.5 ps
+# where this stage had read it with 23 ps to spare.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route_gates.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route_gates.spef
 }
+read_sdc $::env(TOP_FUNC_SDC)
+set_propagated_clock [all_clocks]
+set core_reference [at_mean_arrival clk_core]
+puts "gate clocks: port delays from [get_full_name [lindex $core_reference 3]]"
+set_input_delay {*}$core_reference -min -40 $core_inputs
+
+# Repair setup from the core clock's inputs against a 5 ps later arrival
+# Sign-off's extraction read the input paths about 1 ps slower than this stage's.
+set_input_delay {*}$core_reference -max [expr {410 + 5}] [get_ports {arr_a_valid arr_a_fault arr_a_data* arr_a_queue*
+  arr_a_offset* arr_a_bytes* arr_a_end arr_b_valid arr_b_fault arr_b_data* arr_b_queue* arr_b_offset* arr_b_bytes* arr_b_end}]
+set_input_delay {*}$core_reference -max [expr {370 + 5}] [get_ports drn_ready]
+set_input_delay {*}$core_reference -max [expr {500 + 5}] [get_ports {res_valid res_queue*}]
+
+# Repair again within the bank port budgets
+# The repair before this stage takes its budget limits back for a last pass on the constraints
+# alone, and flat timing of the layout of 27d5cb4 then read five budget groups over their
+# maximum (u_bank_7's elbow inputs 46.9 ps over, its write inputs 14.3 ps, u_bank_3's 8.2 ps).
 source $::env(TOP_SCRIPTS)/top_budgets.tcl
 repair_routed_timing -setup_margin 8 -hold_margin 3 -all_gains -more_rounds -extract_args [list -ext_model_file $::env(RCX_RULES)]
 budget_limits_reset
+repair_routed_timing -setup_margin 8 -hold_margin 3 -all_gains -more_rounds -extract_args [list -ext_model_file $::env(RCX_RULES)]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route_gates.spef
 foreach corner {slow fast} {
