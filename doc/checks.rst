@@ -568,12 +568,13 @@ routed top and repair it against the budgets as well (*Flat timing closure*):
      - +3.1 ps
      - 0
 
-The layouts of ``7963445`` carry the link sequence repair: the bank as on
+The layouts of ``59b4ca9`` carry the link sequence repair: the bank as on
 ``ec5fa7e``, the top laid out again from synthesis, with a stage after the
 repair on the routed top that clocks the drain output's buffer gates through a
-delay buffer and repairs again, against input delays 15 ps later than the
-constraints' and then within the budget limits (run record *Link sequence
-repair*). ``make flat-timing`` on them, each case in the working build:
+delay buffer, reads the constraints again on the extracted wires and repairs
+within the budget limits and then on the constraints (run record *Link
+sequence repair*). ``make flat-timing`` on them, each case in the working
+build:
 
 .. list-table::
    :header-rows: 1
@@ -584,36 +585,35 @@ repair*). ``make flat-timing`` on them, each case in the working build:
      - hold WNS
      - budget groups over
    * - SS, ``func``
-     - +10.0 ps
+     - +15.1 ps
      - 0
-     - +5.7 ps
-     - 5: ``u_bank_7`` elbow inputs 666.9 ps of 620 (``ij_column_0[1]``) and
-       write inputs 714.3 ps of 700 (``wa_link[5]``), ``u_bank_3`` and
-       ``u_bank_4`` write inputs 708.4 and 703.2 ps, ``u_bank_5`` elbow
-       outputs 640.6 ps of 640
+     - +5.8 ps
+     - 4: ``u_bank_7`` elbow inputs 666.3 ps of 620 (``ij_column_0[1]``) and
+       write inputs 712.1 ps of 700 (``wb_valid``), ``u_bank_3`` and
+       ``u_bank_4`` write inputs 708.2 and 701.6 ps
    * - SS, ``shift``
-     - +463.0 ps
+     - +463.9 ps
      - 0
-     - +5.7 ps
-     - 6: the same, and ``u_bank_5``'s scan input, 4,521.1 ps of 4,520
+     - +5.8 ps
+     - 4: the same
    * - FF, ``func``
-     - +181.7 ps
+     - +186.8 ps
      - 0
-     - +3.0 ps
+     - +2.9 ps
      - 0
    * - FF, ``shift``
-     - +672.3 ps
+     - +672.8 ps
      - 0
-     - +3.0 ps
+     - +2.9 ps
      - 0
 
 The interface table passes in every case. The budget misses are the routes
 from the central channel to the north channel, which go round by the west
 column: ``ij_column_0[1]`` runs from the INJECT register at x = 431 um west
 along the channel to x = 64 um, north and back east to ``u_bank_7``, about
-690 um, and ``wa_link[5]`` from the write register at x = 296 um about
-550 um. The repair with the budget limits ended 39.9 ps short of them, on 110
-endpoints. ``make flat-timing`` therefore fails on the budgets.
+690 um, and the write commands from the write registers at x = 296 um about
+550 um. The repair with the budget limits ended some 39 ps short of them.
+``make flat-timing`` therefore fails on the budgets.
 
 Bank port budgets
 ~~~~~~~~~~~~~~~~~

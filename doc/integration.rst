@@ -307,7 +307,7 @@ synchronizers released so that scan controls every flop.
      - ``clk_reg``
      - 79
 
-On the layouts of commit ``7963445`` (run record *Link sequence repair*)
+On the layouts of commit ``59b4ca9`` (run record *Link sequence repair*)
 ``make scan-top`` shifted all 48 chains of the top, 44,707 flops, on the final
 netlists, which gave the chain lengths above, and ``make scan-bank`` the bank's
 4 chains of 3,546 flops. The four flops of the two reset synchronizers have
@@ -680,7 +680,7 @@ the kit's output buffers. The views are written by the layout tool's timer
 and read back by OpenSTA, and the two differ by more than this on one path
 (below).
 
-The figures are from ``make handoff`` on the layouts of commit ``7963445``
+The figures are from ``make handoff`` on the layouts of commit ``59b4ca9``
 (run record *Link sequence repair*; the bank is that of ``ec5fa7e``), with
 the top's views written without clock uncertainty. Each cell gives the view's worst
 arc, the timer's, and the largest difference of one port from its own path,
@@ -720,44 +720,44 @@ in ps:
      - 198.87, 198.89, -0.20
    * - ``ofb_top``
      - ``arr_*`` in
-     - -104.07, -103.96, -0.11
-     - 253.61, 253.60, +0.01
+     - -111.38, -111.29, -0.09
+     - 255.10, 255.14, -0.04
    * -
      - ``arr_*`` out
-     - 857.23, 856.21, +1.46
-     - 410.57, 410.62, -0.31
+     - 857.07, 856.05, +1.44
+     - 411.08, 411.13, -0.31
    * -
      - ``drn_*`` in
-     - -84.88, -85.14, +0.26
-     - 246.17, 244.49, +1.68
+     - -88.18, -88.27, +0.09
+     - 245.99, 244.31, +1.68
    * -
      - ``drn_*`` out
-     - 843.02, 841.62, +1.44
-     - 359.55, 359.73, -0.39
+     - 843.00, 841.60, +1.45
+     - 359.55, 359.74, -0.40
    * -
      - ``res_*`` in
-     - -235.98, -235.95, -0.03
-     - 251.32, 251.29, +0.03
+     - -239.30, -239.30, -0.00
+     - 252.51, 252.44, +0.07
    * -
      - ``reg_*`` in
-     - 768.25, 768.29, -0.04
-     - -91.16, -91.36, +0.20
+     - 796.30, 796.34, -0.04
+     - -91.09, -91.27, +0.18
    * -
      - ``reg_*`` out
-     - 1016.81, 1015.95, +1.02
-     - 383.96, 384.05, -0.21
+     - 1015.92, 1015.06, +1.03
+     - 383.88, 383.93, -0.21
    * -
      - resets
-     - -39.17, -39.39, +0.22
+     - -39.22, -39.44, +0.22
      - no hold arc, no hold path
    * -
      - ``scan_*`` in
-     - 343.05, 343.15, -0.10
-     - 244.14, 244.09, +0.05
+     - 342.28, 342.38, -0.10
+     - 243.68, 243.63, +0.05
    * -
      - ``scan_*`` out
-     - 1194.69, 1193.75, +1.03
-     - 445.84, 446.00, -0.39
+     - 1195.94, 1195.01, +1.03
+     - 445.91, 446.01, -0.40
 
 The check fails on two groups, so ``make handoff`` fails. The bank's
 ``rst_core_n`` arcs are 4.02 ps (setup at SS) and 2.54 ps (hold at FF) more

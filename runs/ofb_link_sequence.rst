@@ -165,3 +165,75 @@ from port A's write register at x = 296 um takes the same way, about 550 um.
 The repair with the budget limits read ``u_bank_7/ij_column_0[1]`` 39.9 ps
 short and 110 endpoints over their limits, and changed nothing more. The
 budgets stay open.
+
+The top's sign-off of L3
+------------------------
+
+``signoff run signoff/ofb_top.toml -j 4 --record`` on L3 (03:38 UTC) passed
+lock, size, design, structure, placement, equivalence, crossings, rtl, grid,
+bench, LVS, coverage, macros, electrical, parasitics, corners, power, IR drop
+and routing, and failed slack::
+
+    FAIL  slack        38 of 39 items passed, 1919 s
+          fail setup/func/SS: -0.000528 ns (at least 0), arr_a_data[244] to
+          u_control.u_arrival_a.port_data[244]$_DFF_P_/D; 1 of 38063 endpoints miss
+
+The port delays count from the register nearest the mean clock arrival,
+which the constraints choose when they are read. The clock gate stage read
+them before any parasitics and so counted from
+``u_control.u_arrival_a.look_fields[0]`` (586.8 ps at SS), where sign-off,
+on extracted wires, counts from ``tail_n[2]`` of context 9's lane 1
+(610.0 ps). Read again on the extracted wires, the path had +0.6 ps against
++23.8 ps before. The run was stopped after 55 minutes, with DRC, the gate
+simulations and the mutants still to come, to lay out L4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - run
+     - change
+     - result
+   * - L4
+     - ``59b4ca9``: the clock gate stage reads the constraints again once the
+       first repair has routed and the wires are extracted, and repairs
+       against input delays 5 ps later than the constraints', within the
+       budget limits, then on the constraints alone
+     - the port delays now count from ``tail_n[2]`` of context 9's lane 1;
+       the limits' pass ended 39.2 ps short of them; the last pass ended at
+       +0.4 ps with the later inputs, on the enable of a drain output gate,
+       hold +3.0 ps. Read afresh on the final wires: setup +5.4 ps, the
+       input paths +8.4 ps and more
+
+Flat timing of L4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS
+     - hold WNS
+     - budget groups over
+   * - SS, ``func``
+     - +15.1 ps
+     - +5.8 ps
+     - 4
+   * - SS, ``shift``
+     - +463.9 ps
+     - +5.8 ps
+     - 4
+   * - FF, ``func``
+     - +186.8 ps
+     - +2.9 ps
+     - 0
+   * - FF, ``shift``
+     - +672.8 ps
+     - +2.9 ps
+     - 0
+
+The groups over at SS, in both modes::
+
+    u_bank_3  write         700    708.2     -8.2  wa_data[203]
+    u_bank_4  write         700    701.6     -1.6  wa_data[71]
+    u_bank_7  write         700    712.1    -12.1  wb_valid
+    u_bank_7  elbow_in      620    666.3    -46.3  ij_column_0[1]

@@ -100,3 +100,9 @@ ofb_link_sequence_L3,2026-12-26,ofb_top,flat timing FF func,0.1817,0.0,0.0030,,,
 ofb_link_sequence_L3,2026-12-26,ofb_top,flat timing FF shift,0.6723,0.0,0.0030,,,,,7963445 layouts: met; budgets pass
 ofb_link_sequence_e2,2026-12-26,ofb_top,eco,-0.4026,,0.0031,,,188503.3,,scratch session on the L3 database: INJECT registers moved west and their 427 buffers removed; repair rounds undone for routing violations; stopped
 ofb_link_sequence_L3,2026-12-26,ofb_bank,sign-off,0.0057,0.0,0.0124,,,11566,,7963445 layouts (the bank of ec5fa7e): SIGNOFF PASS (28 passed; figures written by --record)
+ofb_link_sequence_L3,2026-12-26,ofb_top,sign-off,-0.0005,-0.0005,,,,188503,,7963445 layouts: slack FAIL (setup -0.5 ps on arr_a_data[244]); stopped after 55 minutes
+ofb_link_sequence_L4,2026-12-26,ofb_top,final,0.0054,0.0,0.0030,0,,188503.3,,59b4ca9: constraints read again on extracted wires in the clock gate stage (read afresh on the final wires)
+ofb_link_sequence_L4,2026-12-26,ofb_top,flat timing SS func,0.0151,0.0,0.0058,,,,,59b4ca9 layouts: met; FLAT BUDGETS FAIL (4 groups over; u_bank_7 elbow inputs 666.3 ps of 620)
+ofb_link_sequence_L4,2026-12-26,ofb_top,flat timing SS shift,0.4639,0.0,0.0058,,,,,59b4ca9 layouts: met; FLAT BUDGETS FAIL (4 groups over)
+ofb_link_sequence_L4,2026-12-26,ofb_top,flat timing FF func,0.1868,0.0,0.0029,,,,,59b4ca9 layouts: met; budgets pass
+ofb_link_sequence_L4,2026-12-26,ofb_top,flat timing FF shift,0.6728,0.0,0.0029,,,,,59b4ca9 layouts: met; budgets pass
