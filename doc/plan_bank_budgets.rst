@@ -170,9 +170,10 @@ How the top holds the budgets
 The bank's timing view grants the top the whole cycle less the bank's own side
 at each pin, which is more than the group's budget wherever the bank's side has
 slack, so the top's flow alone does not keep its side within the budget. The
-repair on the routed top (``tools/hooks/top_eco.tcl``) therefore bounds the
-paths at each bank pin by a path limit that ``flow/scripts/top_budgets.tcl``
-derives from the budget:
+repair on the routed top (``tools/hooks/top_eco.tcl``) and the clock gate
+stage after it (``tools/hooks/top_gates.tcl``) therefore bound the paths at
+each bank pin by a path limit that ``flow/scripts/top_budgets.tcl`` derives
+from the budget:
 
 * an input pin's limit is the budget plus the bank registers' mean insertion
   delay plus the view's setup time at the pin;
@@ -189,8 +190,11 @@ slew of 40 ps and a load of 10 fF. Every limit adds back the constraints' 30 ps
 setup uncertainty, which the budgets do not hold, less a margin of 20 ps, since
 flat timing read one group 12 ps later than the repair did. The bank registers'
 mean insertion delay comes from the bank's abstract step, which writes it to
-``ofb_bank_clock.txt`` beside the timing views (222.4 ps at SS). Only the repair
-reads these limits; sign-off and flat timing read the constraints as they are.
+``ofb_bank_clock.txt`` beside the timing views (222.4 ps at SS). Only the
+repairs read these limits; sign-off and flat timing read the constraints as
+they are. Where a route from the central channel to the north row's pins goes
+round by the west column, no repair reaches the limit (*Project checks*, Flat
+timing).
 
 How the budgets are checked
 ---------------------------
