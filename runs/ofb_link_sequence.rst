@@ -237,3 +237,12 @@ The groups over at SS, in both modes::
     u_bank_4  write         700    701.6     -1.6  wa_data[71]
     u_bank_7  write         700    712.1    -12.1  wb_valid
     u_bank_7  elbow_in      620    666.3    -46.3  ij_column_0[1]
+
+A scratch session (e3) on L4's database took the 426 buffers out of the
+INJECT registers' fanout trees, buffered those nets again from placement
+estimates (``repair_design``) and let the routed repair route them, then
+repaired within the budget limits. ``ij_column_0[1]`` then reached
+``u_bank_7`` at 1,043 ps against 1,199 ps on L4, but other bits of the same
+trees stayed over their limits (worst ``u_bank_5/ij_column_0[2]``, 26.4 ps
+over a limit that keeps 20 ps of margin, where flat timing has read these
+paths up to 26 ps later than the limits). It was not laid out further.
