@@ -22,31 +22,30 @@ buffer*, Waiting) and drains one flit per cycle, 280 Gb/s each against a
    * - park and drain rate
      - 2.000 and 0.778 flits a cycle (drain rate goal 1.0 open, see
        ``signoff/pending``)
-     - bench ``workload`` on the RTL of commit ``ec5fa7e``
+     - bench ``workload`` on the RTL of commit ``9d62527``
    * - drain latency, every bank
      - 6 cycles, spread 0 (limit 8)
      - bench ``latency``
    * - bank sign-off
      - ``SIGNOFF PASS``; setup +5.7 ps (SS), hold +12.4 ps (FF)
-     - bank sign-off run on the layouts of ``ec5fa7e`` (*Drain and reset
-       repairs*)
+     - bank sign-off run on the layouts of ``59b4ca9`` (the bank of
+       ``ec5fa7e``; *Link sequence repair*)
    * - top sign-off
-     - ``SIGNOFF OPEN`` (28 checks passed, the drain rate goal open); setup
-       +15.5 ps (SS), hold +1.8 ps (FF)
-     - top sign-off run on the layouts of ``ec5fa7e``
+     - not finished; every check that reported passed, setup +7.2 ps (SS),
+       hold +1.8 ps (FF)
+     - top sign-off run on the layouts of ``59b4ca9``
    * - flat timing, both levels
-     - setup met in all four cases (+9.4 ps SS ``func``); hold +0.5 ps at
-       SS, -17.1 ps at FF (183 endpoints); 7 bank budget groups over at SS
-       ``func``
-     - ``make flat-timing`` on the layouts of ``ec5fa7e``
+     - setup and hold met in all four cases (+15.1 ps SS ``func``; hold
+       +5.8 ps at SS, +2.9 ps at FF); 4 bank budget groups over at SS
+     - ``make flat-timing`` on the layouts of ``59b4ca9``
    * - cells, final
-     - top 115,319; bank 21,438
-     - ``make slvt`` on the layouts of ``ec5fa7e``
+     - top 121,666; bank 21,438
+     - ``make slvt`` on the layouts of ``59b4ca9``
    * - SLVT share
-     - top 30.0%, bank 0.5%, whole 12.4%
-     - ``make slvt`` on the layouts of ``ec5fa7e``
+     - top 29.9%, bank 0.5%, whole 12.7%
+     - ``make slvt`` on the layouts of ``59b4ca9``
    * - power, banks included
-     - 308.8 mW (each bank 33.4 mW)
+     - each bank 33.4 mW; the top's figure comes with its record
      - sign-off ``power``
 
 The bank is signed off. The top's and flat timing's open items are listed in

@@ -246,3 +246,27 @@ repaired within the budget limits. ``ij_column_0[1]`` then reached
 trees stayed over their limits (worst ``u_bank_5/ij_column_0[2]``, 26.4 ps
 over a limit that keeps 20 ps of margin, where flat timing has read these
 paths up to 26 ps later than the limits). It was not laid out further.
+
+Sign-off of L4
+--------------
+
+* Bank: ``SIGNOFF PASS``, 28 checks passed, figures written by ``--record``
+  (setup +5.7 ps, hold +12.4 ps, 33.4 mW); the bank of ``ec5fa7e``.
+* Top: ``signoff run signoff/ofb_top.toml -j 4 --record``, started 04:44 UTC.
+  By 07:30 UTC lock, size, design, structure, placement, equivalence,
+  crossings, LVS, grid, rtl, power, coverage, bench, electrical, parasitics,
+  slack (39 of 39), corners, IR drop, gate simulation (24 of 24), routing,
+  mutants (the argued ``cross_addr`` survivor) and DRC (the default draw)
+  had passed, and rebuilt, frozen and antenna were not applicable. The
+  timing audit of both modes at SS, behind clocks, SDC, constrained,
+  exceptions, levels, goals, faults and the record, was still running,
+  a third of the way through its second pass over the ports. Worst slacks
+  from its reports: setup +7.2 ps (SS ``func``), hold +6.4 ps at SS and
+  +1.8 ps at FF. IR drop 1.38% (VDD) and 1.17% (VSS).
+* Project checks on the final netlists: ``make xcheck``, ``make slvt`` (top
+  29.9%, whole 12.7%), ``make scan-bank``, ``make scan-top`` (48 chains,
+  44,707 flops), ``make reset-paths`` and ``make bank-rows`` pass.
+* ``make handoff``: 24 items pass, the bank's ``rst_core_n`` arcs fail as on
+  the layouts of ``ec5fa7e``.
+* CI: ``.ci/run`` on a fresh clone of ``af7d29e`` with an empty ``HOME``,
+  ``CI PASS`` in 23 minutes.

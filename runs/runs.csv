@@ -107,3 +107,4 @@ ofb_link_sequence_L4,2026-12-26,ofb_top,flat timing SS shift,0.4639,0.0,0.0058,,
 ofb_link_sequence_L4,2026-12-26,ofb_top,flat timing FF func,0.1868,0.0,0.0029,,,,,59b4ca9 layouts: met; budgets pass
 ofb_link_sequence_L4,2026-12-26,ofb_top,flat timing FF shift,0.6728,0.0,0.0029,,,,,59b4ca9 layouts: met; budgets pass
 ofb_link_sequence_e3,2026-12-26,ofb_top,eco,0.0072,,0.0031,,,188503.3,,scratch session on L4: INJECT fanout rebuffered from placement estimates and routed again; limits 26.4 ps short (u_bank_5/ij_column_0[2]); not laid out further
+ofb_link_sequence_L4,2026-12-26,ofb_top,sign-off,0.0072,0.0,0.0018,,0,188503,,59b4ca9 layouts: not finished at landing; every check reported passed (slack 39 of 39; DRC default draw); audit at SS still running
