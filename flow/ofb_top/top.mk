@@ -138,18 +138,33 @@ $(TOP_BUILD)/gates.odb: $(TOP_BUILD)/gates.inputs
 	cp $(TOP_BUILD)/eco.sdc $(TOP_BUILD)/gates.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
+# Earlier clocks for the launch registers of the banks' longest input paths, repaired again
+TOP_SKEW_SCRIPT = $(TOOLS_DIR)/hooks/top_skew.tcl
+TOP_SKEW_INPUTS = $(TOP_BUILD)/gates.odb $(TOP_SKEW_SCRIPT) $(TOP_ROOT)/constraints/ofb_top.func.sdc \
+  $(TOP_SCRIPTS)/top_budgets.tcl $(TOP_ROOT)/constraints/ofb_bank.sdc $(TOP_BANK_VIEWS)/ofb_bank_clock.txt
+$(eval $(call top_stamp,skew,$(TOP_SKEW_INPUTS)))
+
+$(TOP_BUILD)/skew.odb: $(TOP_BUILD)/skew.inputs
+	cp $(TOP_BUILD)/gates.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_BUILD)/gates.sdc $(TOP_RESULTS)/5_route.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_SKEW_SCRIPT) RUN_LOG_NAME_STEM=skew
+	$(call top_def,5_route,skew)
+	$(call top_report,5_route,skew)
+	cp $(TOP_BUILD)/gates.sdc $(TOP_BUILD)/skew.sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
+
 # Fill, final database, netlist and GDS
 # The merge reads a copy of the bank's GDS in which the kit's cells are empty and the vias renamed,
 # so that every cell of the top's GDS is defined once.
 TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TOP_KIT_GDS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-TOP_FINAL_INPUTS = $(TOP_BUILD)/gates.odb $(TOP_SCRIPTS)/top_final.tcl $(TOP_ROOT)/build/ofb_bank/final.gds \
+TOP_FINAL_INPUTS = $(TOP_BUILD)/skew.odb $(TOP_SCRIPTS)/top_final.tcl $(TOP_ROOT)/build/ofb_bank/final.gds \
   $(TOP_SCRIPTS)/bank_gds_merge.py
 $(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS)))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.inputs
-	cp $(TOP_BUILD)/gates.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_BUILD)/gates.sdc $(TOP_RESULTS)/5_route.sdc
+	cp $(TOP_BUILD)/skew.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_BUILD)/skew.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_PYTHON) $(TOP_SCRIPTS)/bank_gds_merge.py --bank $(TOP_ROOT)/build/ofb_bank/final.gds \
 	  $(addprefix --kit ,$(TOP_KIT_GDS)) --out $(TOP_BUILD)/bank_merge.gds
 	$(TOP_FLOW) do-finish
@@ -189,7 +204,7 @@ $(TOP_ROOT)/doc/images/ofb_top.png: $(TOP_BUILD)/final.odb $(TOP_SCRIPTS)/layout
 	IMAGE_LEFS='$(TOP_LEFS)' IMAGE_DEF=$(TOP_BUILD)/final.def IMAGE_WIDTH=1400 IMAGE_FILE=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_SCRIPTS)/layout_image.tcl
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-gates top-final top-image
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-gates top-skew top-final top-image
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
@@ -197,5 +212,6 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-gates: $(TOP_BUILD)/gates.odb
+top-skew: $(TOP_BUILD)/skew.odb
 top-final: $(TOP_BUILD)/final.odb
 top-image: $(TOP_ROOT)/doc/images/ofb_top_place.png $(TOP_ROOT)/doc/images/ofb_top.png
