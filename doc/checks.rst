@@ -568,13 +568,15 @@ routed top and repair it against the budgets as well (*Flat timing closure*):
      - +3.1 ps
      - 0
 
-The layouts of ``59b4ca9`` carry the link sequence repair: the bank as on
-``ec5fa7e``, the top laid out again from synthesis, with a stage after the
-repair on the routed top that clocks the drain output's buffer gates through a
-delay buffer, reads the constraints again on the extracted wires and repairs
-within the budget limits and then on the constraints (run record *Link
-sequence repair*). ``make flat-timing`` on them, each case in the working
-build:
+The layouts of ``ca7b26b`` carry the link sequence repair: the bank as on
+``ec5fa7e``, the top laid out again from synthesis, with two stages after the
+repair on the routed top. The first clocks the drain output's buffer gates
+through a delay buffer, reads the constraints again on the extracted wires
+and repairs within the budget limits and then on the constraints; the second
+(``top-skew``) clocks the INJECT column registers and the write registers,
+which drive every bank, earlier and repairs the same way (run record *Link
+sequence repair*, Launch clocks). ``make flat-timing`` on them, each case in
+the working build:
 
 .. list-table::
    :header-rows: 1
@@ -585,19 +587,17 @@ build:
      - hold WNS
      - budget groups over
    * - SS, ``func``
-     - +15.1 ps
+     - +14.5 ps
      - 0
      - +5.8 ps
-     - 4: ``u_bank_7`` elbow inputs 666.3 ps of 620 (``ij_column_0[1]``) and
-       write inputs 712.1 ps of 700 (``wb_valid``), ``u_bank_3`` and
-       ``u_bank_4`` write inputs 708.2 and 701.6 ps
+     - 0
    * - SS, ``shift``
-     - +463.9 ps
+     - +464.3 ps
      - 0
      - +5.8 ps
-     - 4: the same
+     - 0
    * - FF, ``func``
-     - +186.8 ps
+     - +187.6 ps
      - 0
      - +2.9 ps
      - 0
@@ -607,13 +607,16 @@ build:
      - +2.9 ps
      - 0
 
-The interface table passes in every case. The budget misses are the routes
-from the central channel to the north channel, which go round by the west
-column: ``ij_column_0[1]`` runs from the INJECT register at x = 431 um west
-along the channel to x = 64 um, north and back east to ``u_bank_7``, about
-690 um, and the write commands from the write registers at x = 296 um about
-550 um. The repair with the budget limits ended some 39 ps short of them.
-``make flat-timing`` therefore fails on the budgets.
+Each case prints ``FLAT PASS``, ``FLAT BUDGETS PASS`` and ``FLAT INTERFACES
+PASS``, so ``make flat-timing`` passes. The group nearest its maximum is the
+elbow inputs of ``u_bank_7`` at SS, 613.0 ps of 620 (``ij_column_1[0]``),
+then the write inputs of ``u_bank_4`` (682.2 ps of 700) and ``u_bank_0``
+(679.6 ps). Nearest their minimum at FF are the core reset of ``u_bank_1``
+(34.6 ps of 25) and the write inputs of ``u_bank_0`` (32.2 ps of 10). On the
+layouts of ``59b4ca9``, before the second stage, the same cases met setup and
+hold but put four groups over their maximum at SS, the worst ``u_bank_7``'s
+elbow inputs at 666.3 ps through ``ij_column_0[1]``, a route of about 690 um
+round by the west column.
 
 Bank port budgets
 ~~~~~~~~~~~~~~~~~

@@ -35,15 +35,16 @@ buffer*, Waiting) and drains one flit per cycle, 280 Gb/s each against a
        hold +1.8 ps (FF)
      - top sign-off run on the layouts of ``59b4ca9``
    * - flat timing, both levels
-     - setup and hold met in all four cases (+15.1 ps SS ``func``; hold
-       +5.8 ps at SS, +2.9 ps at FF); 4 bank budget groups over at SS
-     - ``make flat-timing`` on the layouts of ``59b4ca9``
+     - setup and hold met in all four cases (+14.5 ps SS ``func``; hold
+       +5.8 ps at SS, +2.9 ps at FF); every bank budget group met (least
+       margin 7.0 ps)
+     - ``make flat-timing`` on the layouts of ``ca7b26b``
    * - cells, final
-     - top 121,666; bank 21,438
-     - ``make slvt`` on the layouts of ``59b4ca9``
+     - top 121,829; bank 21,438
+     - ``make slvt`` on the layouts of ``ca7b26b``
    * - SLVT share
      - top 29.9%, bank 0.5%, whole 12.7%
-     - ``make slvt`` on the layouts of ``59b4ca9``
+     - ``make slvt`` on the layouts of ``ca7b26b``
    * - power, banks included
      - each bank 33.4 mW; the top's figure comes with its record
      - sign-off ``power``
@@ -306,7 +307,7 @@ synchronizers released so that scan controls every flop.
      - ``clk_reg``
      - 79
 
-On the layouts of commit ``59b4ca9`` (run record *Link sequence repair*)
+On the layouts of commit ``ca7b26b`` (run record *Link sequence repair*)
 ``make scan-top`` shifted all 48 chains of the top, 44,707 flops, on the final
 netlists, which gave the chain lengths above, and ``make scan-bank`` the bank's
 4 chains of 3,546 flops. The four flops of the two reset synchronizers have
@@ -493,10 +494,11 @@ minimum. The derivation is in *Bank port budgets*.
 
 The bank's own flow and timing views are built against 670 ps on the write
 inputs and 570 ps on the elbow inputs, inside these maximums, and its
-sign-off holds it to the table. In the release layout the write inputs keep
-about 5 ps on each side of their maximum (694.6 ps used at ``u_bank_7``, and
-a bank setup slack of 4.7 ps), so run ``make flat-timing`` again after any
-change to the top's write broadcast.
+sign-off holds it to the table. In the layouts of ``ca7b26b`` the top's side
+keeps 7.0 ps of the elbow input maximum at ``u_bank_7`` and 17.8 ps of the
+write maximum at ``u_bank_4``, and the bank meets its side with +5.7 ps, so run
+``make flat-timing`` again after any change to the top's INJECT or write
+broadcast.
 
 Request and return paths
 ------------------------
@@ -507,20 +509,21 @@ The table gives, for each copy, the worst setup path through its request pins
 timing at SS in ``func``. Stages count the cells on the top side between the
 top register and the bank pin. The route is the routed length of those top
 nets, branches included, so it bounds the path's own wire from above. It is
-the release layout, commit ``e4c1eb3`` (the release run's ``make flat-slow-func``).
+the layouts of commit ``ca7b26b`` (``make flat-slow-func``; run record *Link
+sequence repair*, Launch clocks).
 
 ========  ==========  ======  ==========  ==========  ======  ==========
           request                         return
 bank      slack (ps)  stages  route (um)  slack (ps)  stages  route (um)
 ========  ==========  ======  ==========  ==========  ======  ==========
-u_bank_0  182.7       13      628.3       186.3       10      467.2
-u_bank_1  284.6       12      636.9       244.3       9       312.1
-u_bank_2  235.8       12      632.3       238.7       9       201.9
-u_bank_3  80.1        15      997.1       240.9       10      194.7
-u_bank_4  37.1        17      938.6       197.2       12      393.2
-u_bank_5  115.3       16      927.9       131.1       15      676.1
-u_bank_6  127.1       16      620.5       227.7       10      468.0
-u_bank_7  34.3        19      767.7       244.4       14      529.5
+u_bank_0  63.4        15      705.4       155.0       13      594.7
+u_bank_1  205.3       11      455.1       195.1       10      383.8
+u_bank_2  171.1       10      303.4       225.3       11      422.1
+u_bank_3  68.8        13      536.1       221.1       10      196.4
+u_bank_4  51.2        15      534.0       179.6       11      332.4
+u_bank_5  81.4        15      773.0       157.8       12      641.3
+u_bank_6  121.6       14      884.2       166.2       15      680.0
+u_bank_7  54.4        16      630.9       258.5       12      575.6
 ========  ==========  ======  ==========  ==========  ======  ==========
 
 Every copy returns a read in the same 6 cycles, and no path to or from a bank
@@ -531,12 +534,11 @@ Known limits
 
 * The top's equivalence check rests on 20,000 random cycles, not a proof,
   for 11 of 53,291 compare points (the allocator's free-slot count).
-* The bank's write budget has about 5 ps of margin on each side in the
-  release layout: the top's worst copy takes 694.6 ps of 700 (``u_bank_7``)
-  and the bank meets its side with +4.7 ps. The split was placed between the
-  two measured sides after five attempts to close an earlier one, each of
-  which rebuilt one side and let the other take up the slack (*Bank port
-  budgets against flat timing*).
+* The bank's budgets have little margin on the top's side in the layouts of
+  ``ca7b26b``: 7.0 ps of the elbow input maximum at ``u_bank_7`` and 17.8 ps
+  of the write maximum at ``u_bank_4``, at SS. The top meets them only with
+  the INJECT and write registers clocked earlier than its other registers
+  (``top-skew``), and the bank meets its side with +5.7 ps.
 * The SRAM macros have typical-only timing views, derated by 10%, so setup and
   hold on SRAM paths, the bank's power and the IR drop are estimates.
 * DRC ran on four draws of 396 of the top's 1,980 windows, 670 distinct
@@ -679,7 +681,7 @@ the kit's output buffers. The views are written by the layout tool's timer
 and read back by OpenSTA, and the two differ by more than this on one path
 (below).
 
-The figures are from ``make handoff`` on the layouts of commit ``59b4ca9``
+The figures are from ``make handoff`` on the layouts of commit ``ca7b26b``
 (run record *Link sequence repair*; the bank is that of ``ec5fa7e``), with
 the top's views written without clock uncertainty. Each cell gives the view's worst
 arc, the timer's, and the largest difference of one port from its own path,
@@ -719,44 +721,44 @@ in ps:
      - 198.87, 198.89, -0.20
    * - ``ofb_top``
      - ``arr_*`` in
-     - -111.38, -111.29, -0.09
-     - 255.10, 255.14, -0.04
+     - -111.37, -111.28, -0.09
+     - 252.51, 252.45, +0.06
    * -
      - ``arr_*`` out
-     - 857.07, 856.05, +1.44
-     - 411.08, 411.13, -0.31
+     - 855.19, 854.17, +1.45
+     - 411.08, 411.15, -0.19
    * -
      - ``drn_*`` in
-     - -88.18, -88.27, +0.09
-     - 245.99, 244.31, +1.68
+     - -89.08, -89.16, +0.08
+     - 245.98, 244.28, +1.70
    * -
      - ``drn_*`` out
-     - 843.00, 841.60, +1.45
-     - 359.55, 359.74, -0.40
+     - 842.87, 841.49, +1.45
+     - 359.62, 359.80, -0.40
    * -
      - ``res_*`` in
-     - -239.30, -239.30, -0.00
-     - 252.51, 252.44, +0.07
+     - -240.81, -240.81, +0.00
+     - 253.02, 252.94, +0.08
    * -
      - ``reg_*`` in
-     - 796.30, 796.34, -0.04
-     - -91.09, -91.27, +0.18
+     - 943.13, 943.14, -0.01
+     - -92.12, -92.23, +0.11
    * -
      - ``reg_*`` out
-     - 1015.92, 1015.06, +1.03
-     - 383.88, 383.93, -0.21
+     - 1018.79, 1017.92, +1.01
+     - 382.77, 382.83, -0.23
    * -
      - resets
-     - -39.22, -39.44, +0.22
+     - -48.57, -48.79, +0.22
      - no hold arc, no hold path
    * -
      - ``scan_*`` in
-     - 342.28, 342.38, -0.10
-     - 243.68, 243.63, +0.05
+     - 342.61, 342.71, -0.10
+     - 243.53, 243.47, +0.06
    * -
      - ``scan_*`` out
-     - 1195.94, 1195.01, +1.03
-     - 445.91, 446.01, -0.40
+     - 1195.83, 1194.91, +1.02
+     - 445.41, 445.51, -0.33
 
 The check fails on two groups, so ``make handoff`` fails. The bank's
 ``rst_core_n`` arcs are 4.02 ps (setup at SS) and 2.54 ps (hold at FF) more

@@ -170,8 +170,8 @@ How the top holds the budgets
 The bank's timing view grants the top the whole cycle less the bank's own side
 at each pin, which is more than the group's budget wherever the bank's side has
 slack, so the top's flow alone does not keep its side within the budget. The
-repair on the routed top (``tools/hooks/top_eco.tcl``) and the clock gate
-stage after it (``tools/hooks/top_gates.tcl``) therefore bound the paths at
+repair on the routed top (``tools/hooks/top_eco.tcl``) and the two stages
+after it (``tools/hooks/top_gates.tcl``, ``tools/hooks/top_skew.tcl``) bound the paths at
 each bank pin by a path limit that ``flow/scripts/top_budgets.tcl`` derives
 from the budget:
 
@@ -192,9 +192,22 @@ flat timing read one group 12 ps later than the repair did. The bank registers'
 mean insertion delay comes from the bank's abstract step, which writes it to
 ``ofb_bank_clock.txt`` beside the timing views (222.4 ps at SS). Only the
 repairs read these limits; sign-off and flat timing read the constraints as
-they are. Where a route from the central channel to the north row's pins goes
-round by the west column, no repair reaches the limit (*Project checks*, Flat
-timing).
+they are.
+
+Limits alone did not hold the routes from the central channel to the north
+row's pins, which go round by the west column: on the layout of ``59b4ca9``
+the repair ended 39 ps short of them, and flat timing put four groups over
+their maximum at SS. All four began at the INJECT column registers and the
+write registers, which the tree clocked 22 to 88 ps after the mean register
+arrival while their data inputs had over 230 ps of setup slack. The stage
+``top-skew`` gives those registers earlier clocks: the INJECT and valid
+registers a clock buffer of their own three tree levels up, the write
+registers' gated trees one level fewer. Their launch then came 27 to 35 ps
+earlier, the repair met every limit, and flat timing of the layout of
+``ca7b26b`` meets every group at SS and FF (the least margin 7.0 ps, at
+``u_bank_7``'s elbow inputs; *Project checks*, Flat timing). The earlier
+launch takes the same time from the minimums at FF, where the write inputs
+of ``u_bank_0`` keep 22.2 ps and the elbow inputs of ``u_bank_4`` 27.8 ps.
 
 How the budgets are checked
 ---------------------------

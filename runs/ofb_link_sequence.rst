@@ -270,3 +270,94 @@ Sign-off of L4
   the layouts of ``ec5fa7e``.
 * CI: ``.ci/run`` on a fresh clone of ``af7d29e`` with an empty ``HOME``,
   ``CI PASS`` in 23 minutes.
+
+Launch clocks (L5)
+------------------
+
+The four budget groups over at SS on L4 all end in paths from two kinds of
+top register that drive every bank: the INJECT column registers and the
+write registers. L4's tree clocked them late, the INJECT registers at
+594 ps and the write registers, behind their clock gates, at 629 to 660 ps
+(SS), against a mean register arrival of 572 ps, while their data inputs had
+323 ps and 237 ps of setup slack. Earlier clocks there shorten every one of
+those paths without costing a data input anything. The hold at their
+outputs (scan links, the banks' minimum budgets, 30.6 ps of margin at FF on
+``u_bank_0``'s write inputs and 30.8 ps on ``u_bank_4``'s elbow inputs)
+bounds how much earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - run
+     - change
+     - result
+   * - s1
+     - a scratch session on L4's database: the tree repair of the layout
+       tool with 120 ps of useful skew, within the budget limits
+     - its round on ``clk_core`` changed 840 clock cells and connections,
+       read setup -69.5 ps and hold -8.1 ps, and was undone; nothing gained
+   * - s2 A
+     - a scratch session on L4's database: the 21 ungated INJECT and valid
+       registers on a new ``BUFx4f`` driven from the tree net three levels
+       above their leaves, each leaf of the two write registers' gated trees
+       driven from the net above its parent (8 parents removed); the routed
+       repair, then the repair within the budget limits
+     - INJECT registers clocked at 565 to 569 ps, write registers at 612 to
+       641 ps; the pass within the limits ended with every bank pin inside
+       them (worst bank pin +8.3 ps, against -39.4 ps on L4); last pass
+       +4.0 ps setup, +3.1 ps hold
+   * - s2 B
+     - s2 A, and the INJECT fanout's 426 buffers taken out and the nets
+       buffered again from placement estimates (as e3)
+     - the limits' pass ended at -22.0 ps; dropped
+   * - L5
+     - ``c7cc55a``/``ca7b26b``: s2 A as a stage of its own (``top-skew``,
+       ``tools/hooks/top_skew.tcl``) between the clock gate stage and the
+       final step, which reads the constraints as the clock gate stage does
+       and stops on a wiring fault; the stages before it as on L4
+     - the stage took about 4 minutes on 8 threads: port delays still from
+       ``tail_n[2]`` of context 9's lane 1, worst setup +0.9 ps against
+       inputs 5 ps later than the constraints', hold +3.1 ps, no wiring
+       fault. The final step's report: setup +14.9 ps (SS), hold +5.8 ps
+       (SS) and +2.9 ps (FF); 121,829 cells
+
+Flat timing of L5 (``make flat-slow-func`` and the other three cases on the
+build of ``ca7b26b``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS
+     - hold WNS
+     - budget groups over
+   * - SS, ``func``
+     - +14.5 ps
+     - +5.8 ps
+     - 0
+   * - SS, ``shift``
+     - +464.3 ps
+     - +5.8 ps
+     - 0
+   * - FF, ``func``
+     - +187.6 ps
+     - +2.9 ps
+     - 0
+   * - FF, ``shift``
+     - +672.8 ps
+     - +2.9 ps
+     - 0
+
+Every case prints ``FLAT PASS``, ``FLAT BUDGETS PASS`` and ``FLAT INTERFACES
+PASS``. The groups nearest their maximum at SS ``func``::
+
+    u_bank_7  elbow_in      620    613.0      7.0  ij_column_1[0]
+    u_bank_4  write         700    682.2     17.8  wa_data[84]
+    u_bank_0  write         700    679.6     20.4  wb_data[0]
+
+and nearest their minimum at FF ``func``: ``u_bank_1``'s core reset 34.6 ps
+of 25, ``u_bank_0``'s write inputs 32.2 ps of 10 (``wb_data[123]``),
+``u_bank_4``'s elbow inputs 52.8 ps of 25. In ``shift`` the scan inputs keep
+57.0 ps of their 4,520 ps. ``ij_column_0[1]``, 666.3 ps at ``u_bank_7`` on
+L4, is no longer the worst of its group.

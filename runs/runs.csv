@@ -108,3 +108,11 @@ ofb_link_sequence_L4,2026-12-26,ofb_top,flat timing FF func,0.1868,0.0,0.0029,,,
 ofb_link_sequence_L4,2026-12-26,ofb_top,flat timing FF shift,0.6728,0.0,0.0029,,,,,59b4ca9 layouts: met; budgets pass
 ofb_link_sequence_e3,2026-12-26,ofb_top,eco,0.0072,,0.0031,,,188503.3,,scratch session on L4: INJECT fanout rebuffered from placement estimates and routed again; limits 26.4 ps short (u_bank_5/ij_column_0[2]); not laid out further
 ofb_link_sequence_L4,2026-12-26,ofb_top,sign-off,0.0072,0.0,0.0018,,0,188503,,59b4ca9 layouts: not finished at landing; every check reported passed (slack 39 of 39; DRC default draw); audit at SS still running
+ofb_link_sequence_s1,2026-12-26,ofb_top,eco,,,,,,188503.3,,scratch session on L4: the layout tool's tree repair with 120 ps of useful skew within the budget limits; its round on clk_core read -69.5 ps setup and -8.1 ps hold and was undone
+ofb_link_sequence_s2A,2026-12-26,ofb_top,eco,0.0040,,0.0031,,,188503.3,,scratch session on L4: INJECT and valid registers on a clock buffer three levels up; write registers' gated leaves one level up; limits pass met every bank pin
+ofb_link_sequence_s2B,2026-12-26,ofb_top,eco,0.0023,,0.0031,,,188503.3,,s2A with the INJECT fanout rebuffered from placement estimates; limits pass ended -22.0 ps; dropped
+ofb_link_sequence_L5,2026-12-26,ofb_top,final,0.0149,0.0,0.0029,0,,188503.3,121829,ca7b26b: launch clock stage (top-skew) after the clock gate stage
+ofb_link_sequence_L5,2026-12-26,ofb_top,flat timing SS func,0.0145,0.0,0.0058,,,,,ca7b26b layouts: met; FLAT BUDGETS PASS (least margin 7.0 ps; u_bank_7 elbow inputs 613.0 ps of 620)
+ofb_link_sequence_L5,2026-12-26,ofb_top,flat timing SS shift,0.4643,0.0,0.0058,,,,,ca7b26b layouts: met; FLAT BUDGETS PASS
+ofb_link_sequence_L5,2026-12-26,ofb_top,flat timing FF func,0.1876,0.0,0.0029,,,,,ca7b26b layouts: met; FLAT BUDGETS PASS
+ofb_link_sequence_L5,2026-12-26,ofb_top,flat timing FF shift,0.6728,0.0,0.0029,,,,,ca7b26b layouts: met; FLAT BUDGETS PASS
