@@ -28,12 +28,12 @@ buffer*, Waiting) and drains one flit per cycle, 280 Gb/s each against a
      - bench ``latency``
    * - bank sign-off
      - ``SIGNOFF PASS``; setup +5.7 ps (SS), hold +12.4 ps (FF)
-     - bank sign-off run on the layouts of ``59b4ca9`` (the bank of
+     - bank sign-off run on the layouts of ``ca7b26b`` (the bank of
        ``ec5fa7e``; *Link sequence repair*)
    * - top sign-off
-     - not finished; every check that reported passed, setup +7.2 ps (SS),
+     - not finished; every check that reported passed, setup +6.8 ps (SS),
        hold +1.8 ps (FF)
-     - top sign-off run on the layouts of ``59b4ca9``
+     - top sign-off run on the layouts of ``ca7b26b``
    * - flat timing, both levels
      - setup and hold met in all four cases (+14.5 ps SS ``func``; hold
        +5.8 ps at SS, +2.9 ps at FF); every bank budget group met (least
@@ -49,10 +49,10 @@ buffer*, Waiting) and drains one flit per cycle, 280 Gb/s each against a
      - each bank 33.4 mW; the top's figure comes with its record
      - sign-off ``power``
 
-The bank is signed off. The top's and flat timing's open items are listed in
-the README's Sign-off section and in *Known limits* below. Release 1.1 (commit
-``4f7e632``) is the last layout signed off at both levels with the bank
-budgets met in flat timing.
+The bank is signed off, and flat timing meets setup, hold and every bank
+budget. The top's open items are listed in the README's Sign-off section and
+in *Known limits* below. Release 1.1 (commit ``4f7e632``) is the last layout
+signed off at both levels.
 
 Outline and placement
 ---------------------
