@@ -361,3 +361,33 @@ of 25, ``u_bank_0``'s write inputs 32.2 ps of 10 (``wb_data[123]``),
 ``u_bank_4``'s elbow inputs 52.8 ps of 25. In ``shift`` the scan inputs keep
 57.0 ps of their 4,520 ps. ``ij_column_0[1]``, 666.3 ps at ``u_bank_7`` on
 L4, is no longer the worst of its group.
+
+A second whole run of the top's sign-off on L4 (``--record``, from 08:34 UTC)
+had passed lock, size, design, structure, placement, equivalence, crossings,
+grid, LVS, macros, rtl, coverage, bench, electrical, parasitics, slack,
+corners and power when it was stopped at 09:22 UTC for L5.
+
+Sign-off of L5
+--------------
+
+* Bank: the bank of ``ec5fa7e`` and its ``SIGNOFF PASS`` run (above).
+* Top: ``signoff run signoff/ofb_top.toml -j 4 --record``, started 09:24 UTC.
+  By 11:52 UTC lock, size, design, structure, placement, equivalence,
+  crossings, grid, LVS, macros, rtl, coverage, bench, electrical, parasitics,
+  slack (39 of 39), corners, power, IR drop, routing, gate simulation (24 of
+  24), mutants (one survivor, ``load_fields`` inverted in the logic of
+  ``cross_addr``, the argued one) and DRC (396 windows, 616,633 markers in
+  the 16 stock rules, none elsewhere) had passed. Worst slacks from its
+  reports: setup +6.8 ps (SS ``func``), hold +6.4 ps at SS and +1.8 ps at
+  FF. IR drop 1.39% (VDD) and 1.19% (VSS). The timing audit at SS, behind
+  clocks, SDC, constrained, exceptions, levels, goals, faults and the record,
+  was then in its second pass over the ports, about 1 in 5 done in ``func``
+  and 1 in 3 in ``shift``.
+* Project checks on the final netlists: ``make xcheck``, ``make slvt`` (top
+  121,829 cells, 29.9% SLVT; whole 12.7%), ``make scan-bank``, ``make
+  scan-top`` (48 chains, 44,707 flops), ``make reset-paths`` and ``make
+  bank-rows`` pass.
+* ``make handoff``: 24 items pass, the bank's ``rst_core_n`` arcs fail
+  (4.02 ps at SS, 2.54 ps at FF); the top's largest difference is 1.70 ps.
+* CI: ``.ci/run`` on a fresh clone of ``730167f`` with an empty ``HOME``,
+  ``CI PASS`` in 1,457 s.
