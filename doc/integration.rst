@@ -31,8 +31,8 @@ buffer*, Waiting) and drains one flit per cycle, 280 Gb/s each against a
      - bank sign-off run on the layouts of ``ca7b26b`` (the bank of
        ``ec5fa7e``; *Link sequence repair*)
    * - top sign-off
-     - not finished; every check that reported passed, setup +6.8 ps (SS),
-       hold +1.8 ps (FF)
+     - ``SIGNOFF FAIL``: port skew at SS 50.6 ps of 45.7 on 2 of 998 port
+       registers; setup +6.8 ps (SS), hold +1.8 ps (FF)
      - top sign-off run on the layouts of ``ca7b26b``
    * - flat timing, both levels
      - setup and hold met in all four cases (+14.5 ps SS ``func``; hold
@@ -46,7 +46,7 @@ buffer*, Waiting) and drains one flit per cycle, 280 Gb/s each against a
      - top 29.9%, bank 0.5%, whole 12.7%
      - ``make slvt`` on the layouts of ``ca7b26b``
    * - power, banks included
-     - each bank 33.4 mW; the top's figure comes with its record
+     - 311.1 mW, each bank 33.4 mW of it
      - sign-off ``power``
 
 The bank is signed off, and flat timing meets setup, hold and every bank

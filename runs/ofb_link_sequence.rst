@@ -371,18 +371,30 @@ Sign-off of L5
 --------------
 
 * Bank: the bank of ``ec5fa7e`` and its ``SIGNOFF PASS`` run (above).
-* Top: ``signoff run signoff/ofb_top.toml -j 4 --record``, started 09:24 UTC.
-  By 11:52 UTC lock, size, design, structure, placement, equivalence,
-  crossings, grid, LVS, macros, rtl, coverage, bench, electrical, parasitics,
-  slack (39 of 39), corners, power, IR drop, routing, gate simulation (24 of
-  24), mutants (one survivor, ``load_fields`` inverted in the logic of
-  ``cross_addr``, the argued one) and DRC (396 windows, 616,633 markers in
-  the 16 stock rules, none elsewhere) had passed. Worst slacks from its
-  reports: setup +6.8 ps (SS ``func``), hold +6.4 ps at SS and +1.8 ps at
-  FF. IR drop 1.39% (VDD) and 1.19% (VSS). The timing audit at SS, behind
-  clocks, SDC, constrained, exceptions, levels, goals, faults and the record,
-  was then in its second pass over the ports, about 1 in 5 done in ``func``
-  and 1 in 3 in ``shift``.
+* Top: ``signoff run signoff/ofb_top.toml -j 4 --record``, 09:24 to 12:50
+  UTC: ``SIGNOFF FAIL ofb_top (not signed off): 27 passed; failed: clocks;
+  open: goals``. Passed: lock, size, design, structure, placement,
+  equivalence, crossings, grid, LVS, macros, rtl, coverage (lines 99.8%,
+  branches 98.9%), bench, electrical, parasitics, slack (39 of 39), corners,
+  power (311.1 mW), IR drop, routing, gate simulation (24 of 24), mutants
+  (29 of 30; the survivor ``load_fields`` inverted in the logic of
+  ``cross_addr``, the argued one), DRC (396 windows, 616,633 markers in the
+  16 stock rules, none elsewhere), exceptions, constrained, SDC and levels.
+  Goals open on the pending drain rate (0.778). Clocks failed one of 16
+  items::
+
+      fail port_skew/func/SS/clk_core: 0.050582 ns (at most 0.0457),
+      u_drain_output.g_buffer[0].entry[78]$_DFF_P_/CLK at 0.6141, mean 0.5635;
+      2 of 998 port registers over
+
+  The same item passes at TT (34.2 ps) and FF (35.0 ps) and in ``shift``
+  (its limit 0.5 ns there). The late entries are behind the clock gates that
+  ``top-gates`` delays with a buffer on each clock leaf; no run before this
+  one reached the clocks group on a layout with that stage (L3's run was
+  stopped, L4's two runs stopped before it). Worst slacks: setup +6.8 ps (SS
+  ``func``), hold +6.4 ps at SS and +1.8 ps at FF; IR drop 1.39% (VDD) and
+  1.19% (VSS). ``--record`` wrote the run's figures to ``runs/signoff.csv``;
+  they were not kept there, since the run failed.
 * Project checks on the final netlists: ``make xcheck``, ``make slvt`` (top
   121,829 cells, 29.9% SLVT; whole 12.7%), ``make scan-bank``, ``make
   scan-top`` (48 chains, 44,707 flops), ``make reset-paths`` and ``make

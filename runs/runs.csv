@@ -116,3 +116,4 @@ ofb_link_sequence_L5,2026-12-26,ofb_top,flat timing SS func,0.0145,0.0,0.0058,,,
 ofb_link_sequence_L5,2026-12-26,ofb_top,flat timing SS shift,0.4643,0.0,0.0058,,,,,ca7b26b layouts: met; FLAT BUDGETS PASS
 ofb_link_sequence_L5,2026-12-26,ofb_top,flat timing FF func,0.1876,0.0,0.0029,,,,,ca7b26b layouts: met; FLAT BUDGETS PASS
 ofb_link_sequence_L5,2026-12-26,ofb_top,flat timing FF shift,0.6728,0.0,0.0029,,,,,ca7b26b layouts: met; FLAT BUDGETS PASS
+ofb_link_sequence_L5,2026-12-26,ofb_top,sign-off,0.0068,0.0,0.0018,,0,188503,121829,ca7b26b layouts: SIGNOFF FAIL on clocks (port skew at SS 50.6 ps of 45.7 on 2 of 998 port registers; drain output buffer entries behind the delayed gates); goals open (drain rate); 27 groups pass
