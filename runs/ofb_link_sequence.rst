@@ -391,7 +391,13 @@ Sign-off of L5
   (its limit 0.5 ns there). The late entries are behind the clock gates that
   ``top-gates`` delays with a buffer on each clock leaf; no run before this
   one reached the clocks group on a layout with that stage (L3's run was
-  stopped, L4's two runs stopped before it). Worst slacks: setup +6.8 ps (SS
+  stopped, L4's two runs stopped before it). Read by the layout tool on the
+  final databases of L4 and L5 with the same constraints,
+  ``g_buffer[0].entry[78]`` takes its clock at 668.7 ps on both, the drain
+  output's buffer entries at 639.1 to 682.6 ps (L4) and 639.4 to 682.8 ps
+  (L5), and the 612 arrival port registers at 627.0 to 640.4 ps and 627.0 to
+  640.7 ps: the launch clock stage moved none of them, and the miss comes
+  with the clock gate stage. Worst slacks: setup +6.8 ps (SS
   ``func``), hold +6.4 ps at SS and +1.8 ps at FF; IR drop 1.39% (VDD) and
   1.19% (VSS). ``--record`` wrote the run's figures to ``runs/signoff.csv``;
   they were not kept there, since the run failed.
