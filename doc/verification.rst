@@ -268,7 +268,9 @@ Runs
    * - ``ordering``
      - Back-to-back flits of a new queue on one port, with and without fault
        after the first; on both ports in one cycle, alternating and a cycle
-       apart; A's end flit with B's next packet in one cycle; port A's flit
+       apart; 32 flits of one queue on both ports in 16 consecutive cycles,
+       so that from the ninth flit port B's flit goes to the tail row of the
+       lane after port A's, in whichever bank that row lies; A's end flit with B's next packet in one cycle; port A's flit
        that misses beside port B's that opens; B's flit carrying A's offset
        (refused). A flit of the queue sent from 6 cycles before to 12 after
        its context's last accepted flit, with and without fault: it either
@@ -757,6 +759,11 @@ that the run's named checks do not look at, would pass.
   drain sequence of ``errors_and_waits``, with no context live, the run
   takes the lost slots from STATUS.
 
+The random traffic never sends one queue's flits on both ports at once: a
+port's generator skips a queue that the other port has queued or is sending.
+One queue on both ports in one cycle is driven only by the directed
+sequences of ``ordering``, with at most 32 flits of the queue.
+
 ``WB_DEPTH`` is not varied, because the bench never overrides a parameter;
 the write buffer's own overflow assertion lives in the bank. A packet longer
 than its reservation is never sent. The scan ports are held at 0 and
@@ -840,6 +847,18 @@ can tell them from the design.
   reset (``bank reset lasted 12 edges, fewer than 13``). The runs drive no
   core reset pulse shorter than a cycle, so the two-edge bound itself is
   reached by reading the synchronizer, not by a run.
+
+A one-line change outside the sign-off's draw, in the context table, takes
+the bank of port A's next tail slot from bits 9 to 8 of the slot number
+instead of bits 10 to 8. It acts only when port B's flit follows port A's
+into the same context in one cycle after the context's first eight flits,
+and then writes B's flit into bank *k* - 4 when the tail row lies in bank
+*k* of 4 to 7. The ``ordering`` sequence of 32 flits of one queue on both
+ports (above) catches it. With the change written into a copy of
+``rtl/ofb_context_table.sv`` and this bench, the simulator's ``ordering``
+run fails (``drain port: drn_valid unknown``), and the sign-off's bench fails
+``ordering`` alone (flit 13 of the queue seen where flit 30 was expected)
+while its other eleven runs pass.
 
 A third top mutant survived without the sequence below. It counts context
 9's final flit as sent where the drain sequencer reports a stopped context's

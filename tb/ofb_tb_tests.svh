@@ -296,6 +296,19 @@
     resolve_q.push_back(queue);
     wait_idle();
 
+    note("ordering: a queue's flits on both ports in the same cycles, past the first row of each lane");
+    // From the ninth flit on, port B's flit in a cycle goes to the tail row of
+    // the lane after port A's, in whichever of the eight banks that row lies.
+    queue = fresh_queue();
+    for (int i = 0; i < 16; i++) begin
+      send_q[0].push_back(make_flit(queue, i == 0, 0));
+      send_q[1].push_back(make_flit(queue, i == 0, i == 15));
+    end
+    wait_responses();
+    check_contexts();
+    resolve_q.push_back(queue);
+    wait_idle();
+
     note("ordering: one cycle, A ends a packet and B opens the queue's next one");
     queue = fresh_queue();
     send_q[0].push_back(make_flit(queue, 1, 1));
