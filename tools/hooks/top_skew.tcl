@@ -105,6 +105,63 @@ foreach name [dict keys $dropped] {
   odb::dbNet_destroy $out
 }
 puts "skew: [dict size $dropped] clock buffers without loads removed"
+
+# The drain output's buffer entries at the ends of scan chains: one new clock buffer for each tree
+# net two levels above their leaves
+# A register that takes a scan input or drives a scan output is a port register, and sign-off
+# holds each port register's clock within 5% of the period (45.7 ps) of their mean arrival at
+# every corner. The clock gate stage's delay buffers put the drain output's buffer gates late, and
+# sign-off of the layout of ca7b26b read two such entries of g_buffer[0] at 614.1 ps at SS
+# against a mean of 563.5 ps (50.6 ps). On the same layout of 66efa68 the layout tool read the
+# four entries there at 655 to 669 ps against a mean of 616 ps, and the tree nets two levels above
+# their leaves at 574 to 581 ps.
+# The entries' data inputs have over 400 ps of setup slack; the repairs below mend the hold that
+# their earlier launch takes from the scan links and the drain output register.
+set entry_levels 2
+set entry_names {}
+foreach pin [concat [get_fanout -from [get_ports scan_in*] -endpoints_only] \
+               [get_fanin -to [get_ports scan_out*] -startpoints_only]] {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {[regexp {^u_drain_output\.g_buffer\[[0-9]+\]\.entry\[[0-9]+\]\$_DFF_P_$} $name]} {
+    dict set entry_names $name 1
+  }
+}
+set entries {}
+foreach name [lsort [dict keys $entry_names]] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "skew: scan end $name not found in the database"
+  }
+  set net [[$inst findITerm CLK] getNet]
+  for {set level 0} {$level < $entry_levels} {incr level} {
+    set net [skew_input_net [skew_driver $net]]
+  }
+  dict lappend entries [$net getName] $inst
+}
+set entry_count [llength [concat {*}[dict values $entries]]]
+if {$entry_count != 4} {
+  error "skew: expected 4 drain output buffer entries at scan chain ends, found $entry_count"
+}
+dict for {net insts} $entries {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + [$box xMin]}]
+    set y [expr {$y + [$box yMin]}]
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect [$block findNet $net]
+  }
+  set count [llength $insts]
+  set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [lmap inst $insts { get_pins [$inst getName]/CLK }] \
+    -location $location -buffer_name clkbuf_entry -net_name clknet_entry
+  puts "skew: [lmap inst $insts { $inst getName }] on a clock buffer from $net at $location"
+}
 detailed_placement
 
 # Read the constraints as the clock gate stage does, and route the changed clock nets in a first
@@ -135,10 +192,17 @@ set_propagated_clock [all_clocks]
 set core_reference [at_mean_arrival clk_core]
 puts "skew: port delays from [get_full_name [lindex $core_reference 3]]"
 set_input_delay {*}$core_reference -min -40 $core_inputs
-foreach pattern {u_registers.inject_column_0* u_write_register_a.data* u_write_register_b.data*} {
+foreach pattern {u_registers.inject_column_0* u_write_register_a.data* u_write_register_b.data*
+                 u_drain_output.g_buffer*.entry*} {
   set arrivals [lsort -real [lmap pin [get_pins $pattern/CLK] { get_property $pin arrival_max_rise }]]
   puts "skew: clock of $pattern at [format %.1f [lindex $arrivals 0]] to [format %.1f [lindex $arrivals end]] ps"
 }
+foreach inst [concat {*}[dict values $entries]] {
+  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  puts "skew: clock of [$inst getName] at [format %.1f $arrival] ps"
+}
+puts "skew: clock of the port delays' register at\
+  [format %.1f [get_property [lindex $core_reference 3] arrival_max_rise]] ps"
 
 # Repair setup from the core clock's inputs against a 5 ps later arrival, as the clock gate stage
 set_input_delay {*}$core_reference -max [expr {410 + 5}] [get_ports {arr_a_valid arr_a_fault arr_a_data* arr_a_queue*
