@@ -105,6 +105,53 @@ foreach name [dict keys $dropped] {
   odb::dbNet_destroy $out
 }
 puts "skew: [dict size $dropped] clock buffers without loads removed"
+detailed_placement
+
+# Read the constraints as the clock gate stage does, and route the changed clock nets in a first
+# repair
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_signoff_aim -off
+set core_inputs [get_ports {arr_a_valid arr_a_fault arr_a_data* arr_a_queue* arr_a_offset* arr_a_bytes* arr_a_end
+                             arr_b_valid arr_b_fault arr_b_data* arr_b_queue* arr_b_offset* arr_b_bytes* arr_b_end
+                             drn_ready res_valid res_queue*}]
+for {set bit 0} {$bit < 47} {incr bit} {
+  lappend core_inputs [get_ports "scan_in\[$bit\]"]
+}
+set_input_delay {*}[at_mean_arrival clk_core] -min -40 $core_inputs
+estimate_parasitics -placement
+repair_routed_timing -setup_margin 8 -hold_margin 3 -all_gains -more_rounds -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Read the constraints again on the extracted wires, since the register nearest the mean arrival,
+# from which the port delays count, may have moved
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_skew.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_skew.spef
+}
+read_sdc $::env(TOP_FUNC_SDC)
+set_propagated_clock [all_clocks]
+set core_reference [at_mean_arrival clk_core]
+puts "skew: port delays from [get_full_name [lindex $core_reference 3]]"
+set_input_delay {*}$core_reference -min -40 $core_inputs
+foreach pattern {u_registers.inject_column_0* u_write_register_a.data* u_write_register_b.data*} {
+  set arrivals [lsort -real [lmap pin [get_pins $pattern/CLK] { get_property $pin arrival_max_rise }]]
+  puts "skew: clock of $pattern at [format %.1f [lindex $arrivals 0]] to [format %.1f [lindex $arrivals end]] ps"
+}
+
+# Repair setup from the core clock's inputs against a 5 ps later arrival, as the clock gate stage
+set_input_delay {*}$core_reference -max [expr {410 + 5}] [get_ports {arr_a_valid arr_a_fault arr_a_data* arr_a_queue*
+  arr_a_offset* arr_a_bytes* arr_a_end arr_b_valid arr_b_fault arr_b_data* arr_b_queue* arr_b_offset* arr_b_bytes* arr_b_end}]
+set_input_delay {*}$core_reference -max [expr {370 + 5}] [get_ports drn_ready]
+set_input_delay {*}$core_reference -max [expr {500 + 5}] [get_ports {res_valid res_queue*}]
+
+# Repair within the bank port budgets, then on the constraints alone
+source $::env(TOP_SCRIPTS)/top_budgets.tcl
+repair_routed_timing -setup_margin 8 -hold_margin 3 -all_gains -more_rounds -extract_args [list -ext_model_file $::env(RCX_RULES)]
+report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 -format end
+budget_limits_reset
+repair_routed_timing -setup_margin 8 -hold_margin 3 -all_gains -more_rounds -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 # The drain output's buffer entries at the ends of scan chains: one new clock buffer for each tree
 # net two levels above their leaves
@@ -115,8 +162,9 @@ puts "skew: [dict size $dropped] clock buffers without loads removed"
 # against a mean of 563.5 ps (50.6 ps). On the same layout of 66efa68 the layout tool read the
 # four entries there at 655 to 669 ps against a mean of 616 ps, and the tree nets two levels above
 # their leaves at 574 to 581 ps.
-# The entries' data inputs have over 400 ps of setup slack; the repairs below mend the hold that
-# their earlier launch takes from the scan links and the drain output register.
+# The entries' data inputs have over 400 ps of setup slack. They move after the repairs, which
+# then run as without them; a last repair routes the new clock nets and mends the hold that the
+# entries' earlier launch takes from the scan links and the drain output register.
 set entry_levels 2
 set entry_names {}
 foreach pin [concat [get_fanout -from [get_ports scan_in*] -endpoints_only] \
@@ -163,39 +211,12 @@ dict for {net insts} $entries {
   puts "skew: [lmap inst $insts { $inst getName }] on a clock buffer from $net at $location"
 }
 detailed_placement
-
-# Read the constraints as the clock gate stage does, and route the changed clock nets in a first
-# repair
-set ::clock_tree_built 1
-read_sdc $::env(TOP_FUNC_SDC)
-set_propagated_clock [all_clocks]
-set_signoff_aim -off
-set core_inputs [get_ports {arr_a_valid arr_a_fault arr_a_data* arr_a_queue* arr_a_offset* arr_a_bytes* arr_a_end
-                             arr_b_valid arr_b_fault arr_b_data* arr_b_queue* arr_b_offset* arr_b_bytes* arr_b_end
-                             drn_ready res_valid res_queue*}]
-for {set bit 0} {$bit < 47} {incr bit} {
-  lappend core_inputs [get_ports "scan_in\[$bit\]"]
-}
-set_input_delay {*}[at_mean_arrival clk_core] -min -40 $core_inputs
-estimate_parasitics -placement
+# Route the new clock nets, and mend the hold that the entries' earlier launch takes
 repair_routed_timing -setup_margin 8 -hold_margin 3 -all_gains -more_rounds -extract_args [list -ext_model_file $::env(RCX_RULES)]
-
-# Read the constraints again on the extracted wires, since the register nearest the mean arrival,
-# from which the port delays count, may have moved
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route_skew.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route_skew.spef
-}
-read_sdc $::env(TOP_FUNC_SDC)
-set_propagated_clock [all_clocks]
-set core_reference [at_mean_arrival clk_core]
-puts "skew: port delays from [get_full_name [lindex $core_reference 3]]"
-set_input_delay {*}$core_reference -min -40 $core_inputs
-foreach pattern {u_registers.inject_column_0* u_write_register_a.data* u_write_register_b.data*
-                 u_drain_output.g_buffer*.entry*} {
-  set arrivals [lsort -real [lmap pin [get_pins $pattern/CLK] { get_property $pin arrival_max_rise }]]
-  puts "skew: clock of $pattern at [format %.1f [lindex $arrivals 0]] to [format %.1f [lindex $arrivals end]] ps"
 }
 foreach inst [concat {*}[dict values $entries]] {
   set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
@@ -203,24 +224,6 @@ foreach inst [concat {*}[dict values $entries]] {
 }
 puts "skew: clock of the port delays' register at\
   [format %.1f [get_property [lindex $core_reference 3] arrival_max_rise]] ps"
-
-# Repair setup from the core clock's inputs against a 5 ps later arrival, as the clock gate stage
-set_input_delay {*}$core_reference -max [expr {410 + 5}] [get_ports {arr_a_valid arr_a_fault arr_a_data* arr_a_queue*
-  arr_a_offset* arr_a_bytes* arr_a_end arr_b_valid arr_b_fault arr_b_data* arr_b_queue* arr_b_offset* arr_b_bytes* arr_b_end}]
-set_input_delay {*}$core_reference -max [expr {370 + 5}] [get_ports drn_ready]
-set_input_delay {*}$core_reference -max [expr {500 + 5}] [get_ports {res_valid res_queue*}]
-
-# Repair within the bank port budgets, then on the constraints alone
-source $::env(TOP_SCRIPTS)/top_budgets.tcl
-repair_routed_timing -setup_margin 8 -hold_margin 3 -all_gains -more_rounds -extract_args [list -ext_model_file $::env(RCX_RULES)]
-report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 -format end
-budget_limits_reset
-repair_routed_timing -setup_margin 8 -hold_margin 3 -all_gains -more_rounds -extract_args [list -ext_model_file $::env(RCX_RULES)]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route_skew.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_skew.spef
-}
 puts "skew: worst setup slack [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 filler_placement $::env(FILL_CELLS)
