@@ -21,16 +21,16 @@ ofb_top,bench_drain_latency_max,6
 ofb_top,bench_drain_latency_spread,0
 ofb_top,bench_drain_rate,0.778
 ofb_top,bench_park_rate,2
-ofb_top,cell_area_um2,16161.4
+ofb_top,cell_area_um2,17102.6
 ofb_top,core_area_um2,188503
 ofb_top,die_area_um2,192361
 ofb_top,excepted_endpoints,296
 ofb_top,exceptions,10
-ofb_top,hold_slack_ns,0.001576
+ofb_top,hold_slack_ns,0.001756
 ofb_top,max_delays_ns,0.914
 ofb_top,period_ns,0.914
-ofb_top,power_mw,308.813
-ofb_top,setup_slack_ns,0.014262
-ofb_top,synth_cells,55891
-ofb_top,timed_endpoints,76152
-ofb_top,wire_length_um,2.04083e+06
+ofb_top,power_mw,311.107
+ofb_top,setup_slack_ns,0.007198
+ofb_top,synth_cells,60076
+ofb_top,timed_endpoints,76920
+ofb_top,wire_length_um,2.05958e+06
