@@ -618,6 +618,17 @@ hold but put four groups over their maximum at SS, the worst ``u_bank_7``'s
 elbow inputs at 666.3 ps through ``ij_column_0[1]``, a route of about 690 um
 round by the west column.
 
+The layouts of ``d61519e`` add to the second stage a move of the drain
+output's four scan-end buffer entries to an earlier clock after its repairs,
+and one more repair. ``make flat-timing`` on them passes: setup +14.4 ps and
+hold +4.4 ps at SS (``func``; +464.3 ps and +4.4 ps in ``shift``), +187.6 ps
+and +2.9 ps at FF (``func``; +672.8 ps and +2.9 ps in ``shift``), no budget
+group over; the nearest is the elbow inputs of ``u_bank_7`` at SS, 613.1 ps
+of 620, and the minimums at FF are those of ``ca7b26b``. With the entries
+moved before the stage's repairs instead (``a91ab80``), the repair took
+another course and flat timing at SS read those elbow inputs at 625.7 ps,
+one group over (run record *Link sequence repair*, Scan-end entries).
+
 Bank port budgets
 ~~~~~~~~~~~~~~~~~
 

@@ -28,23 +28,23 @@ buffer*, Waiting) and drains one flit per cycle, 280 Gb/s each against a
      - bench ``latency``
    * - bank sign-off
      - ``SIGNOFF PASS``; setup +5.7 ps (SS), hold +12.4 ps (FF)
-     - bank sign-off run on the layouts of ``ca7b26b`` (the bank of
+     - bank sign-off run on the layouts of ``d61519e`` (the bank of
        ``ec5fa7e``; *Link sequence repair*)
    * - top sign-off
-     - ``SIGNOFF FAIL``: port skew at SS 50.6 ps of 45.7 on 2 of 998 port
-       registers; setup +6.8 ps (SS), hold +1.8 ps (FF)
-     - top sign-off run on the layouts of ``ca7b26b``
+     - ``SIGNOFF OPEN``: goals open on the drain rate; setup +7.2 ps (SS),
+       hold +1.8 ps (FF), port skew at most 34.8 ps of 45.7
+     - top sign-off run on the layouts of ``d61519e``
    * - flat timing, both levels
-     - setup and hold met in all four cases (+14.5 ps SS ``func``; hold
-       +5.8 ps at SS, +2.9 ps at FF); every bank budget group met (least
-       margin 7.0 ps)
-     - ``make flat-timing`` on the layouts of ``ca7b26b``
+     - setup and hold met in all four cases (+14.4 ps SS ``func``; hold
+       +4.4 ps at SS, +2.9 ps at FF); every bank budget group met (least
+       margin 6.9 ps)
+     - ``make flat-timing`` on the layouts of ``d61519e``
    * - cells, final
-     - top 121,829; bank 21,438
-     - ``make slvt`` on the layouts of ``ca7b26b``
+     - top 121,934; bank 21,438
+     - ``make slvt`` on the layouts of ``d61519e``
    * - SLVT share
      - top 29.9%, bank 0.5%, whole 12.7%
-     - ``make slvt`` on the layouts of ``ca7b26b``
+     - ``make slvt`` on the layouts of ``d61519e``
    * - power, banks included
      - 311.1 mW, each bank 33.4 mW of it
      - sign-off ``power``
@@ -307,7 +307,7 @@ synchronizers released so that scan controls every flop.
      - ``clk_reg``
      - 79
 
-On the layouts of commit ``ca7b26b`` (run record *Link sequence repair*)
+On the layouts of commit ``d61519e`` (run record *Link sequence repair*)
 ``make scan-top`` shifted all 48 chains of the top, 44,707 flops, on the final
 netlists, which gave the chain lengths above, and ``make scan-bank`` the bank's
 4 chains of 3,546 flops. The four flops of the two reset synchronizers have
@@ -494,8 +494,8 @@ minimum. The derivation is in *Bank port budgets*.
 
 The bank's own flow and timing views are built against 670 ps on the write
 inputs and 570 ps on the elbow inputs, inside these maximums, and its
-sign-off holds it to the table. In the layouts of ``ca7b26b`` the top's side
-keeps 7.0 ps of the elbow input maximum at ``u_bank_7`` and 17.8 ps of the
+sign-off holds it to the table. In the layouts of ``d61519e`` the top's side
+keeps 6.9 ps of the elbow input maximum at ``u_bank_7`` and 17.8 ps of the
 write maximum at ``u_bank_4``, and the bank meets its side with +5.7 ps, so run
 ``make flat-timing`` again after any change to the top's INJECT or write
 broadcast.
@@ -509,8 +509,8 @@ The table gives, for each copy, the worst setup path through its request pins
 timing at SS in ``func``. Stages count the cells on the top side between the
 top register and the bank pin. The route is the routed length of those top
 nets, branches included, so it bounds the path's own wire from above. It is
-the layouts of commit ``ca7b26b`` (``make flat-slow-func``; run record *Link
-sequence repair*, Launch clocks).
+the layouts of commit ``d61519e`` (``make flat-slow-func``; run record *Link
+sequence repair*, Scan-end entries).
 
 ========  ==========  ======  ==========  ==========  ======  ==========
           request                         return
@@ -521,9 +521,9 @@ u_bank_1  205.3       11      455.1       195.1       10      383.8
 u_bank_2  171.1       10      303.4       225.3       11      422.1
 u_bank_3  68.8        13      536.1       221.1       10      196.4
 u_bank_4  51.2        15      534.0       179.6       11      332.4
-u_bank_5  81.4        15      773.0       157.8       12      641.3
+u_bank_5  81.4        15      773.0       157.9       12      641.3
 u_bank_6  121.6       14      884.2       166.2       15      680.0
-u_bank_7  54.4        16      630.9       258.5       12      575.6
+u_bank_7  54.4        16      630.9       258.6       12      575.6
 ========  ==========  ======  ==========  ==========  ======  ==========
 
 Every copy returns a read in the same 6 cycles, and no path to or from a bank
@@ -535,7 +535,7 @@ Known limits
 * The top's equivalence check rests on 20,000 random cycles, not a proof,
   for 11 of 53,291 compare points (the allocator's free-slot count).
 * The bank's budgets have little margin on the top's side in the layouts of
-  ``ca7b26b``: 7.0 ps of the elbow input maximum at ``u_bank_7`` and 17.8 ps
+  ``d61519e``: 6.9 ps of the elbow input maximum at ``u_bank_7`` and 17.8 ps
   of the write maximum at ``u_bank_4``, at SS. The top meets them only with
   the INJECT and write registers clocked earlier than its other registers
   (``top-skew``), and the bank meets its side with +5.7 ps.
@@ -681,7 +681,7 @@ the kit's output buffers. The views are written by the layout tool's timer
 and read back by OpenSTA, and the two differ by more than this on one path
 (below).
 
-The figures are from ``make handoff`` on the layouts of commit ``ca7b26b``
+The figures are from ``make handoff`` on the layouts of commit ``d61519e``
 (run record *Link sequence repair*; the bank is that of ``ec5fa7e``), with
 the top's views written without clock uncertainty. Each cell gives the view's worst
 arc, the timer's, and the largest difference of one port from its own path,
@@ -726,27 +726,27 @@ in ps:
    * -
      - ``arr_*`` out
      - 855.19, 854.17, +1.45
-     - 411.08, 411.15, -0.19
+     - 411.09, 411.15, -0.19
    * -
      - ``drn_*`` in
-     - -89.08, -89.16, +0.08
-     - 245.98, 244.28, +1.70
+     - -89.07, -89.15, +0.08
+     - 246.03, 244.33, +1.70
    * -
      - ``drn_*`` out
-     - 842.87, 841.49, +1.45
+     - 842.99, 841.60, +1.45
      - 359.62, 359.80, -0.40
    * -
      - ``res_*`` in
-     - -240.81, -240.81, +0.00
-     - 253.02, 252.94, +0.08
+     - -240.81, -240.82, +0.01
+     - 252.95, 252.87, +0.08
    * -
      - ``reg_*`` in
-     - 943.13, 943.14, -0.01
-     - -92.12, -92.23, +0.11
+     - 1001.81, 1001.80, +0.01
+     - -92.06, -92.17, +0.11
    * -
      - ``reg_*`` out
-     - 1018.79, 1017.92, +1.01
-     - 382.77, 382.83, -0.23
+     - 1018.25, 1017.39, +1.01
+     - 382.81, 382.86, -0.23
    * -
      - resets
      - -48.57, -48.79, +0.22
@@ -754,11 +754,11 @@ in ps:
    * -
      - ``scan_*`` in
      - 342.61, 342.71, -0.10
-     - 243.53, 243.47, +0.06
+     - 215.20, 215.17, +0.03
    * -
      - ``scan_*`` out
      - 1195.83, 1194.91, +1.02
-     - 445.41, 445.51, -0.33
+     - 445.41, 445.51, -0.34
 
 The check fails on two groups, so ``make handoff`` fails. The bank's
 ``rst_core_n`` arcs are 4.02 ps (setup at SS) and 2.54 ps (hold at FF) more

@@ -205,7 +205,8 @@ registers a clock buffer of their own three tree levels up, the write
 registers' gated trees one level fewer. Their launch then came 27 to 35 ps
 earlier, the repair met every limit, and flat timing of the layout of
 ``ca7b26b`` meets every group at SS and FF (the least margin 7.0 ps, at
-``u_bank_7``'s elbow inputs; *Project checks*, Flat timing). The earlier
+``u_bank_7``'s elbow inputs; *Project checks*, Flat timing), as does that of
+``d61519e`` (6.9 ps there). The earlier
 launch takes the same time from the minimums at FF, where the write inputs
 of ``u_bank_0`` keep 22.2 ps and the elbow inputs of ``u_bank_4`` 27.8 ps.
 

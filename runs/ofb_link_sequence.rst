@@ -409,3 +409,129 @@ Sign-off of L5
   (4.02 ps at SS, 2.54 ps at FF); the top's largest difference is 1.70 ps.
 * CI: ``.ci/run`` on a fresh clone of ``730167f`` with an empty ``HOME``,
   ``CI PASS`` in 1,457 s.
+
+Scan-end entries (L6)
+---------------------
+
+The two entries over the port skew are port registers only as ends of scan
+chains: ``g_buffer[0].entry[78]`` takes ``scan_in`` at its scan input and
+``entry[76]`` drives ``scan_out[34]``; ``entry[166]`` and ``entry[193]`` end
+two more chains in the same gate's tree. The layout tool, on the final
+database of ``66efa68`` rebuilt from scratch (the same stages as
+``ca7b26b``; its skew stage's rounds read the same slacks), clocks the four
+at 654.8 to 668.6 ps at SS against a mean of 616.0 ps over the 998 port
+registers (its own derated reading, 52.6 ps for the 50.6 ps of sign-off).
+Their path from the clock root runs through the delay buffer of the clock
+gate stage (403 to 474 ps), the gate (474 to 516 ps) and four levels of the
+gate's own tree, and the tree nets two levels above their leaves take the
+clock at 574 to 581 ps. Their data inputs have over 440 ps of setup slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - run
+     - change
+     - result
+   * - L6 a
+     - ``a91ab80``: in ``top-skew``, the four entries, found by the timer's
+       fanout from ``scan_in`` and fanin from ``scan_out``, on a new
+       ``BUFx4f`` for each pair, driven from the tree net two levels above
+       their leaves, moved before the stage's repairs
+     - entries at 612.8 to 618.7 ps, widest port register +34.5 ps (an
+       arrival entry); but the repair within the budget limits undid its
+       new routes for late nets (on L5 it kept 363 of them), and flat timing
+       at SS ``func`` read ``u_bank_7``'s elbow inputs at 625.7 ps of 620
+       (``ij_column_0[1]``): ``FLAT BUDGETS FAIL``, 1 group. Dropped
+   * - L6
+     - ``d61519e``: the same move after the stage's last repair, then one
+       more ``repair_routed_timing`` that routes the two new clock nets and
+       mends hold
+     - the stage's repairs read the same slacks as on L5, round by round;
+       after the move hold read -45.8 ps and the last repair took it to
+       +3.1 ps, setup +0.9 ps against inputs 5 ps late. Entries at 613.5 to
+       619.7 ps against the port delays' register at 610.2 ps; in the port
+       register reading, mean 615.8 ps, latest +34.2 ps (arrival A's
+       ``g_entry[4].entry_fields[29]``), earliest -44.2 ps
+       (``drn_data[170]``, -44.4 ps on L5). Final step: setup +14.8 ps (SS),
+       hold +4.5 ps (SS) and +2.9 ps (FF); 121,934 cells
+
+Flat timing of L6 (``make flat-slow-func`` and the other three cases on the
+build of ``d61519e``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS
+     - hold WNS
+     - budget groups over
+   * - SS, ``func``
+     - +14.4 ps
+     - +4.4 ps
+     - 0
+   * - SS, ``shift``
+     - +464.3 ps
+     - +4.4 ps
+     - 0
+   * - FF, ``func``
+     - +187.6 ps
+     - +2.9 ps
+     - 0
+   * - FF, ``shift``
+     - +672.8 ps
+     - +2.9 ps
+     - 0
+
+Every case prints ``FLAT PASS``, ``FLAT BUDGETS PASS`` and ``FLAT INTERFACES
+PASS``. The groups nearest their maximum at SS ``func``::
+
+    u_bank_7  elbow_in      620    613.1      6.9  ij_column_1[0]
+    u_bank_4  write         700    682.2     17.8  wa_data[84]
+    u_bank_0  write         700    679.6     20.4  wb_data[0]
+
+and nearest their minimum at FF ``func``, as on L5: ``u_bank_1``'s core
+reset 34.6 ps of 25, ``u_bank_0``'s write inputs 32.2 ps of 10
+(``wb_data[123]``), ``u_bank_4``'s elbow inputs 52.8 ps of 25. In ``shift``
+the scan inputs keep 57.0 ps of their 4,520 ps.
+
+Sign-off of L6
+--------------
+
+The build was rebuilt from an empty ``build/`` at ``66efa68`` and then
+``d61519e`` (both levels, synthesis on).
+
+* Bank: ``signoff run signoff/ofb_bank.toml -j 4 --record``, 03:13 to
+  03:40 UTC: ``SIGNOFF PASS``, 28 checks passed; the figures written to
+  ``runs/signoff.csv`` equal the record's.
+* Top: ``signoff run signoff/ofb_top.toml -j 4 --record``, 03:47 to 07:49
+  UTC: ``SIGNOFF OPEN ofb_top (not signed off): 28 passed; open: goals``.
+  Clocks passed 16 of 16; the port skew items read::
+
+      pass port_skew/func/SS/clk_core: 0.034789 ns (at most 0.0457),
+      u_drain_output.drn_data[170]$_DFFE_PP_/CLK at 0.5289, mean 0.5637;
+      0 of 998 port registers over
+      pass port_skew/func/FF/clk_core: 0.034849 ns (at most 0.0457),
+      u_control.u_arrival_a.g_entry[4].entry_fields[29]$_DFF_P_/CLK at
+      0.3777, mean 0.3428; 0 of 998 port registers over
+
+  and the timer's clock arrival at SS of the four moved entries is 563.4 to
+  569.4 ps (``entry[78]`` 614.1 ps on L5). Slack 39 of 39: setup +7.2 ps
+  (SS ``func``, ``arr_a_data[114]``), hold +4.4 ps at SS and +1.8 ps at FF
+  (``drn_data[255]`` to ``g_buffer[3].entry[277]``'s scan input). Mutants
+  29 of 30, the survivor the argued ``cross_addr`` load; gate simulation
+  24 of 24; DRC on the default draw of 396 windows; IR drop 1.39% (VDD)
+  and 1.19% (VSS); 311.1 mW. Goals open on the pending drain rate (0.778).
+  ``--record`` wrote 18 figures: cell area 17,102.6 um\ :sup:`2` (16,161.4
+  before), synthesis cells 60,076 (55,891), setup +7.2 ps (+14.3), hold
+  +1.8 ps (+1.6), power 311.1 mW (308.8), 76,920 timed endpoints (76,152),
+  wire 2.060 m (2.041); the recorded figures were from the layouts of
+  ``d342586``, before the link sequence repair's RTL.
+* Project checks on the final netlists: ``make xcheck``, ``make slvt`` (top
+  121,934 cells, 29.9% SLVT; whole 12.7%), ``make scan-bank``, ``make
+  scan-top`` (48 chains, 44,707 flops), ``make reset-paths`` and ``make
+  bank-rows`` pass.
+* ``make handoff``: 24 items pass, the bank's ``rst_core_n`` arcs fail
+  (4.02 ps at SS, 2.54 ps at FF); the top's largest difference is 1.70 ps.
+* CI: ``.ci/run`` on a fresh clone of ``d61519e`` with an empty ``HOME``,
+  ``CI PASS`` in about 24 minutes (04:03 to 04:27 UTC).

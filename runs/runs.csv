@@ -117,3 +117,12 @@ ofb_link_sequence_L5,2026-12-26,ofb_top,flat timing SS shift,0.4643,0.0,0.0058,,
 ofb_link_sequence_L5,2026-12-26,ofb_top,flat timing FF func,0.1876,0.0,0.0029,,,,,ca7b26b layouts: met; FLAT BUDGETS PASS
 ofb_link_sequence_L5,2026-12-26,ofb_top,flat timing FF shift,0.6728,0.0,0.0029,,,,,ca7b26b layouts: met; FLAT BUDGETS PASS
 ofb_link_sequence_L5,2026-12-26,ofb_top,sign-off,0.0068,0.0,0.0018,,0,188503,121829,ca7b26b layouts: SIGNOFF FAIL on clocks (port skew at SS 50.6 ps of 45.7 on 2 of 998 port registers; drain output buffer entries behind the delayed gates); goals open (drain rate); 27 groups pass
+ofb_link_sequence_L6a,2026-12-27,ofb_top,skew,0.0005,0.0,0.0031,,,188503.3,,a91ab80: drain output scan-end entries on an earlier clock before the launch clock stage's repairs (stage's own reading with inputs 5 ps late)
+ofb_link_sequence_L6a,2026-12-27,ofb_top,flat timing SS func,0.0140,0.0,0.0053,,,,,a91ab80 layouts: met; FLAT BUDGETS FAIL (1 group over; u_bank_7 elbow inputs 625.7 ps of 620); dropped
+ofb_link_sequence_L6,2026-12-27,ofb_top,final,0.0148,0.0,0.0029,0,,188503.3,121934,d61519e: the same move after the launch clock stage's repairs and one more repair
+ofb_link_sequence_L6,2026-12-27,ofb_top,flat timing SS func,0.0144,0.0,0.0044,,,,,d61519e layouts: met; FLAT BUDGETS PASS (least margin 6.9 ps; u_bank_7 elbow inputs 613.1 ps of 620)
+ofb_link_sequence_L6,2026-12-27,ofb_top,flat timing SS shift,0.4643,0.0,0.0044,,,,,d61519e layouts: met; FLAT BUDGETS PASS
+ofb_link_sequence_L6,2026-12-27,ofb_top,flat timing FF func,0.1876,0.0,0.0029,,,,,d61519e layouts: met; FLAT BUDGETS PASS
+ofb_link_sequence_L6,2026-12-27,ofb_top,flat timing FF shift,0.6728,0.0,0.0029,,,,,d61519e layouts: met; FLAT BUDGETS PASS
+ofb_link_sequence_L6,2026-12-27,ofb_bank,sign-off,0.0057,0.0,0.0124,,,11566,,d61519e layouts (the bank of ec5fa7e): SIGNOFF PASS (28 passed; figures written by --record and unchanged)
+ofb_link_sequence_L6,2026-12-27,ofb_top,sign-off,0.0072,0.0,0.0018,,0,188503,121934,d61519e layouts: SIGNOFF OPEN (28 passed; open: goals, the drain rate); port skew 34.8 ps of 45.7; figures written by --record
