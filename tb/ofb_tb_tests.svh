@@ -66,16 +66,166 @@
     stream[queue] = offset;
   endfunction
 
-  // Sustained two parks and one drain a cycle
+  // Sustained traffic of the workload's window: seven queues a port, every flit faulting
+  logic [15:0] sustained_queue [2][7];
+  bit          sustained_on;
+  int          sustained_waiting_min;
+  longint      sustained_waiting_min_cycle;
+  longint      sustained_refusals;
+  longint      sustained_ready_low;
+  longint      sustained_resolves;
+  int          sustained_free_min;
+
+  // One flit a cycle on a port: 16-flit packets of 32 bytes, each of a queue drawn among the port's seven
+  task automatic sustained_port(int port);
+    int left = 0;
+    logic [15:0] queue;
+    forever begin
+      if (send_q[port].size() == 0) begin
+        if (left == 0) begin
+          if (!sustained_on) begin
+            break;
+          end
+          queue = sustained_queue[port][rng.below(7)];
+          left = 16;
+        end
+        send_q[port].push_back(make_flit(queue, 1, left == 1, 32));
+        left--;
+      end
+      @(sampled);
+    end
+  endtask
+
+  // From traffic cycle 21, one of the fourteen queues resolved every cycle, in turn among those with a live
+  // context that cannot close before the resolve: as from a translation unit, which resolves faults that it
+  // has seen. A resolve of a queue whose context has closed, or closes as it comes, would send the queue's
+  // next faulting flits past the buffer unparked (the resolve's rules 1 and 4). A context closes only when it
+  // is resolved, has no open packet and every parked flit has been accepted, one a cycle at most.
+  task automatic sustained_resolver(longint first_cycle);
+    int turn = 0;
+    while (cycle < first_cycle + 20) begin
+      @(sampled);
+    end
+    while (sustained_on) begin
+      for (int tries = 0; tries < 14; tries++) begin
+        logic [15:0] queue = sustained_queue[turn % 2][(turn / 2) % 7];
+        ofb_context c = model.find(queue);
+        turn = (turn + 1) % 14;
+        if (c != null && !c.stopped && !c.closable
+            && (c.open_packet || c.parked > c.limit || c.parked - c.accepted >= 4)) begin
+          resolve_q.push_back(queue);
+          break;
+        end
+      end
+      @(sampled);
+    end
+  endtask
+
+  // Released flits that wait for the drain port: resolved and not yet accepted
+  function automatic int released_waiting();
+    int total = 0;
+    foreach (model.by_index[i]) begin
+      if (model.by_index[i] != null && !model.by_index[i].stopped) begin
+        total += model.by_index[i].released_unaccepted();
+      end
+    end
+    return total;
+  endfunction
+
+  // Every cycle of the window: released flits wait beyond the drain's 8 read-ahead places, and no port refuses or waits
+  task automatic sustained_watch();
+    longint refusals_before = -1;
+    sustained_waiting_min = 1 << 30;
+    sustained_ready_low = 0;
+    sustained_resolves = 0;
+    sustained_free_min = 1 << 30;
+    while (cycle < window_start) begin
+      @(sampled);
+    end
+    refusals_before = model.refusals;
+    while (cycle < window_end) begin
+      int waiting = released_waiting();
+      if (waiting < sustained_waiting_min) begin
+        sustained_waiting_min = waiting;
+        sustained_waiting_min_cycle = cycle;
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (arr_ready[port] !== 1'b1) begin
+          sustained_ready_low++;
+        end
+      end
+      if (res_driven) begin
+        sustained_resolves++;
+      end
+      begin
+        int low;
+        int high;
+        model.slot_bounds(low, high);
+        if (low < sustained_free_min) begin
+          sustained_free_min = low;
+        end
+      end
+      @(sampled);
+    end
+    sustained_refusals = model.refusals - refusals_before;
+  endtask
+
+  // Sustained two parks and one drain a cycle, measured over a window in which released flits wait throughout
   task automatic test_workload();
     logic [15:0] prefill [8];
-    int warmup = 300;
+    longint first_cycle;
     int window = 1000;
     real park_rate;
     real drain_rate;
 
-    note("workload: max_packet_flits 16, the longest packet of this traffic");
+    note("workload: from reset, max_packet_flits 16, the longest packet of this traffic, and drn_ready high");
     reg_write_value(CONTROL, 32'd16);
+    note("workload: both ports send a faulting flit every cycle, 16-flit packets of seven queues a port");
+    for (int port = 0; port < 2; port++) begin
+      for (int i = 0; i < 7; i++) begin
+        sustained_queue[port][i] = (port == 0 ? 16'h1100 : 16'h1180) + 16'(i);
+        used_queue[sustained_queue[port][i]] = 1;
+      end
+    end
+    // Traffic cycle 0 is the cycle in which the first flits transfer
+    first_cycle = cycle + 1;
+    window_start = first_cycle + 150;
+    window_end = window_start + window;
+    sustained_on = 1;
+    fork
+      sustained_port(0);
+      sustained_port(1);
+      sustained_resolver(first_cycle);
+      sustained_watch();
+    join_none
+    poll_on = 1;
+    fork
+      poll_counters(250);
+    join_none
+    while (cycle < window_end + 6) begin
+      @(sampled);
+    end
+    park_rate = real'(window_parks) / window;
+    drain_rate = real'(window_drains) / window;
+    note($sformatf("workload: window of %0d cycles from traffic cycle %0d (bench cycle %0d): %0d parks, %0d drains, %0d resolves",
+                   window, window_start - first_cycle, window_start, window_parks, window_drains, sustained_resolves));
+    note($sformatf("workload: in the window, at least %0d released flits waited (traffic cycle %0d), %0d refusals, %0d port cycles with ready low, at least %0d free slots by the model's bound",
+                   sustained_waiting_min, sustained_waiting_min_cycle - first_cycle, sustained_refusals, sustained_ready_low, sustained_free_min));
+    if (sustained_waiting_min <= 8) begin
+      bench_fail($sformatf("workload: only %0d released flits waited in traffic cycle %0d, within the drain's 8 read-ahead places; the window does not measure the drain",
+                           sustained_waiting_min, sustained_waiting_min_cycle - first_cycle));
+    end
+    poll_stop();
+    note("workload: end the packets, stop resolving, then resolve everything and drain");
+    sustained_on = 0;
+    while (send_q[0].size() > 0 || send_q[1].size() > 0 || presenting[0] || presenting[1]) begin
+      @(sampled);
+    end
+    cycles(4);
+    wait_responses();
+    resolve_all();
+    wait_idle(30000);
+    check_registers();
 
     note("workload: leave bank 0 empty and banks 1 to 7 partly full");
     for (int b = 0; b < 8; b++) begin
@@ -91,28 +241,20 @@
     wait_closed(prefill[0]);
     check_registers();
 
-    note("workload: both ports park every cycle while queues fault, resolve and drain");
+    note("workload: both ports park while queues fault, resolve after 40 to 160 cycles and drain");
     traffic_start(16, 25, 40, 160);
-    cycles(warmup);
-    window_start = cycle + 1;
-    window_end = window_start + window;
+    cycles(300);
     poll_on = 1;
     fork
       poll_counters(250);
     join_none
-    cycles(window / 2);
+    cycles(500);
     note("workload: resolve the contexts that kept bank 0 empty");
     for (int b = 1; b < 8; b++) begin
       resolve_q.push_back(prefill[b]);
       held.delete(prefill[b]);
     end
-    while (cycle < window_end + 6) begin
-      @(sampled);
-    end
-    park_rate = real'(window_parks) / window;
-    drain_rate = real'(window_drains) / window;
-    note($sformatf("workload: window of %0d cycles from cycle %0d: %0d parks, %0d drains, %0d queues, generator idle %0d and %0d cycles",
-                   window, window_start, window_parks, window_drains, used_queue.num(), generator_idle[0], generator_idle[1]));
+    cycles(500);
     poll_stop();
 
     note("workload: end the packets, resolve everything and drain with drn_ready at 70%");
