@@ -20,9 +20,9 @@ buffer*, Waiting) and drains one flit per cycle, 280 Gb/s each against a
      - figure
      - run
    * - park and drain rate
-     - 2.000 and 0.778 flits a cycle (drain rate goal 1.0 open, see
-       ``signoff/pending``)
-     - bench ``workload`` on the RTL of commit ``9d62527``
+     - 2.000 and 1.000 flits a cycle over a 1,000-cycle window in which
+       both ports park every cycle and released flits wait throughout
+     - bench ``workload`` of ``eb06744`` on the RTL of ``9d62527``
    * - drain latency, every bank
      - 6 cycles, spread 0 (limit 8)
      - bench ``latency``

@@ -246,14 +246,21 @@ Runs
      - what it does and checks
      - design review
    * - ``workload``
-     - ``max_packet_flits`` 16. Contexts 1 to 7 are filled so that their
-       flits skip bank 0, which is left empty. Both ports then offer a flit in
-       every cycle for 1,300 cycles, in packets of 1 to 16 flits to about 20
-       queues that fault, get resolved 40 to 200 cycles later, drain with
-       ``drn_ready`` high and close, while every flit parks. The contexts
-       that kept bank 0 empty are resolved half-way. The park and drain rates
-       are measured over a 1,000-cycle window; the counters are polled in
-       mid-traffic; the end drains with ``drn_ready`` at 70%. Strict timing.
+     - ``max_packet_flits`` 16, ``drn_ready`` high. From reset, both ports
+       send a flit with ``fault`` in every cycle, 16-flit packets of 32 bytes,
+       each of a queue drawn among the port's seven (0x1100 to 0x1106 on A,
+       0x1180 to 0x1186 on B). From traffic cycle 21 one queue is resolved
+       every cycle, in turn among those whose context is live and cannot
+       close before the resolve. The park and drain rates are measured over
+       the 1,000 cycles from traffic cycle 150; in each of them more released
+       flits must wait than the drain's 8 read-ahead places, else the run
+       fails. The counters are polled in mid-traffic. Then contexts 1 to 7
+       are filled so that their flits skip bank 0, which is left empty; both
+       ports offer a flit in every cycle for 1,300 cycles, in packets of 1 to
+       16 flits to about 20 queues that fault, get resolved 40 to 200 cycles
+       later, drain and close, while every flit parks; the contexts that kept
+       bank 0 empty are resolved half-way, and the end drains with
+       ``drn_ready`` at 70%. Strict timing.
      - R9
    * - ``latency``
      - Contexts 0 to 7 get 16 flits each, so that context *k* starts in bank
@@ -478,8 +485,7 @@ from the ports and fails when one did not occur.
        refused packet as stimulus.
    * - resolve in cycle *c* and a park of its queue
      - flits sent in *c* or earlier count in the limit
-     - ``ordering``, also met in ``workload``, ``resets`` and
-       ``bank_stress``
+     - ``ordering``, also met in ``resets`` and ``bank_stress``
    * - resolve in the cycle of a packet's ``end`` flit
      - the ``end`` flit counts, the context closes after it
      - ``ordering``
@@ -504,15 +510,15 @@ from the ports and fails when one did not occur.
    * - park that raises the limit as the drain moves on from its context
      - the context joins the back of the order
      - ``latency`` checks the order for a later park. The same-cycle race is
-       met in ``injection_sweep``, ``workload``, ``resets`` and
-       ``bank_stress``, where only the order within each queue is checked.
+       met in ``injection_sweep``, ``resets`` and ``bank_stress``, where
+       only the order within each queue is checked.
    * - drain read of a flit still in the bank's write buffer
      - the buffered flit, same latency
      - ``errors_and_waits``, ``ordering``, ``injection_sweep`` (data checked,
        latency not)
    * - resolve while ``drn_ready`` is low
      - applied at once, outputs held
-     - ``ordering``, ``workload``, ``resets``, ``refusals``
+     - ``ordering``, ``resets``, ``refusals``
    * - contexts that become drainable in the same cycle
      - order free
      - nothing to check
@@ -586,7 +592,7 @@ Figures
    * - ``drain_rate``
      - ``workload``
      - 1.0
-     - 0.778 (open, see below)
+     - 1.000
    * - ``drain_latency_max``
      - ``latency``
      - at most 8
@@ -598,21 +604,30 @@ Figures
    * - ``cycles``
      - every run
      -
-     - 4,837 in ``workload``
+     - 7,555 in ``workload``
 
 The drain latency of bank *k* is the cycle of the first ``drn_valid`` less the
 resolve's cycle less 4, the cycles before the first read issues. Every bank
 is measured. The park rate counts flits answered with ``hit`` whose transfer
 lies in the window, and the drain rate flits accepted in the window.
 
-The drain rate depends on when the traffic starts. The register domain's
-resampled reset starts it four core cycles later than on the RTL of Release
-1.1, and the window then finds the drain waiting while every queue with parked
-flits still waits for its resolve (40 to 160 cycles after its fault): 0.778.
-Started at core cycle 600, the RTL of Release 1.1 and this RTL both give
-0.867, and Release 1.1's own start gave 1.000. From cycle 1,210 to the end of
-the window the drain takes one flit every cycle. The goal stays open in
-``signoff/pending``; the run is left as it is.
+The window measures the block, not the traffic: both ports park in every
+cycle of it and released flits wait for the drain throughout, so the drain
+rate is the drain's sustained rate. The resolver skips a queue whose context
+has closed or could close before the resolve arrives: such a resolve would
+send the queue's next faulting flits past the buffer unparked (the resolve's
+rules 1 and 4 in the interface description), and the park rate would count
+the traffic's gaps. In the simulator, seed 1, the window holds 2,000 parks,
+1,000 drains and 1,000 resolves, with at least 168 released flits waiting, no
+refusal and both ``ready`` high throughout; seeds 2 to 8 give the same counts.
+
+The measurement fails when the drain is slower. In a copy of the RTL whose
+drain sequencer issues no read in one cycle of eight (one line changed), the
+window holds 875 drains and the sign-off's goal fails at 0.875 (the
+``latency`` run fails as well). In a copy of
+the bench whose resolves start at traffic cycle 200, no released flit waits
+at the window's start and the simulator's run fails. Neither copy is in the
+tree; the run record *Workload window* gives the runs.
 
 Run times
 ---------
