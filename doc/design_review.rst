@@ -84,7 +84,8 @@ checks as in *Model checking of the parking protocol*.
      - serious
      - Lane *l* of context *n* takes slots from bank (*n* + *l*) mod 8, with
        fallback only when that bank has none.
-     - bench ``workload`` started with one bank empty
+     - bench ``workload``, whose second part starts with one bank empty
+       and fails on any cycle with a port's ``ready`` low
    * - R10
      - The listed fields give about 9,800 flops at the top and 3,200 in a
        bank, against estimates of 17,000 and 20,000 cells.

@@ -28,12 +28,13 @@ buffer*, Waiting) and drains one flit per cycle, 280 Gb/s each against a
      - bench ``latency``
    * - bank sign-off
      - ``SIGNOFF PASS``; setup +5.7 ps (SS), hold +12.4 ps (FF)
-     - bank sign-off run on the layouts of ``d61519e`` (the bank of
-       ``ec5fa7e``; *Link sequence repair*)
+     - bank sign-off run at ``ca744ae`` on the layouts of ``d61519e`` (the
+       bank of ``ec5fa7e``; *Workload window*)
    * - top sign-off
-     - ``SIGNOFF OPEN``: goals open on the drain rate; setup +7.2 ps (SS),
-       hold +1.8 ps (FF), port skew at most 34.8 ps of 45.7
-     - top sign-off run on the layouts of ``d61519e``
+     - ``SIGNOFF PASS``; setup +7.2 ps (SS), hold +1.8 ps (FF), port skew at
+       most 34.8 ps of 45.7
+     - top sign-off run at ``ca744ae`` on the layouts of ``d61519e``
+       (*Workload window*)
    * - flat timing, both levels
      - setup and hold met in all four cases (+14.4 ps SS ``func``; hold
        +4.4 ps at SS, +2.9 ps at FF); every bank budget group met (least
@@ -46,13 +47,13 @@ buffer*, Waiting) and drains one flit per cycle, 280 Gb/s each against a
      - top 29.9%, bank 0.5%, whole 12.7%
      - ``make slvt`` on the layouts of ``d61519e``
    * - power, banks included
-     - 311.1 mW, each bank 33.4 mW of it
-     - sign-off ``power``
+     - 318.4 mW, each bank 33.9 mW of it, at the ``workload`` run's activity
+     - sign-off ``power`` at ``ca744ae``
 
-The bank is signed off, and flat timing meets setup, hold and every bank
-budget. The top's open items are listed in the README's Sign-off section and
-in *Known limits* below. Release 1.1 (commit ``4f7e632``) is the last layout
-signed off at both levels.
+Both levels are signed off on the layouts of ``d61519e``, and flat timing
+meets setup, hold and every bank budget. The layouts are not a release; the
+open items are listed in the README's Sign-off section and in *Known limits*
+below. Release 1.1 (commit ``4f7e632``) is the last release.
 
 Outline and placement
 ---------------------
@@ -532,8 +533,9 @@ has a multicycle exception.
 Known limits
 ------------
 
-* The top's equivalence check rests on 20,000 random cycles, not a proof,
-  for 11 of 53,291 compare points (the allocator's free-slot count).
+* The top's RTL check rests on 20,000 random cycles, not a proof, for 11 of
+  54,496 compare points (the allocator's free-slot count; sign-off run at
+  ``ca744ae``).
 * The bank's budgets have little margin on the top's side in the layouts of
   ``d61519e``: 6.9 ps of the elbow input maximum at ``u_bank_7`` and 17.8 ps
   of the write maximum at ``u_bank_4``, at SS. The top meets them only with
@@ -544,9 +546,9 @@ Known limits
 * DRC ran on four draws of 396 of the top's 1,980 windows, 670 distinct
   windows placed, besides 39 clips in the notch with next to nothing drawn
   and 2 that could not be placed (*Clean sign-off run*, fourth draw); the
-  rest of the die was not checked. The bank's equivalence check rests on
-  20,000 random cycles, not a proof, for 308 of 11,225 compare points (the
-  read path's return data).
+  rest of the die was not checked. The bank's RTL check rests on 20,000
+  random cycles, not a proof, for 298 of 11,324 compare points (the read
+  path's return data; sign-off run at ``ca744ae``).
 * Each arrival port remembers two refused packets. If the receive pipeline
   leaves a third open on one port, the oldest is forgotten and the rest of it
   is looked up like any other flit, so it can open a context in mid-packet.

@@ -81,3 +81,52 @@ Results
        window; the ``latency`` run fails too (one flit a cycle)
    * - copy of the bench whose resolves start at traffic cycle 200, simulator
      - the run fails: no released flit waits at the window's start
+
+Sign-off
+--------
+
+Both levels ran whole at ``ca744ae`` on the layouts of ``d61519e``, in the
+build that those layouts were made in: the bank first (``signoff run
+signoff/ofb_bank.toml -j 4 --record``, 08:26 to about 08:47 UTC), whose
+passing report the top's power and levels checks read, then the top
+(``signoff run signoff/ofb_top.toml -j 4 --record``, 08:52 to 12:47 UTC).
+CI (``.ci/run`` on a fresh clone of ``ca744ae``, empty ``HOME``) passed
+beside them in about 24 minutes.
+
+Bank, last lines:
+
+.. code-block:: text
+
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_park_rate=2 bench_drain_rate=1 bench_cycles=7555 ... power_mw=33.876 ...
+   SIGNOFF PASS ofb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top, excerpt:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 2535 s
+   PASS  ir           2 of 2 items passed, 2615 s
+   PASS  gatesim      24 of 24 items passed, 3211 s
+   PASS  mutants      2 of 2 items passed, 7500 s
+   PASS  drc          3 of 3 items passed, 10119 s
+   PASS  clocks       16 of 16 items passed, 14057 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: bench_park_rate=2 bench_drain_rate=1 bench_cycles=7555 ... power_mw=318.42 ...
+   SIGNOFF PASS ofb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Goals: ``bench_park_rate`` 2 (at least 2), ``bench_drain_rate`` 1 (at least
+1), ``bench_drain_latency_max`` 6 (at most 8), ``bench_drain_latency_spread``
+0, ``die_area_um2`` 192,360 (at most 192,361). Setup +7.2 ps (SS ``func``),
+hold +4.4 ps at SS and +1.8 ps at FF, port skew at most 34.8 ps of 45.7, IR
+drop 1.42% (VDD) and 1.21% (VSS), mutants 29 of 30 with the argued
+``cross_addr`` survivor, coverage 99.8% of lines and 98.9% of branches, DRC
+on the default draw of 396 windows. The record's changed figures are the
+bench's cycles and drain rate at both levels and the power (bank 33.38 to
+33.88 mW, top 311.1 to 318.4 mW), from the new workload run's activity.
+
+These are whole runs of each level, one after the other on layouts built at
+``d61519e``; no single ``make signoff`` run from a clean checkout was made.

@@ -126,3 +126,5 @@ ofb_link_sequence_L6,2026-12-27,ofb_top,flat timing FF func,0.1876,0.0,0.0029,,,
 ofb_link_sequence_L6,2026-12-27,ofb_top,flat timing FF shift,0.6728,0.0,0.0029,,,,,d61519e layouts: met; FLAT BUDGETS PASS
 ofb_link_sequence_L6,2026-12-27,ofb_bank,sign-off,0.0057,0.0,0.0124,,,11566,,d61519e layouts (the bank of ec5fa7e): SIGNOFF PASS (28 passed; figures written by --record and unchanged)
 ofb_link_sequence_L6,2026-12-27,ofb_top,sign-off,0.0072,0.0,0.0018,,0,188503,121934,d61519e layouts: SIGNOFF OPEN (28 passed; open: goals, the drain rate); port skew 34.8 ps of 45.7; figures written by --record
+ofb_workload_window,2026-12-27,ofb_bank,sign-off,0.0057,0.0,0.0124,,,11566,,ca744ae on the d61519e layouts (the bank of ec5fa7e): SIGNOFF PASS (28 passed); bench_drain_rate 1 and power 33.9 mW written by --record
+ofb_workload_window,2026-12-27,ofb_top,sign-off,0.0072,0.0,0.0018,,0,188503,121934,ca744ae on the d61519e layouts: SIGNOFF PASS (29 passed); goals bench_park_rate 2 and bench_drain_rate 1; power 318.4 mW; figures written by --record
