@@ -55,7 +55,7 @@ Two choices of the change came from runs of the simulator:
   lower bound of free slots fell to 149 at the window's end, below the 168
   that it requires to predict a new packet's admission, and a slower drain
   stopped the run on that uncertainty before the figure was printed. With 16
-  the bound stays at 598 or more.
+  the bound stays at 598 or more (seed 1).
 
 Results
 -------
